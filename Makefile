@@ -1,0 +1,38 @@
+# Mbandaka-LRC block build
+TOP      := lrc_updater
+ENGINES  ?= 4
+THREADS  ?= 8
+BUILD    := build
+SIGNOFF  ?= signoff
+CONFIG   := signoff/$(TOP).toml
+
+.PHONY: all help lint ci signoff clean
+
+all: place
+
+help:
+	@echo "targets: lint bench bench4 model model-test synth floorplan place picture"
+	@echo "         check-floorplan eqcheck early ci signoff clean"
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include tools/pnr.mk
+-include mk/model.mk
+-include mk/bench.mk
+-include mk/synth.mk
+-include mk/layout.mk
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -f rtl/files.f tb/models/*.v --top-module $(TOP)
+
+# checks that CI runs on every landing
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+
+ci: ci-signoff model-test place check-floorplan eqcheck early
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second review of the plan added cases C1
+to C6. Each fault below was shown with a failing case and is fixed in the
+specification; the last column names the test or run that covers it. Runs are
+the testbench's plusargs (``test=NAME``), model tests are in the reference
+model's test file, and the Murphi models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Waiting for every earlier operation on a window serialised the sustained
+       full encode (512 beats in 518 cycles, 98.8%) and cost back-to-back
+       updates of one window 4 cycles each.
+     - serious
+     - Ordering per window half. Updates of a window follow each other, a flush
+       runs beside updates of the other window, and a beat waits only for its
+       half to be cleared.
+     - ``test=workload`` (``ingress_rate_pct``), ``test=hazard``,
+       pipeline Murphi model
+   * - R2
+     - A single-beat update followed by a flush of the same window: the dirty
+       word was still in its register, the flush sent an empty beat and the
+       row kept its delta.
+     - serious
+     - Write-back at every update end as well as at block changes; a flush
+       waits for its window's write-back entries.
+     - ``test=flush`` (single-beat update then flush, every block position),
+       message Murphi model
+   * - R3
+     - Passes 0 and 1 of a six-parity code on one window both used slots 0 to
+       3, and slot 0 left holding G0 XOR G4.
+     - serious
+     - Parity-set latch per window, label in ``egr_tuser``, refusal with an
+       error flag.
+     - ``test=errors`` (two passes with and without a flush), model tests
+   * - R4
+     - With two engines, parities 2 and 3 of a four-parity code were computed
+       in no pass.
+     - serious
+     - Engine j of pass p computes parity ENGINES*p+j.
+     - model tests at 2, 3 and 4 engines; ``test=passes`` at the delivered 4
+   * - R5
+     - With the read latched at the end of stage 1, an update of a row two
+       cycles behind had nothing to forward and stalled two cycles.
+     - serious
+     - Read latched at the end of stage 2, stage 5 keeps the last written row,
+       distances 1 and 2 forwarded.
+     - ``test=hazard`` (distances 1 to 4), RTL assertions, pipeline Murphi
+       model
+   * - R6
+     - One dirty register on a 1RW macro: short descriptors that changed block
+       twice in two cycles stalled ingress to 86%.
+     - serious
+     - Two-entry write-back queue with priority over the flush engine.
+     - ``test=flush`` (short descriptors across blocks during a flush)
+   * - R7
+     - Registered handshake outputs with synchronous reset stayed high on the
+       edge after reset assertion, so a transfer was accepted and lost.
+     - serious
+     - Handshake outputs gated by the raw reset of their domain.
+     - ``test=reset_core``, ``test=reset_cfg``, four-state reset simulation
+   * - R8
+     - A core reset between profile part writes shifted later parts into the
+       wrong words without any error.
+     - serious
+     - Word-address register, parts at own addresses, commit that checks them,
+       ``RESET_SEEN`` in the ``cfg_clk`` domain.
+     - ``test=reset_core``, ``test=regs``
+   * - R9
+     - 46% utilization held only as a block average; the lane band alone
+       started at 46.6%.
+     - serious
+     - Outline sized so that the lane band starts at 46%, block average
+       recorded beside it.
+     - floorplan check in CI, outline record in the runs
+   * - C1
+     - An update of a window following its flush: the window still had dirty
+       rows of the old parity set, so the update was refused or relabelled
+       the flush's remaining rows.
+     - serious
+     - A flush copies and empties the latch at dispatch and labels its rows
+       from the copy.
+     - ``test=flush``, model tests, message Murphi model
+   * - C2
+     - Three engines: pass 1 fell into parity set 0 and wrote parities 3 to 5
+       over slots 3, 0 and 1.
+     - serious
+     - With three engines engine j uses slot j and the parity set is the pass.
+     - model tests at 3 engines (the delivered block has 4)
+   * - C3
+     - A core reset after the word address was written sent the committed word
+       to word 0 without an error.
+     - serious
+     - A fifth written flag for the word address; a commit without it fails.
+     - ``test=reset_core``, ``test=regs``
+   * - C4
+     - Updates of different slots of one row two cycles apart used the macro's
+       undefined read-during-write data.
+     - serious
+     - Stages 4 and 5 carry the whole row, forwarded on a window and offset
+       match whatever the slot masks.
+     - ``test=hazard``, macro model returning unknown data on a collision,
+       pipeline Murphi model
+   * - C5
+     - A read acknowledged across a core reset returned the cleared read-data
+       register.
+     - moderate
+     - The read-data register has no reset; the acknowledge carries the data
+       of the access performed.
+     - ``test=reset_core``
+   * - C6
+     - Asynchronous reset assertion gated timed handshake outputs at any point
+       in the neighbour's cycle.
+     - serious
+     - Resets asserted synchronously to their clock, with an input delay; the
+       paths through the output gates are timed.
+     - ``test=reset_core``, timing of the reset ports in sign-off

@@ -1,0 +1,260 @@
+Specification
+=============
+
+Mbandaka-LRC (top module and level ``lrc_updater``) is the stripe updater of the
+storage DPU's local reconstruction code. For every stripe offset it takes the
+new and old 16-bit slices of 16 data chunks, forms their deltas and accumulates
+two kinds of parity delta: global parities, each the GF(2^8) sum of coefficient
+times delta over all lanes with the polynomial 0x11D, and four local parities,
+each the XOR of the deltas of one lane group. Deltas are kept for two open
+stripe windows of 256 offsets, one 512-byte sector of every chunk, and leave on
+the egress stream when a window is flushed. The DPU instantiates the block
+twice, once per data pipe.
+
+The block is one flat hard macro on ASAP7 with about 48,000 standard cells and
+ten SRAM macros, closed at 1.125 GHz at the SS corner (0.63 V, 100 C) with 5%
+on-chip variation, and checked for hold at the FF corner as well. It has no
+hardened partitions. Everything visible at the ports and registers is defined
+in the interface document; this document describes how the block provides it
+and derives its main sizes and margins.
+
+Function
+--------
+
+For each beat the enabled lanes give deltas d_i = new XOR old (a masked lane
+gives zero). Global-parity engine j of pass p forms, byte by byte,
+
+    G = XOR over i of c[j][i] * d_i       (multiplication in GF(2^8), 0x11D)
+
+and adds it into global slot s of the row, and on pass 0 each local group g
+adds the XOR of the deltas of its enabled member lanes. The number of engines,
+``ENGINES``, is a parameter from 2 to 4; the delivered block uses 4. The slot
+and parity-set rule is:
+
+============ ================================ ============================
+``ENGINES``  slot of engine j in pass p       parity set of pass p
+============ ================================ ============================
+2 or 4       (``ENGINES`` * p + j) mod 4      floor(``ENGINES`` * p / 4)
+3            j, slot 3 unused                 p
+============ ================================ ============================
+
+With three engines the modular rule would put parities 3, 4 and 5 of pass 1
+into slots 3, 0 and 1 under parity set 0, over parities 0 and 1 of pass 0.
+Giving every pass of a three-engine block its own parity set avoids that, at
+the cost of one idle slot.
+
+Clocks, resets and modes
+------------------------
+
+============ ============= ====================== =================== =======================
+Clock        Port          Period                 Uncertainty         Domain
+============ ============= ====================== =================== =======================
+core clock   ``core_clk``  888.8 ps (1.1251 GHz)  27 ps setup, 8 hold everything but the
+                                                                      register port front end
+register     ``cfg_clk``   4.0 ns (250 MHz)       27 ps, 8 ps         register handshake and
+clock                                                                 its synchronizers
+scan shift   both ports    10 ns in mode          27 ps, 8 ps         every scan chain
+                           ``shift``
+============ ============= ====================== =================== =======================
+
+``core_clk`` and ``cfg_clk`` are asynchronous. Each domain has an active-low
+reset (``core_rst_n``, ``cfg_rst_n``) that the DPU asserts and releases
+synchronously to the domain's clock. The reset inputs are timed like other
+inputs: ``core_rst_n`` arrives 180 ps after ``core_clk``, from a reset flop
+beside the block, and ``cfg_rst_n`` within the register port's 1.8 ns. Each
+domain passes its reset through a two-stage synchronizer, whose output resets
+every other flip-flop of the domain synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset.
+
+The handshake outputs ``ing_tready``, ``dsc_ready`` and ``egr_tvalid`` are
+each the AND of their register and the raw ``core_rst_n``, and ``cfg_ack`` the
+AND of its register and the raw ``cfg_rst_n``. No transfer can then complete on
+the first edge at which a reset is sampled low. Because the resets are
+synchronous inputs, these outputs change only inside the clock cycle, and the
+path from the reset pin through the gate to the neighbour is timed. An
+asynchronously asserted reset would reach the gather engine and the egress
+receiver, which keep running, at any point in their cycle.
+
+There are two modes. ``func`` runs both clocks at speed with ``scan_en`` held
+at 0. ``shift`` runs both clock ports at 10 ns with ``scan_en`` held at 1.
+Scan is full scan in 16 chains; chain 15 holds the ``cfg_clk`` flip-flops alone,
+and the reset synchronizers' flip-flops are on no chain. Clock gating uses the
+kit's ICGx1 cell behind a wrapper, with ``scan_en`` on its test enable.
+
+Memories
+--------
+
+============== ======================= ===== ======= ===========================================
+Function       Macro                   Count Ports   Organisation
+============== ======================= ===== ======= ===========================================
+profile store  ``fakeram_256x128``     1     1RW     48 profiles of 5 words; words 240 to 255
+                                                     unused
+accumulator    ``fakeregfile_128x64``  8     1R1W,   one macro a (window, half, global or
+                                             bit     local); word address offset[6:0]; a
+                                             mask    row's bits 63:0 are the global slots and
+                                                     bits 127:64 the local groups
+dirty state    ``fakeram7_64x28``      1     1RW     one word a block of 8 offsets, address
+                                                     {window, offset[7:3]}: bits 7:0 dirty
+                                                     rows, 23:8 lanes, 27:24 groups
+============== ======================= ===== ======= ===========================================
+
+Each macro sits behind a wrapper with the kit's pin names. The kit ships no
+usable simulation model for ``fakeregfile_128x64`` or ``fakeram7_64x28``, and
+its ``fakeram_256x128`` model ORs writes into the array, so the project keeps
+its own models of all three, written from the macros' LEF pins and Liberty. A
+same-address read and write on one edge of ``fakeregfile_128x64`` returns an
+unknown word in the model, because the macro does not define it.
+
+All three Liberty views are typical-only, so every path into or out of a macro
+carries a 10% derate, and figures that depend on them are estimates.
+
+Operation
+---------
+
+Descriptors enter a four-entry queue and are dispatched in order. The
+dispatcher checks an update (profile number, offset range, parity set against
+its window's latch), records the error flags of a refused one and passes it to
+the update stream, where its beats are consumed without effect. A flush takes a
+copy of its window's parity-set latch, empties the latch and joins a two-entry
+flush queue. A reserved opcode is dropped.
+
+The update stream holds the open update and the next one. The profile loader
+reads the next update's five profile words into a shadow register set while
+the open one streams, skipping flushes, so that back-to-back updates of at
+least 6 beats lose no cycle. When the open update ends, the shadow set becomes
+the active set in the same cycle in which the next update's first beat enters
+stage 0.
+
+Ordering is enforced per window half (offset[7]). The two halves are separate
+macros, so a flush and an update never share a macro port.
+
+- Updates of one window follow each other with no wait; the pipeline orders
+  their rows by forwarding.
+- A flush starts on a half once no earlier update of its window has a beat
+  left to write in that half, and that half's dirty state has been written
+  back. It does not wait for updates of the other window.
+- An update beat waits only while an earlier flush of its window has not yet
+  cleared its half.
+
+A flush reads the dirty words of its half block by block, reads each dirty row
+from the half's global and local macros, sends it on egress with the label of
+the interface document, writes zero into the row and finally writes zero into
+the dirty word. Because a clean row always holds zero, the update pipeline never
+needs to read dirty state.
+
+The dirty word of the block that the update stream is in is kept in a register.
+At every block change and at the end of every update it is written back, as a
+read and a write of the dirty-state macro, through a two-entry queue whose port
+requests take priority over the flush engine's. A flush of a window waits for
+that window's entries to drain.
+
+After the core reset synchronizer releases, the block clears the eight
+accumulator macros in parallel (128 cycles) and the dirty-state macro (64
+cycles), then raises ``ing_tready`` and ``dsc_ready``.
+
+Update pipeline
+---------------
+
+Stages are counted from the ingress port register, stage 0. The stage k
+register is loaded at the k-th edge after the beat is taken.
+
+===== ===================================================================== =====================
+Stage Work                                                                  Placement
+===== ===================================================================== =====================
+0     ingress register with a two-entry skid, row address from the update's  under the lane's pins
+      offset counter, hazard check
+1     delta with lane mask; for each enabled engine, the GF(2^8) product of  lane band
+      the lane's coefficient with each delta byte; local delta steered to
+      its group; XOR of four lanes (a quad) into a 128-bit partial row;
+      accumulator read address registered
+2     XOR of the four quad rows into the row delta; read address at the     centre of the lane
+      macro pins, read latched at the end of the stage                      band, rising north
+3     merge: each written slot becomes row delta XOR the macro read data,   beside the
+      the stage 4 row or the stage 5 row                                    accumulator macros
+4     write register at the macro pins, masked write of the written slots   beside the macros
+5     the last written row, kept one cycle for forwarding                   beside the macros
+===== ===================================================================== =====================
+
+The accumulator is written at the end of stage 4, five edges after the beat is
+taken, inside the bound of seven; three stages stay in reserve for timing.
+
+A beat one cycle behind another of the same window and offset finds that beat
+in the stage 4 register, and a beat two cycles behind finds it in stage 5: its
+read and the earlier write fall on one edge, when the macro's read data is
+undefined. Stages 4 and 5 therefore carry the complete merged row, with its
+untouched slots, and the merge takes the whole row from them whenever window
+and offset match, whatever the slot masks. Beats three or more cycles behind
+read the written row. Row hazards never stall.
+
+The ingress stalls only for initialization, a beat whose half an earlier flush
+has not cleared, a full write-back queue, a profile that is not loaded, or the
+lack of an update descriptor. The stall is the enable of 16 clock gates, one on
+each lane's stage 0 bank, and the registered ``ing_tready``; the skid absorbs
+the beat that arrives in the cycle after ready falls.
+
+Register port
+-------------
+
+The request crosses into the core domain through a two-stage synchronizer; the
+address, write flag and data are held by the requester and cross as qualified
+data. The core performs the access once, loads its read-data register and
+raises its acknowledge level, which crosses back through a synchronizer to
+``cfg_ack``. The core's read-data register has no reset, so an access that the
+core performed just before a core reset is acknowledged with its own data and
+never with cleared data.
+
+Profile words are written through an indirect window: a word-address register,
+four part registers and a commit. Each of the five registers has a written
+flag, cleared by a commit and by a core reset. A commit without all five flags
+writes nothing and sets an error. A core reset between setting the address and
+the commit therefore fails the commit rather than writing the parts into word
+0. The ``RESET_SEEN`` register in the ``cfg_clk`` domain tells software that
+such a reset took place.
+
+Timing budget
+-------------
+
+At the SS corner the cycle is 888.8 ps less 27 ps of uncertainty, about 60 ps of
+clock-to-output and 25 ps of setup, and 5% of derate on the path, which leaves
+about 740 ps of logic and wire in each stage.
+
+====================== ===================================================== ============
+Path                   Content                                               Budget
+====================== ===================================================== ============
+ingress input          360 ps outside, input buffer, wire to stage 0         500 ps
+stage 1                XOR, GF(2^8) multiply (AND plane and a reduction of   about 450 ps
+                       about six XOR levels), quad XOR, local steering
+stage 2                four-input XOR and the wire from the lane band to     about 250 ps
+                       the root and on to the macros
+stage 3                macro read (218 ps, 240 ps derated), three-way row    about 420 ps
+                       select, XOR, write register
+handshake outputs      register, reset gate, wire, 360 to 450 ps outside     430 ps
+reset to outputs       180 ps outside, gate, wire across the block, 360 ps   320 ps
+                       outside
+register port          1.8 ns outside on each side of a 4 ns cycle           2.2 ns
+====================== ===================================================== ============
+
+Rate and latency
+----------------
+
+The pipeline takes one beat a cycle. The sustained full-encode workload
+alternates updates of 256 beats on the two windows with a flush after each. A
+flush of window 0 starts on half 0 as soon as the update has left that half,
+so it has finished both halves long before the next update of window 0 reaches
+them, and the ingress never waits. The goal is at least 99% of cycles with an
+accepted beat between the first and the last beat.
+
+Floorplan
+---------
+
+The floorplan, pin order and power grid are derived in the floorplan document.
+
+Verification
+------------
+
+The reference model in Python computes the egress rows of any sequence of
+descriptors and beats, at 2, 3 or 4 engines. The ordering of updates,
+forwarding, dirty-state write-back and flushes was model-checked before its RTL
+was written (see Model checking). The self-checking testbench drives the block
+through its ports only, with its own scoreboard, and one of its runs is the
+sustained workload that measures the rate and gives the activity for power.
