@@ -1,0 +1,1 @@
+SIM4 ?= poppy sim --timescale 1ns/1ps
