@@ -1,0 +1,243 @@
+module lrc_accumulator #(
+  parameter ENGINES = 4
+) (
+  input  wire                    clock,
+  input  wire                    reset_n,
+
+  // stage 1
+  input  wire                    stage1_valid,
+  input  wire                    stage1_window,
+  input  wire [7:0]              stage1_offset,
+  input  wire [1:0]              stage1_pass,
+  input  wire [3:0]              engine_mask,
+  input  wire [3:0]              group_hits,
+  input  wire                    stage1_prompt,
+  input  wire [2:0]              stage1_age,
+
+  // row delta, registered at the end of stage 2
+  input  wire [16*ENGINES-1:0]   engine_deltas,
+  input  wire [63:0]             group_deltas,
+
+  // flush engine
+  input  wire                    flush_read,
+  input  wire [1:0]              flush_read_half,
+  input  wire [6:0]              flush_read_address,
+  input  wire                    flush_write,
+  input  wire [1:0]              flush_write_half,
+  input  wire [6:0]              flush_write_address,
+  output wire [127:0]            flush_row,
+
+  // initialization
+  input  wire                    init_clear,
+  input  wire [6:0]              init_address,
+
+  output wire [3:0]              pipe_busy
+);
+
+  // stage 1 slot mask
+  wire [3:0] global_slots;
+
+  generate
+    if (ENGINES == 4) begin : gen_slots4
+      assign global_slots = engine_mask;
+    end else if (ENGINES == 3) begin : gen_slots3
+      assign global_slots = {1'b0, engine_mask[2:0]};
+    end else begin : gen_slots2
+      assign global_slots = stage1_pass[0] ? {engine_mask[1:0], 2'b00} : {2'b00, engine_mask[1:0]};
+    end
+  endgenerate
+
+  wire [3:0] local_slots = (stage1_pass == 2'd0) ? group_hits : 4'd0;
+
+  // stage 2, read address at the macro pins
+  reg       stage2_valid;
+  reg [8:0] stage2_row;
+  reg [1:0] stage2_pass;
+  reg [7:0] stage2_slots;
+  reg       stage2_prompt;
+  reg [2:0] stage2_age;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+    stage2_row <= {stage1_window, stage1_offset};
+    stage2_pass <= stage1_pass;
+    stage2_slots <= {local_slots, global_slots};
+    stage2_prompt <= stage1_prompt;
+    stage2_age <= stage1_age + 3'd1;
+  end
+
+  // stage 3
+  reg       stage3_valid;
+  reg [8:0] stage3_row;
+  reg [1:0] stage3_pass;
+  reg [7:0] stage3_slots;
+  reg       stage3_prompt;
+  reg [2:0] stage3_age;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+    stage3_row <= stage2_row;
+    stage3_pass <= stage2_pass;
+    stage3_slots <= stage2_slots;
+    stage3_prompt <= stage2_prompt;
+    stage3_age <= stage2_age + 3'd1;
+  end
+
+  // stage 4 write register and stage 5 forward register
+  reg         stage4_valid;
+  reg [8:0]   stage4_row;
+  reg [7:0]   stage4_slots;
+  reg [127:0] stage4_data;
+  reg         stage4_prompt;
+  reg [2:0]   stage4_age;
+  reg         stage5_valid;
+  reg [8:0]   stage5_row;
+  reg [127:0] stage5_data;
+
+  // macro read data by window half, local half above global
+  wire [127:0] half_read [0:3];
+
+  // row delta
+  wire [63:0] global_delta;
+
+  generate
+    if (ENGINES == 4) begin : gen_delta4
+      assign global_delta = engine_deltas;
+    end else if (ENGINES == 3) begin : gen_delta3
+      assign global_delta = {16'd0, engine_deltas};
+    end else begin : gen_delta2
+      assign global_delta = stage3_pass[0] ? {engine_deltas, 32'd0} : {32'd0, engine_deltas};
+    end
+  endgenerate
+
+  wire [127:0] row_delta = {group_deltas, global_delta};
+
+  // stage 3 merge, whole rows forwarded from stage 4 or stage 5
+  wire         from_stage4 = stage4_valid & (stage4_row == stage3_row);
+  wire         from_stage5 = stage5_valid & (stage5_row == stage3_row);
+  wire [127:0] base = from_stage4 ? stage4_data : (from_stage5 ? stage5_data : half_read[{stage3_row[8], stage3_row[7]}]);
+  wire [127:0] slot_bits;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : gen_slot
+      assign slot_bits[16*slot +: 16] = {16{stage3_slots[slot]}};
+    end
+  endgenerate
+
+  wire [127:0] merged = base ^ (row_delta & slot_bits);
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
+    end
+    stage4_row <= stage3_row;
+    stage4_slots <= stage3_slots;
+    stage4_data <= merged;
+    stage4_prompt <= stage3_prompt;
+    stage4_age <= stage3_age + 3'd1;
+    stage5_row <= stage4_row;
+    stage5_data <= stage4_data;
+  end
+
+  wire [127:0] write_mask;
+
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : gen_write_slot
+      assign write_mask[16*slot +: 16] = {16{stage4_slots[slot]}};
+    end
+  endgenerate
+
+  // macro pins, eight macros as {window, half, global or local}
+  reg [1:0] flush_half_read;
+
+  always @(posedge clock) begin
+    flush_half_read <= flush_read_half;
+  end
+
+  assign flush_row = half_read[flush_half_read];
+
+  wire [6:0]  zero_address = init_clear ? init_address : flush_write_address;
+
+  genvar window;
+  genvar half;
+  generate
+    for (window = 0; window < 2; window = window + 1) begin : gen_window
+      for (half = 0; half < 2; half = half + 1) begin : gen_half
+        localparam [1:0] HERE = 2*window + half;
+
+        wire update_read = stage2_valid & (stage2_row[8:7] == HERE);
+        wire flush_reads_here = flush_read & (flush_read_half == HERE);
+        wire update_write = stage4_valid & (stage4_row[8:7] == HERE);
+        wire zero_here = init_clear | (flush_write & (flush_write_half == HERE));
+        wire [6:0] read_address = flush_reads_here ? flush_read_address : stage2_row[6:0];
+        wire [6:0] write_address = zero_here ? zero_address : stage4_row[6:0];
+        wire [127:0] write_data = zero_here ? 128'd0 : stage4_data;
+        wire [127:0] mask = zero_here ? {128{1'b1}} : write_mask;
+        wire global_enable = zero_here | (update_write & (stage4_slots[3:0] != 4'd0));
+        wire local_enable = zero_here | (update_write & (stage4_slots[7:4] != 4'd0));
+
+        lrc_acc_ram u_global (
+          .clock         (clock),
+          .read_enable   (update_read | flush_reads_here),
+          .read_address  (read_address),
+          .read_data     (half_read[HERE][63:0]),
+          .write_enable  (global_enable),
+          .write_address (write_address),
+          .write_data    (write_data[63:0]),
+          .write_mask    (mask[63:0])
+        );
+
+        lrc_acc_ram u_local (
+          .clock         (clock),
+          .read_enable   (update_read | flush_reads_here),
+          .read_address  (read_address),
+          .read_data     (half_read[HERE][127:64]),
+          .write_enable  (local_enable),
+          .write_address (write_address),
+          .write_data    (write_data[127:64]),
+          .write_mask    (mask[127:64])
+        );
+      end
+    end
+  endgenerate
+
+  genvar busy_half;
+  generate
+    for (busy_half = 0; busy_half < 4; busy_half = busy_half + 1) begin : gen_busy
+      assign pipe_busy[busy_half] = (stage2_valid & (stage2_row[8:7] == busy_half)) | (stage3_valid & (stage3_row[8:7] == busy_half)) | (stage4_valid & (stage4_row[8:7] == busy_half));
+    end
+  endgenerate
+
+  // read taken on the same edge as a write of the same row
+  reg stage3_collided;
+
+  always @(posedge clock) begin
+    stage3_collided <= stage2_valid & stage4_valid & (stage2_row == stage4_row);
+  end
+
+  // pipeline checks: an undefined read is never merged, an uncontended beat is written
+  // 5 cycles after its ingress register (bound 7), and a half being flushed is never read
+  // or written by the pipeline
+  always @(posedge clock) begin
+    if (reset_n) begin
+      assert (!(stage3_valid && stage3_collided && !from_stage4 && !from_stage5));
+      assert (!(stage4_valid && stage4_prompt && (stage4_age != 3'd4)));
+      assert (!(flush_write && stage4_valid && (flush_write_half == stage4_row[8:7])));
+      assert (!(flush_write && stage2_valid && (flush_write_half == stage2_row[8:7])));
+    end
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+module lrc_dirty_ram (
+  input  wire        clock,
+  input  wire        enable,
+  input  wire        write_enable,
+  input  wire [5:0]  address,
+  input  wire [27:0] write_data,
+  output wire [27:0] read_data
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,19 @@
+module lrc_profile_ram (
+  input  wire         clock,
+  input  wire         enable,
+  input  wire         write_enable,
+  input  wire [7:0]   address,
+  input  wire [127:0] write_data,
+  output wire [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
