@@ -1,0 +1,38 @@
+VERIFY_DIR := $(BUILD)/verify
+
+# newest stitched netlist, routed once the backend has written it
+SCAN_NETLIST ?= $(or $(wildcard $(BUILD)/backend/final.v),$(BUILD)/layout/$(TOP)_placed.v)
+SCAN_CHAINS ?= $(BUILD)/layout/scan_chains.txt
+VT_DESIGN ?= $(or $(firstword $(wildcard $(BUILD)/backend/final.def $(BUILD)/layout/4_placed.def)),$(BUILD)/synth/$(TOP).v)
+VT_LIMIT_PCT := 25
+RESET_X_SOURCES ?= -f rtl/files.f $(wildcard tb/models/*.v)
+
+.PHONY: verify scan-shift reset-x vt-mix verify-cases
+
+verify: scan-shift reset-x vt-mix
+
+scan-shift:
+	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(VERIFY_DIR)/scan_shift
+
+reset-x:
+	SIM="$(SIM4)" scripts/reset_x.sh $(VERIFY_DIR)/reset_x $(RESET_X_SOURCES)
+
+vt-mix:
+	@mkdir -p $(VERIFY_DIR)
+	python3 scripts/vt_mix.py $(VT_DESIGN) --limit $(VT_LIMIT_PCT) --report $(VERIFY_DIR)/vt_mix.rpt
+
+# each check must reject its bad input with exit 1, not pass and not fail to run
+verify-cases:
+	@mkdir -p $(VERIFY_DIR)/cases
+	@failed=0; \
+	sed -f tests/cases/scan_chain_short.sed $(SCAN_CHAINS) > $(VERIFY_DIR)/cases/scan_chains.txt; \
+	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(VERIFY_DIR)/cases/scan_chains.txt \
+	  --out $(VERIFY_DIR)/cases/scan_shift > $(VERIFY_DIR)/cases/scan_shift.log 2>&1; \
+	status=$$?; echo "scan_chain_short: exit $$status"; [ $$status -eq 1 ] || failed=1; \
+	SIM="$(SIM4)" scripts/reset_x.sh $(VERIFY_DIR)/cases/reset_x tests/cases/reset_x_unreset_ready.v \
+	  > $(VERIFY_DIR)/cases/reset_x.log 2>&1; \
+	status=$$?; echo "reset_x_unreset_ready: exit $$status"; [ $$status -eq 1 ] || failed=1; \
+	python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v --limit $(VT_LIMIT_PCT) \
+	  > $(VERIFY_DIR)/cases/vt_mix.log 2>&1; \
+	status=$$?; echo "vt_mix_slvt_heavy: exit $$status"; [ $$status -eq 1 ] || failed=1; \
+	test $$failed -eq 0
