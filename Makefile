@@ -21,6 +21,9 @@ help:
 -include mk/bench.mk
 -include mk/synth.mk
 -include mk/layout.mk
+-include mk/backend.mk
+-include mk/verify.mk
+-include tools/backend.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -f rtl/files.f tb/models/*.v --top-module $(TOP)

@@ -28,6 +28,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# the core reset is asserted and released synchronously, from a reset flop beside the block
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.18]
+
 # register port crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -65,26 +71,26 @@ workload = "test=workload"
 mode = "func"
 # the DPU's bumps, one feed point a rail on a 40 um pitch, VSS offset by half a pitch
 sources.VDD = [
-  ["M9", 2.000, 12.000],
-  ["M9", 2.000, 52.000],
-  ["M9", 2.000, 92.000],
-  ["M9", 42.000, 12.000],
-  ["M9", 42.000, 52.000],
-  ["M9", 42.000, 92.000],
-  ["M9", 82.000, 12.000],
-  ["M9", 82.000, 52.000],
-  ["M9", 82.000, 92.000],
-  ["M9", 122.000, 12.000],
-  ["M9", 122.000, 52.000],
-  ["M9", 122.000, 92.000],
+  ["M9", 10.000, 12.000],
+  ["M9", 10.000, 52.000],
+  ["M9", 10.000, 92.000],
+  ["M9", 50.000, 12.000],
+  ["M9", 50.000, 52.000],
+  ["M9", 50.000, 92.000],
+  ["M9", 90.000, 12.000],
+  ["M9", 90.000, 52.000],
+  ["M9", 90.000, 92.000],
+  ["M9", 130.000, 12.000],
+  ["M9", 130.000, 52.000],
+  ["M9", 130.000, 92.000],
 ]
 sources.VSS = [
-  ["M9", 22.000, 32.000],
-  ["M9", 22.000, 72.000],
-  ["M9", 62.000, 32.000],
-  ["M9", 62.000, 72.000],
-  ["M9", 102.000, 32.000],
-  ["M9", 102.000, 72.000],
-  ["M9", 142.000, 32.000],
-  ["M9", 142.000, 72.000],
+  ["M9", 30.000, 32.000],
+  ["M9", 30.000, 72.000],
+  ["M9", 70.000, 32.000],
+  ["M9", 70.000, 72.000],
+  ["M9", 110.000, 32.000],
+  ["M9", 110.000, 72.000],
+  ["M9", 150.000, 32.000],
+  ["M9", 150.000, 72.000],
 ]

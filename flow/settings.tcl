@@ -1,0 +1,100 @@
+# design
+set design lrc_updater
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set layout_dir build/layout
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir $::env(LAYOUT_DIR)
+}
+set netlist build/synth/lrc_updater.v
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+  set netlist $::env(LAYOUT_NETLIST)
+}
+set sdc_file constraints/lrc_updater.sdc
+if {[info exists ::env(LAYOUT_SDC)]} {
+  set sdc_file $::env(LAYOUT_SDC)
+}
+set thread_count 6
+
+# libraries
+set vt_tags {L SL R}
+set vt_names {LVT SLVT RVT}
+set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram7_64x28}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+set slow_libs {}
+foreach vt $vt_names {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]]
+  }
+}
+set rc_file $platform_dir/setRC.tcl
+set tracks_file $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# floorplan
+set site asap7sc7p5t
+set core_margin 1.08
+set core_width 161.892
+set core_height 98.28
+set macro_grid_x 0.054
+set macro_grid_y 2.16
+set macro_halo 1.0
+set channel_width 8.0
+set lane_band_fraction 0.70
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# macro instances by name
+set accumulator_pattern {u_accumulator/*}
+set profile_pattern {*/u_profile_store/*}
+set dirty_pattern {*/u_dirty_state/*}
+
+# lane band contents by instance name
+set lane_band_patterns {gen_lane* gen_engine* u_local/*}
+set lane_band_target 46.0
+set lane_band_tolerance 2.0
+
+# pins
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_depth 0.24
+set pin_width 0.024
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 2.7 0.3}
+set m6_strap {0.288 0.096 2.7 0.513}
+set mesh_width 2.0
+set mesh_pitch 8.0
+set m7_width 0.288
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch {0.114 0.114}
+set bump_pitch 40.0
+set vdd_bump_origin {10.0 12.0}
+
+# placement
+set place_density 0.62
+set setup_margin 0.0
+
+# scan
+set scan_master SDFHx1
+set scan_chain_count 16
+set scan_cfg_chain 15
+set core_clock_port core_clk
+set cfg_clock_port cfg_clk
+set reset_sync_patterns {*reset_sync/stage_one* *reset_sync/stage_two*}
+set sync_first_patterns {*_sync/meta*}

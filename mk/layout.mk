@@ -1,0 +1,58 @@
+LAYOUT_OUT := $(BUILD)/layout
+LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
+CHECK_CASES := $(wildcard tests/cases/*.tcl)
+
+.PHONY: floorplan place picture ir-estimate check-floorplan check-floorplan-cases
+
+floorplan: $(LAYOUT_OUT)/3_pdn.odb
+place: $(LAYOUT_OUT)/4_placed.odb
+picture: runs/layout.png
+
+$(LAYOUT_OUT)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/settings.tcl
+	mkdir -p $(LAYOUT_OUT)
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_OUT)/2_scan_swap.odb: $(LAYOUT_OUT)/1_floorplan.odb flow/scan_swap.tcl flow/settings.tcl
+	$(call layout_stage,scan_swap)
+
+$(LAYOUT_OUT)/3_pdn.odb: $(LAYOUT_OUT)/2_scan_swap.odb flow/pdn.tcl flow/settings.tcl
+	$(call layout_stage,pdn)
+
+$(LAYOUT_OUT)/4_1_global.odb: $(LAYOUT_OUT)/3_pdn.odb flow/place.tcl $(LAYOUT_SCRIPTS)
+	$(call layout_stage,place)
+
+$(LAYOUT_OUT)/4_2_stitched.odb: $(LAYOUT_OUT)/4_1_global.odb flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+	$(call layout_stage,scan_stitch)
+
+$(LAYOUT_OUT)/4_placed.odb: $(LAYOUT_OUT)/4_2_stitched.odb flow/resize.tcl $(LAYOUT_SCRIPTS)
+	$(call layout_stage,resize)
+	grep -h '^place:' $(LAYOUT_OUT)/resize.log
+
+runs/layout.png: $(LAYOUT_OUT)/4_placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_OUT)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_OUT)/picture.log; exit 1; }
+	cp $(LAYOUT_OUT)/layout.png $@
+
+# static drop of the grid at a uniform activity (ACTIVITY, default 0.2)
+ir-estimate: $(LAYOUT_OUT)/4_placed.odb flow/ir_estimate.tcl
+	$(call layout_stage,ir_estimate)
+	grep -h -E 'Net  |Total power|Percentage drop' $(LAYOUT_OUT)/ir_estimate.log
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(LAYOUT_OUT)/4_placed.odb
+	openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|utilization|scan|check_floorplan|Error)' $(LAYOUT_OUT)/check_floorplan.log; \
+	  exit $$status
+
+# each case must make the check fail
+check-floorplan-cases: $(LAYOUT_OUT)/4_placed.odb
+	@passed=0; failed=0; \
+	for case in $(CHECK_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  if CHECK_CASE=$$case openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/case_$$name.log 2>&1; then \
+	    echo "missed: $$name"; failed=$$((failed + 1)); \
+	  else \
+	    echo "caught: $$name: $$(grep -m1 '^FAIL' $(LAYOUT_OUT)/case_$$name.log)"; passed=$$((passed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
