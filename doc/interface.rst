@@ -210,22 +210,25 @@ edge at which the ingress register takes it, well within the bound of 7.
 Egress rows
 -----------
 
-=========== ========== =================================================
-Bits        Field      Meaning
-=========== ========== =================================================
-tdata 63:0  global     slot s at bits 16s+15:16s
-tdata 127:64 local     group g at bits 64+16g+15:64+16g
-tuser 7:0   offset     offset of the row
-tuser 8     window     window flushed
-tuser 10:9  set        parity set of the window, as copied by the flush
-tuser 11    empty      1 on the single beat of a flush of a clean window
-tuser 27:12 lanes      lanes that contributed to the row's block of 8
-                       offsets since its last flush
-tuser 31:28 groups     local groups that contributed to that block
-=========== ========== =================================================
+============ ========== =================================================
+Bits         Field      Meaning
+============ ========== =================================================
+tdata 63:0   global     slot s at bits 16s+15:16s
+tdata 127:64 local      group g at bits 64+16g+15:64+16g
+tuser 7:0    offset     offset of the row
+tuser 8      window     window flushed
+tuser 10:9   set        parity set of the window, as copied by the flush
+tuser 11     empty      1 on the single beat of a flush of a clean window
+tuser 27:12  lanes      lanes that contributed to the row's block of 8
+                        offsets since its last flush
+tuser 31:28  groups     local groups that contributed to that block
+============ ========== =================================================
 
-On the empty beat, offset, lanes and groups are zero. A lane contributes to a
-block when an accepted update beat in that block has the lane's mask bit set.
+On the empty beat, offset, lanes, groups and set are zero; a window with an
+empty parity-set latch has no dirty row. ``egr_tlast`` is low whenever
+``egr_tvalid`` is low.
+
+A lane contributes to a block when an accepted update beat in that block has the lane's mask bit set.
 A group contributes on pass 0 when an enabled member lane of it is in such a
 beat.
 
@@ -254,20 +257,23 @@ The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_req``. ``cfg_ack`` falls after ``cfg_req`` falls, and a new request may
 start once ``cfg_ack`` is low. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 
-Addresses not in the table read as zero and ignore writes. Bits not named read
+Addresses not in the table read as zero and ignore writes. The counters
+take an event one cycle after it happens. Bits not named read
 as zero. W1C bits clear when written with 1.
 
 ======= =============== ====== =========================================================
 Address Name            Access Content
 ======= =============== ====== =========================================================
 0x00    ``ID``          RO     0x4C524300 + ``ENGINES``
-0x01    ``STATUS``      RO     bit 0 initialized, bit 1 an update is open, bit 2 a flush
-                               is running, bit 3 descriptor queue empty
+0x01    ``STATUS``      RO     bit 0 initialized, bit 1 an update owns the next ingress
+                               beat, bit 2 a flush is running, bit 3 descriptor queue
+                               empty
 0x02    ``ERROR``       W1C    bit 0 ``profile``, bit 1 ``range``, bit 2 ``opcode``,
                                bit 3 ``parity_set``, bit 4 ``tlast``, bit 5 ``commit``
 0x03    ``RESET_SEEN``  W1C    bit 0 is set while the core domain is in reset and stays
                                set until written with 1 (``cfg_clk`` domain)
-0x04    ``BEATS``       RO     ingress beats accepted, wrapping
+0x04    ``BEATS``       RO     ingress beats accepted, those of refused updates
+                               included, wrapping
 0x05    ``ROWS``        RO     egress beats sent, wrapping
 0x06    ``STALLS``      RO     cycles with ``ing_tvalid`` high and ``ing_tready`` low
                                after initialization, wrapping
@@ -312,8 +318,8 @@ While ``core_rst_n`` is low, and until initialization has ended:
 
 After ``core_rst_n`` rises, the block clears the accumulators and the dirty
 state in 128 cycles, then raises ``dsc_ready`` and ``ing_tready`` and sets
-``STATUS.initialized``. A register request pending across a core reset is
-performed after the clear.
+``STATUS.initialized``, at most 160 cycles after the rising edge. A register
+request pending across a core reset is performed after the clear.
 
 ``cfg_ack`` stays low while ``cfg_rst_n`` is low. A core reset that is asserted
 after the core performed an access can still let that access be acknowledged,
@@ -321,10 +327,13 @@ with the read data that it produced before the reset; the core keeps its read
 data register through a core reset for that reason. No other access is
 acknowledged until the core has initialized. ``RESET_SEEN`` records every core
 reset for software, which then rewrites ``PROF_ADDR`` and the parts of an
-interrupted profile word.
+interrupted profile word. A commit that the core performed before the reset
+and that the requester repeats afterwards fails with ``ERROR.commit``, since
+the reset cleared the written flags; software reads the word back to see
+whether the first one took effect.
 
 A ``cfg_clk`` reset alone returns the register port to idle with ``cfg_ack``
-low. An access that the core domain has already performed stays performed.
+low and sets ``RESET_SEEN``. An access that the core domain has already performed stays performed.
 The requester, reset with the port, starts again.
 
 Scan
