@@ -22,9 +22,6 @@ module lrc_accumulator #(
   input  wire                    flush_read,
   input  wire [1:0]              flush_read_half,
   input  wire [6:0]              flush_read_address,
-  input  wire                    flush_write,
-  input  wire [1:0]              flush_write_half,
-  input  wire [6:0]              flush_write_address,
   output wire [127:0]            flush_row,
 
   // initialization
@@ -94,7 +91,6 @@ module lrc_accumulator #(
   // stage 4 write register and stage 5 forward register
   reg         stage4_valid;
   reg [8:0]   stage4_row;
-  reg [7:0]   stage4_slots;
   reg [127:0] stage4_data;
   reg         stage4_prompt;
   reg [2:0]   stage4_age;
@@ -144,21 +140,12 @@ module lrc_accumulator #(
       stage5_valid <= stage4_valid;
     end
     stage4_row <= stage3_row;
-    stage4_slots <= stage3_slots;
     stage4_data <= merged;
     stage4_prompt <= stage3_prompt;
     stage4_age <= stage3_age + 3'd1;
     stage5_row <= stage4_row;
     stage5_data <= stage4_data;
   end
-
-  wire [127:0] write_mask;
-
-  generate
-    for (slot = 0; slot < 8; slot = slot + 1) begin : gen_write_slot
-      assign write_mask[16*slot +: 16] = {16{stage4_slots[slot]}};
-    end
-  endgenerate
 
   // macro pins, eight macros as {window, half, global or local}
   reg [1:0] flush_half_read;
@@ -169,10 +156,13 @@ module lrc_accumulator #(
 
   assign flush_row = half_read[flush_half_read];
 
-  wire [6:0]  zero_address = init_clear ? init_address : flush_write_address;
+  // a flush zeroes each row one cycle after reading it
+  wire [6:0] zero_address = init_clear ? init_address : flush_read_address;
+  wire [3:0] zero_pending;
 
   genvar window;
   genvar half;
+  genvar part;
   generate
     for (window = 0; window < 2; window = window + 1) begin : gen_window
       for (half = 0; half < 2; half = half + 1) begin : gen_half
@@ -180,46 +170,61 @@ module lrc_accumulator #(
 
         wire update_read = stage2_valid & (stage2_row[8:7] == HERE);
         wire flush_reads_here = flush_read & (flush_read_half == HERE);
-        wire update_write = stage4_valid & (stage4_row[8:7] == HERE);
-        wire zero_here = init_clear | (flush_write & (flush_write_half == HERE));
         wire [6:0] read_address = flush_reads_here ? flush_read_address : stage2_row[6:0];
-        wire [6:0] write_address = zero_here ? zero_address : stage4_row[6:0];
-        wire [127:0] write_data = zero_here ? 128'd0 : stage4_data;
-        wire [127:0] mask = zero_here ? {128{1'b1}} : write_mask;
-        wire global_enable = zero_here | (update_write & (stage4_slots[3:0] != 4'd0));
-        wire local_enable = zero_here | (update_write & (stage4_slots[7:4] != 4'd0));
+        wire update_next = stage3_valid & (stage3_row[8:7] == HERE);
+        wire zero_next = init_clear | flush_reads_here;
 
-        lrc_acc_ram u_global (
-          .clock         (clock),
-          .read_enable   (update_read | flush_reads_here),
-          .read_address  (read_address),
-          .read_data     (half_read[HERE][63:0]),
-          .write_enable  (global_enable),
-          .write_address (write_address),
-          .write_data    (write_data[63:0]),
-          .write_mask    (mask[63:0])
-        );
+        // write controls are registered beside each macro, so that the clear and the
+        // flush reach the macro pins from a local flop and not through a wide fanout
+        for (part = 0; part < 2; part = part + 1) begin : gen_part
+          wire [3:0] slots_next = stage3_slots[4*part +: 4];
+          reg        write_enable;
+          reg        write_zero;
+          reg [6:0]  write_address;
+          reg [3:0]  write_slots;
+          wire [63:0] write_mask;
+          wire [63:0] write_data = write_zero ? 64'd0 : stage4_data[64*part +: 64];
 
-        lrc_acc_ram u_local (
-          .clock         (clock),
-          .read_enable   (update_read | flush_reads_here),
-          .read_address  (read_address),
-          .read_data     (half_read[HERE][127:64]),
-          .write_enable  (local_enable),
-          .write_address (write_address),
-          .write_data    (write_data[127:64]),
-          .write_mask    (mask[127:64])
-        );
+          always @(posedge clock) begin
+            write_enable <= zero_next | (update_next & (slots_next != 4'd0));
+            write_zero <= zero_next;
+            write_address <= zero_next ? zero_address : stage3_row[6:0];
+            write_slots <= zero_next ? 4'hF : slots_next;
+          end
+
+          for (slot = 0; slot < 4; slot = slot + 1) begin : gen_mask
+            assign write_mask[16*slot +: 16] = {16{write_slots[slot]}};
+          end
+
+          lrc_acc_ram u_ram (
+            .clock         (clock),
+            .read_enable   (update_read | flush_reads_here),
+            .read_address  (read_address),
+            .read_data     (half_read[HERE][64*part +: 64]),
+            .write_enable  (write_enable),
+            .write_address (write_address),
+            .write_data    (write_data),
+            .write_mask    (write_mask)
+          );
+        end
+
+        assign zero_pending[HERE] = gen_part[0].write_zero;
       end
     end
   endgenerate
 
-  genvar busy_half;
-  generate
-    for (busy_half = 0; busy_half < 4; busy_half = busy_half + 1) begin : gen_busy
-      assign pipe_busy[busy_half] = (stage2_valid & (stage2_row[8:7] == busy_half)) | (stage3_valid & (stage3_row[8:7] == busy_half)) | (stage4_valid & (stage4_row[8:7] == busy_half));
+  // halves with a beat in stages 2 to 4, registered from the stages one step earlier
+  reg [3:0] pipe_halves;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      pipe_halves <= 4'd0;
+    end else begin
+      pipe_halves <= ({4{stage1_valid}} & (4'd1 << {stage1_window, stage1_offset[7]})) | ({4{stage2_valid}} & (4'd1 << stage2_row[8:7])) | ({4{stage3_valid}} & (4'd1 << stage3_row[8:7]));
     end
-  endgenerate
+  end
+
+  assign pipe_busy = pipe_halves;
 
   // read taken on the same edge as a write of the same row
   reg stage3_collided;
@@ -235,8 +240,8 @@ module lrc_accumulator #(
     if (reset_n) begin
       assert (!(stage3_valid && stage3_collided && !from_stage4 && !from_stage5));
       assert (!(stage4_valid && stage4_prompt && (stage4_age != 3'd4)));
-      assert (!(flush_write && stage4_valid && (flush_write_half == stage4_row[8:7])));
-      assert (!(flush_write && stage2_valid && (flush_write_half == stage2_row[8:7])));
+      assert (!(stage4_valid && zero_pending[stage4_row[8:7]]));
+      assert (!(stage2_valid && zero_pending[stage2_row[8:7]]));
     end
   end
 

@@ -49,9 +49,9 @@ module lrc_cfg_regs #(
 
   // registers
   reg [5:0]  errors;
-  reg [31:0] beats;
-  reg [31:0] rows;
-  reg [31:0] stalls;
+  wire [31:0] beats;
+  wire [31:0] rows;
+  wire [31:0] stalls;
   reg [7:0]  profile_address;
   reg [31:0] part [0:3];
   reg [4:0]  written;
@@ -168,21 +168,44 @@ module lrc_cfg_regs #(
     end
   end
 
-  always @(posedge clock) begin
-    if (!reset_n) begin
-      beats <= 32'd0;
-      rows <= 32'd0;
-      stalls <= 32'd0;
-    end else if (clear_counters) begin
-      beats <= 32'd0;
-      rows <= 32'd0;
-      stalls <= 32'd0;
-    end else begin
-      beats <= beats + {31'd0, beat_event};
-      rows <= rows + {31'd0, row_event};
-      stalls <= stalls + {31'd0, stall_event};
+  // a flag per counter byte records that the byte is all ones, so that the carry
+  // into a byte is a short AND and not a chain through every lower bit
+  wire [2:0] events = {stall_event, row_event, beat_event};
+
+  genvar which;
+  generate
+    for (which = 0; which < 3; which = which + 1) begin : gen_counter
+      reg  [31:0] counter;
+      reg  [2:0]  full;
+      wire [3:0]  carry;
+      wire [31:0] counter_next;
+
+      assign carry[0] = events[which];
+      assign carry[1] = events[which] & full[0];
+      assign carry[2] = events[which] & full[0] & full[1];
+      assign carry[3] = events[which] & full[0] & full[1] & full[2];
+      assign counter_next[7:0] = counter[7:0] + {7'd0, carry[0]};
+      assign counter_next[15:8] = counter[15:8] + {7'd0, carry[1]};
+      assign counter_next[23:16] = counter[23:16] + {7'd0, carry[2]};
+      assign counter_next[31:24] = counter[31:24] + {7'd0, carry[3]};
+
+      always @(posedge clock) begin
+        if (!reset_n || clear_counters) begin
+          counter <= 32'd0;
+          full <= 3'd0;
+        end else begin
+          counter <= counter_next;
+          full[0] <= &counter_next[7:0];
+          full[1] <= &counter_next[15:8];
+          full[2] <= &counter_next[23:16];
+        end
+      end
     end
-  end
+  endgenerate
+
+  assign beats = gen_counter[0].counter;
+  assign rows = gen_counter[1].counter;
+  assign stalls = gen_counter[2].counter;
 
   // read data, kept through a core reset so that a performed access can still be acknowledged
   reg [31:0] register_value;

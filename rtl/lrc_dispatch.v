@@ -26,7 +26,7 @@ module lrc_dispatch #(
   output wire        cur_last_half,
 
   output wire        load_request,
-  output wire [5:0]  load_profile,
+  output wire [7:0]  load_base,
   output wire        load_set,
   output wire [1:0]  load_generation,
   input  wire        load_take,
@@ -46,7 +46,7 @@ module lrc_dispatch #(
 );
 
   localparam DEPTH = 4;
-  localparam ENTRY_WIDTH = 34;
+  localparam ENTRY_WIDTH = 36;
 
   // update queue entry fields
   localparam F_ACCEPTED = 0;
@@ -57,9 +57,9 @@ module lrc_dispatch #(
   localparam F_FCOUNT = 20;
   localparam F_SET = 23;
   localparam F_GEN = 24;
-  localparam F_PROFILE = 26;
-  localparam F_LAST_HALF = 32;
-  localparam F_LOAD_STARTED = 33;
+  localparam F_BASE = 26;
+  localparam F_LAST_HALF = 34;
+  localparam F_LOAD_STARTED = 35;
 
   // descriptor queue
   reg [26:0] descriptor [0:DEPTH-1];
@@ -81,7 +81,6 @@ module lrc_dispatch #(
   reg [ENTRY_WIDTH-1:0] current;
   reg                   current_valid;
   reg [ENTRY_WIDTH-1:0] pending [0:1];
-  reg                   pending_read;
   reg [1:0]             pending_count;
 
   // window state
@@ -118,13 +117,13 @@ module lrc_dispatch #(
   assign new_entry[F_FCOUNT +: 3] = flushes_dispatched[head_window];
   assign new_entry[F_SET] = next_set;
   assign new_entry[F_GEN +: 2] = next_generation;
-  assign new_entry[F_PROFILE +: 6] = head_profile;
+  assign new_entry[F_BASE +: 8] = {head_profile, 2'b00} + {2'b00, head_profile};
   assign new_entry[F_LAST_HALF] = end_sum[7];
   assign new_entry[F_LOAD_STARTED] = 1'b0;
 
   // the updates in order: current, then the pending ones
-  wire [ENTRY_WIDTH-1:0] first_pending = pending[pending_read];
-  wire [ENTRY_WIDTH-1:0] second_pending = pending[!pending_read];
+  wire [ENTRY_WIDTH-1:0] first_pending = pending[0];
+  wire [ENTRY_WIDTH-1:0] second_pending = pending[1];
   wire                   first_present = (pending_count != 2'd0);
   wire                   second_present = (pending_count == 2'd2);
   wire                   cur_done = advance & (current[F_LEFT +: 8] == 8'd0);
@@ -167,7 +166,7 @@ module lrc_dispatch #(
   wire mark_load = load_request & load_take;
 
   assign load_request = request_found & !set_busy;
-  assign load_profile = requested[F_PROFILE +: 6];
+  assign load_base = requested[F_BASE +: 8];
   assign load_set = requested[F_SET];
   assign load_generation = requested[F_GEN +: 2];
 
@@ -204,30 +203,30 @@ module lrc_dispatch #(
     current <= current_next;
   end
 
-  // pending updates
-  wire pending_write = pending_read ^ pending_count[0];
+  // pending updates, oldest in entry 0
+  wire [1:0] pending_after_move = pending_count - {1'b0, move_up};
+  wire       mark_second = mark_load & (request_slot == 2'd2);
 
   always @(posedge clock) begin
     if (!reset_n) begin
-      pending_read <= 1'b0;
       pending_count <= 2'd0;
     end else begin
-      if (move_up) begin
-        pending_read <= !pending_read;
-      end
-      pending_count <= pending_count + {1'b0, take_update} - {1'b0, move_up};
+      pending_count <= pending_after_move + {1'b0, take_update};
     end
   end
 
   always @(posedge clock) begin
-    if (mark_load && (request_slot == 2'd1) && !move_up) begin
-      pending[pending_read][F_LOAD_STARTED] <= 1'b1;
+    if (move_up) begin
+      pending[0] <= second_pending;
+      pending[0][F_LOAD_STARTED] <= second_pending[F_LOAD_STARTED] | mark_second;
+    end else if (mark_load && (request_slot == 2'd1)) begin
+      pending[0][F_LOAD_STARTED] <= 1'b1;
     end
-    if (mark_load && (request_slot == 2'd2)) begin
-      pending[!pending_read][F_LOAD_STARTED] <= 1'b1;
+    if (mark_second) begin
+      pending[1][F_LOAD_STARTED] <= 1'b1;
     end
     if (take_update) begin
-      pending[pending_write] <= new_entry;
+      pending[pending_after_move[0]] <= new_entry;
     end
   end
 
@@ -252,8 +251,10 @@ module lrc_dispatch #(
     end
   end
 
+  // the free slot takes the port's data on every cycle, so that dsc_valid reaches
+  // only the pointer, the count and the ready flop
   always @(posedge clock) begin
-    if (push) begin
+    if (count != DEPTH) begin
       descriptor[write_pointer] <= dsc_data[26:0];
     end
   end

@@ -1,6 +1,4 @@
-module lrc_egress_fifo #(
-  parameter DEPTH = 5
-) (
+module lrc_egress_fifo (
   input  wire         clock,
   input  wire         reset_n,
   input  wire         push,
@@ -16,40 +14,97 @@ module lrc_egress_fifo #(
   output wire         pop
 );
 
-  // entry 0 is the port register, later entries move down on every pop
-  reg [160:0] entry [0:DEPTH-1];
-  reg [2:0]   count;
-  reg         occupied;
+  // port register, refilled from a ring of four entries that never shifts
+  wire [159:0] port_entry;
+  reg          port_last;
+  reg          occupied;
+  reg [160:0] store [0:3];
+  reg [1:0]   read_pointer;
+  reg [1:0]   write_pointer;
+  reg [2:0]   stored;
 
-  wire [2:0]  count_after_pop = count - {2'd0, pop};
   wire [160:0] incoming = {push_last, push_user, push_data};
-  integer     index;
+  wire         store_empty = (stored == 3'd0);
+  wire [160:0] refill = store_empty ? incoming : store[read_pointer];
+  wire         refill_valid = !store_empty | push;
+
+  // egr_tready only picks between values formed from flops
+  wire take = !occupied | egr_tready;
 
   assign pop = egr_tvalid & egr_tready;
 
+  wire bypass = take & store_empty;
+  wire store_push = push & !bypass;
+  wire store_pop = take & !store_empty;
+
   always @(posedge clock) begin
     if (!reset_n) begin
-      count <= 3'd0;
       occupied <= 1'b0;
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      stored <= 3'd0;
     end else begin
-      count <= count_after_pop + {2'd0, push};
-      occupied <= (count_after_pop != 3'd0) | push;
+      if (take) begin
+        occupied <= refill_valid;
+      end
+      if (store_pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (store_push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      stored <= stored + {2'd0, store_push} - {2'd0, store_pop};
     end
   end
 
-  always @(posedge clock) begin
-    for (index = 0; index < DEPTH; index = index + 1) begin
-      if (push && (count_after_pop == index[2:0])) begin
-        entry[index] <= incoming;
-      end else if (pop && (index < DEPTH - 1)) begin
-        entry[index] <= entry[index + 1];
+  // the port register is split into eight slices, each with its own copy of the
+  // occupied flag, so that egr_tready drives eight gates and not 160 mux selects;
+  // an empty refill is loaded too, because egr_tvalid falls with it
+  genvar slice;
+  generate
+    for (slice = 0; slice < 8; slice = slice + 1) begin : gen_slice
+      reg        occupied_copy;
+      reg [19:0] data;
+
+      wire take_here = !occupied_copy | egr_tready;
+
+      always @(posedge clock) begin
+        if (!reset_n) begin
+          occupied_copy <= 1'b0;
+        end else if (take_here) begin
+          occupied_copy <= refill_valid;
+        end
       end
+
+      always @(posedge clock) begin
+        if (take_here) begin
+          data <= refill[20*slice +: 20];
+        end
+      end
+
+      assign port_entry[20*slice +: 20] = data;
+    end
+  endgenerate
+
+  // egr_tlast is reset so that no control output is unknown after a reset
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      port_last <= 1'b0;
+    end else if (take) begin
+      port_last <= refill_valid & refill[160];
+    end
+  end
+
+  // a push always lands in the free slot; it counts only when the port register does not take it
+  always @(posedge clock) begin
+    if (push) begin
+      store[write_pointer] <= incoming;
     end
   end
 
   assign egr_tvalid = occupied & port_reset_n;
-  assign egr_tdata = entry[0][127:0];
-  assign egr_tuser = entry[0][159:128];
-  assign egr_tlast = entry[0][160];
+  assign egr_tdata = port_entry[127:0];
+  assign egr_tuser = port_entry[159:128];
+  assign egr_tlast = port_last;
 
 endmodule

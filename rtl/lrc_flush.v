@@ -32,9 +32,6 @@ module lrc_flush (
   output reg          read_valid,
   output reg  [1:0]   read_half,
   output reg  [6:0]   read_address,
-  output reg          write_valid,
-  output reg  [1:0]   write_half,
-  output reg  [6:0]   write_address,
   input  wire [127:0] row_data,
 
   // egress
@@ -117,8 +114,13 @@ module lrc_flush (
   localparam W_LAST_HALF = 33;
   localparam W_LAST_FLUSH = 34;
   localparam W_MARKER = 35;
+  localparam W_SINGLE = 36;
 
-  reg  [35:0] word [0:1];
+  function at_most_one(input [7:0] rows);
+    at_most_one = ((rows & (rows - 8'd1)) == 8'd0);
+  endfunction
+
+  reg  [36:0] word [0:1];
   reg  [1:0]  word_count;
   wire        word_room = (word_count != 2'd2);
   wire        blocks_left = (fetch_blocks != 16'd0);
@@ -126,7 +128,7 @@ module lrc_flush (
   wire        push_marker = (fetch_state == FETCH_SCAN) & !blocks_left & word_room;
   wire        push_word = (fetch_state == FETCH_CAPTURE) & dirty_read_valid;
   wire        half_fetched = push_marker | (push_word & !blocks_left);
-  wire [35:0] new_word;
+  wire [36:0] new_word;
 
   assign new_word[W_ROWS +: 8] = push_word ? dirty_read_data[7:0] : 8'd0;
   assign new_word[W_LANES +: 16] = dirty_read_data[23:8];
@@ -136,6 +138,7 @@ module lrc_flush (
   assign new_word[W_LAST_HALF] = !blocks_left;
   assign new_word[W_LAST_FLUSH] = !blocks_left & fetch_half;
   assign new_word[W_MARKER] = push_marker;
+  assign new_word[W_SINGLE] = push_marker | at_most_one(dirty_read_data[7:0]);
 
   assign dirty_request = ((fetch_state == FETCH_SCAN) & blocks_left & word_room) | (fetch_state == FETCH_ZERO);
   assign dirty_write = (fetch_state == FETCH_ZERO);
@@ -178,7 +181,9 @@ module lrc_flush (
   end
 
   always @(posedge clock) begin
-    if ((fetch_state == FETCH_WAIT) && target_valid && half_free) begin
+    // the buffer follows the target while waiting, so that the start condition
+    // does not reach its enable
+    if (fetch_state == FETCH_WAIT) begin
       fetch_window <= target_window;
       fetch_blocks <= block_dirty[16*target_half +: 16];
     end else if ((fetch_state == FETCH_SCAN) && dirty_grant) begin
@@ -191,7 +196,7 @@ module lrc_flush (
   // streamer: one row read a cycle from the head word
   reg [2:0] credit;
 
-  wire [35:0] head = word[0];
+  wire [36:0] head = word[0];
   wire        head_valid = (word_count != 2'd0);
   wire        head_marker = head_valid & head[W_MARKER];
   wire [7:0]  head_rows = head[W_ROWS +: 8];
@@ -212,6 +217,10 @@ module lrc_flush (
 
   wire [7:0] rows_after = head_rows & ~(8'd1 << lowest_row);
 
+  // each word carries a flag that it has at most one row left, so that the word's
+  // pop does not wait for the row search
+  wire last_row = head[W_SINGLE];
+
   // rows on their way to the held register
   reg         tag0_valid;
   reg         tag0_final;
@@ -229,7 +238,7 @@ module lrc_flush (
   wire final_marker = head_marker & head[W_LAST_FLUSH];
   wire finish_ready = !in_flight & !(held_valid & held_last) & (held_valid | (credit != 3'd0));
   wire issue_row = head_valid & !head_marker & (credit != 3'd0);
-  wire row_word_done = issue_row & (rows_after == 8'd0);
+  wire row_word_done = issue_row & last_row;
   wire marker_done = head_marker & (!head[W_LAST_FLUSH] | finish_ready);
   wire word_pop = row_word_done | marker_done;
   wire half_done = (row_word_done & head[W_LAST_HALF]) | marker_done;
@@ -253,6 +262,7 @@ module lrc_flush (
       word[0] <= word[1];
     end else if (issue_row) begin
       word[0][W_ROWS +: 8] <= rows_after;
+      word[0][W_SINGLE] <= at_most_one(rows_after);
     end
     if (push_marker || push_word) begin
       word[words_after_pop[0]] <= new_word;
@@ -313,24 +323,20 @@ module lrc_flush (
     end
   end
 
-  // row read, then its zero write one cycle later
+  // row read, zeroed by the accumulator one cycle later
   always @(posedge clock) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
-      write_valid <= 1'b0;
       tag0_valid <= 1'b0;
       tag1_valid <= 1'b0;
     end else begin
       read_valid <= issue_row;
-      write_valid <= read_valid;
       tag0_valid <= issue_row;
       tag1_valid <= tag0_valid;
     end
     read_half <= {stream_window, head[W_HALF]};
     read_address <= {head[W_BLOCK +: 4], lowest_row};
-    write_half <= read_half;
-    write_address <= read_address;
-    tag0_final <= head[W_LAST_FLUSH] & (rows_after == 8'd0);
+    tag0_final <= head[W_LAST_FLUSH] & last_row;
     tag0_user <= {head[W_GROUPS +: 4], head[W_LANES +: 16], 1'b0, stream_set, stream_window, head[W_HALF], head[W_BLOCK +: 4], lowest_row};
     tag1_final <= tag0_final;
     tag1_user <= tag0_user;
@@ -366,12 +372,15 @@ module lrc_flush (
     egress_last = held_valid ? held_last : 1'b1;
   end
 
-  // egress credits, one a FIFO entry
+  // egress credits, one a FIFO entry; the port's pop only picks the sum
+  wire [2:0] credit_spent = credit - {2'd0, issue_row | empty_beat};
+  wire [2:0] credit_returned = credit_spent + 3'd1;
+
   always @(posedge clock) begin
     if (!reset_n) begin
       credit <= 3'd5;
     end else begin
-      credit <= credit - {2'd0, issue_row | empty_beat} + {2'd0, egress_pop};
+      credit <= egress_pop ? credit_returned : credit_spent;
     end
   end
 

@@ -73,18 +73,28 @@ module lrc_hazard (
   reg  [1:0]  op_source;
   reg  [5:0]  op_address;
   reg         stage1_push;
+  reg         queue_push;
 
   localparam SOURCE_WRITEBACK = 2'd0;
   localparam SOURCE_FLUSH = 2'd1;
   localparam SOURCE_INIT = 2'd2;
 
-  wire writeback_pop = op_valid & op_write & (op_source == SOURCE_WRITEBACK);
+  // flags of the write-back operation on the port, kept beside the op registers so
+  // that the stall check starts from flops
+  reg writeback_reading;
+  reg writeback_writing;
+
+  wire writeback_pop = writeback_writing;
 
   // stall check
   wire [2:0] cleared_here = cleared_count[3*{cur_window, cur_offset[7]} +: 3];
   wire       half_clear = (cleared_here == cur_flush_count);
   wire       needs_push = (cur_offset[2:0] == 3'd7) | cur_last_beat;
-  wire [2:0] queue_after = {1'b0, queue_count} + {2'd0, stage1_valid & stage1_push} - {2'd0, writeback_pop};
+  wire       op_writeback_read = writeback_reading;
+
+  // the beat pushes its entry from stage 1 one cycle later, on the edge that writes and
+  // pops an entry being read now, so that pop is counted as well
+  wire [2:0] queue_after = {1'b0, queue_count} + {2'd0, queue_push} - {2'd0, writeback_pop} - {2'd0, op_writeback_read};
   wire       queue_room = !needs_push | (queue_after < 3'd2);
   wire       beat_may_go = !cur_accepted | (half_clear & profile_ready & queue_room);
 
@@ -129,17 +139,23 @@ module lrc_hazard (
     end
   end
 
+  // the counter takes each accepted beat one cycle late, so that ing_tvalid reaches
+  // only the ready flop through a gate or two
   reg  [11:0] credit;
-  wire        credit_many = (credit > 12'd1);
-  wire        credit_one = (credit == 12'd1);
+  reg         accepted;
+  wire [11:0] credit_left = credit - {11'd0, accepted};
+  wire        credit_many = (credit_left > 12'd1);
+  wire        credit_one = (credit_left == 12'd1);
   wire        owned_next = credit_add | credit_many | (credit_one & !accept);
 
   always @(posedge clock) begin
     if (!reset_n) begin
       credit <= 12'd0;
+      accepted <= 1'b0;
       ready_reg <= 1'b0;
     end else begin
-      credit <= credit + (credit_add ? {3'd0, credit_count} : 12'd0) - {11'd0, accept};
+      credit <= credit_left + (credit_add ? {3'd0, credit_count} : 12'd0);
+      accepted <= accept;
       ready_reg <= initialized & !valid_old_next & owned_next;
     end
   end
@@ -148,8 +164,10 @@ module lrc_hazard (
   always @(posedge clock) begin
     if (!reset_n) begin
       stage1_valid <= 1'b0;
+      queue_push <= 1'b0;
     end else begin
       stage1_valid <= advance & cur_accepted;
+      queue_push <= advance & cur_accepted & needs_push;
     end
     stage1_window <= cur_window;
     stage1_offset <= cur_offset;
@@ -159,7 +177,18 @@ module lrc_hazard (
     stage1_age <= (head_age == 3'd7) ? 3'd7 : head_age + 3'd1;
   end
 
-  assign stage1_busy = {4{stage1_valid}} & (4'd1 << {stage1_window, stage1_offset[7]});
+  // a copy of the stage 1 half, so that the flush engine's start does not load stage1_valid
+  reg [3:0] stage1_halves;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      stage1_halves <= 4'd0;
+    end else begin
+      stage1_halves <= {4{advance & cur_accepted}} & (4'd1 << {cur_window, cur_offset[7]});
+    end
+  end
+
+  assign stage1_busy = stage1_halves;
 
   // current block dirty register
   reg        block_valid;
@@ -191,7 +220,6 @@ module lrc_hazard (
   end
 
   // write-back queue
-  wire        queue_push = stage1_valid & stage1_push;
   wire [33:0] push_entry = {beat_block, merged};
   wire [1:0]  count_after_pop = queue_count - {1'b0, writeback_pop};
 
@@ -231,17 +259,23 @@ module lrc_hazard (
   assign block_dirty = summary;
 
   // port arbiter: initialization, then write-back, then flush
-  wire op_writeback_read = op_valid & !op_write & (op_source == SOURCE_WRITEBACK);
-  wire more_writeback = (count_after_pop != 2'd0);
+  // an entry pushed into an empty queue is read on the same edge, to avoid a third
+  // entry when a block end, an update end and a new block end follow each other
+  wire more_writeback = (count_after_pop != 2'd0) | queue_push;
+  wire [5:0] writeback_address = (count_after_pop == 2'd0) ? beat_block : (writeback_pop ? queue_entry[1][33:28] : queue_entry[0][33:28]);
 
   assign flush_grant = !init_dirty_write & !op_writeback_read & !more_writeback & flush_request;
 
   always @(posedge clock) begin
     if (!reset_n) begin
       op_valid <= 1'b0;
+      writeback_reading <= 1'b0;
+      writeback_writing <= 1'b0;
       flush_read_valid <= 1'b0;
     end else begin
       flush_read_valid <= op_valid & !op_write & (op_source == SOURCE_FLUSH);
+      writeback_reading <= !init_dirty_write & !op_writeback_read & more_writeback;
+      writeback_writing <= !init_dirty_write & op_writeback_read;
       if (init_dirty_write) begin
         op_valid <= 1'b1;
         op_write <= 1'b1;
@@ -255,7 +289,7 @@ module lrc_hazard (
         op_valid <= 1'b1;
         op_write <= 1'b0;
         op_source <= SOURCE_WRITEBACK;
-        op_address <= writeback_pop ? queue_entry[1][33:28] : queue_entry[0][33:28];
+        op_address <= writeback_address;
       end else if (flush_request) begin
         op_valid <= 1'b1;
         op_write <= flush_write;

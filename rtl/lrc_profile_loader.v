@@ -6,7 +6,7 @@ module lrc_profile_loader #(
 
   // load requests from the dispatcher
   input  wire                     load_request,
-  input  wire [5:0]               load_profile,
+  input  wire [7:0]               load_base,
   input  wire                     load_set,
   input  wire [1:0]               load_generation,
   output wire                     load_take,
@@ -45,7 +45,6 @@ module lrc_profile_loader #(
   assign load_take = load_request & !busy;
   assign access_grant = access_request & !busy & !load_request;
 
-  wire [7:0] take_base = {load_profile, 2'b00} + {2'b00, load_profile};
   wire [2:0] row_of_word = (word == LAST_WORD) ? 3'd4 : word;
 
   always @(posedge clock) begin
@@ -63,7 +62,7 @@ module lrc_profile_loader #(
 
   always @(posedge clock) begin
     if (load_take) begin
-      base <= take_base;
+      base <= load_base;
       target_set <= load_set;
       target_generation <= load_generation;
     end
@@ -88,7 +87,7 @@ module lrc_profile_loader #(
     end
     if (load_take) begin
       pin_write <= 1'b0;
-      pin_address <= take_base;
+      pin_address <= load_base;
       pin_row <= 3'd0;
       pin_set <= load_set;
       pin_generation <= load_generation;

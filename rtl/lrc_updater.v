@@ -75,7 +75,7 @@ module lrc_updater #(
   wire [1:0] cur_generation;
   wire       cur_last_half;
   wire       load_request;
-  wire [5:0] load_profile;
+  wire [7:0] load_base;
   wire       load_set;
   wire [1:0] load_generation;
   wire       load_take;
@@ -118,7 +118,7 @@ module lrc_updater #(
     .cur_generation    (cur_generation),
     .cur_last_half     (cur_last_half),
     .load_request      (load_request),
-    .load_profile      (load_profile),
+    .load_base         (load_base),
     .load_set          (load_set),
     .load_generation   (load_generation),
     .load_take         (load_take),
@@ -158,7 +158,7 @@ module lrc_updater #(
     .clock             (core_clk),
     .reset_n           (reset_n),
     .load_request      (load_request),
-    .load_profile      (load_profile),
+    .load_base         (load_base),
     .load_set          (load_set),
     .load_generation   (load_generation),
     .load_take         (load_take),
@@ -331,9 +331,6 @@ module lrc_updater #(
   wire         flush_read;
   wire [1:0]   flush_read_half;
   wire [6:0]   flush_read_address;
-  wire         flush_write;
-  wire [1:0]   flush_write_half;
-  wire [6:0]   flush_write_address;
   wire [127:0] flush_row;
   wire [3:0]   pipe_busy;
 
@@ -355,9 +352,6 @@ module lrc_updater #(
     .flush_read          (flush_read),
     .flush_read_half     (flush_read_half),
     .flush_read_address  (flush_read_address),
-    .flush_write         (flush_write),
-    .flush_write_half    (flush_write_half),
-    .flush_write_address (flush_write_address),
     .flush_row           (flush_row),
     .init_clear          (init_clear),
     .init_address        (init_address),
@@ -398,9 +392,6 @@ module lrc_updater #(
     .read_valid        (flush_read),
     .read_half         (flush_read_half),
     .read_address      (flush_read_address),
-    .write_valid       (flush_write),
-    .write_half        (flush_write_half),
-    .write_address     (flush_write_address),
     .row_data          (flush_row),
     .egress_push       (egress_push),
     .egress_data       (egress_data),
