@@ -12,7 +12,7 @@ all: place
 
 help:
 	@echo "targets: lint bench bench4 model model-test synth floorplan place picture"
-	@echo "         check-floorplan eqcheck early ci signoff clean"
+	@echo "         check-floorplan equiv early ci signoff clean"
 
 -include tools/tools.mk
 -include tools/sim.mk
@@ -32,7 +32,7 @@ lint:
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
 
-ci: ci-signoff model-test place check-floorplan eqcheck early
+ci: ci-signoff model-test place check-floorplan equiv early
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full

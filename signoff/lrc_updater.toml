@@ -42,12 +42,12 @@ reason = "register request, held by the requester until cfg_ack"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_regs/ack"]
+from = ["u_cfg_regs/ack*"]
 reason = "the core's acknowledge level, returned to the register clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync/stage_two"]
+from = ["u_core_reset_sync/stage_two*"]
 reason = "core reset state, recorded in RESET_SEEN"
 
 [[crossing]]
@@ -57,7 +57,7 @@ reason = "held by the requester from cfg_req to cfg_ack and read only after the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_regs/read_data"]
+from = ["u_cfg_regs/read_data*"]
 reason = "loaded before the acknowledge level rises and held until the next access"
 
 [[inserted]]
