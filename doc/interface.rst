@@ -196,6 +196,9 @@ of at least 6 beats. The ingress stalls only while:
 - the profile of the beat's update has not been loaded yet;
 - no update descriptor that owns the beat has been accepted yet.
 
+A refused update needs no profile, so one refused update of at least 2 beats
+between updates of at least 6 beats costs no cycle either.
+
 Egress rows leave at one a cycle while ``egr_tready`` is high, with at most two
 idle cycles between the halves of a flush and between back-to-back flushes.
 Backpressure on egress never stalls ingress unless it holds a flush that a later

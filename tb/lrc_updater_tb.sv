@@ -447,6 +447,11 @@ module lrc_updater_tb;
   int dsc_accept_cycle = -1;
   int ing_accept_cycle = -1;
 
+  // beats owned by accepted update descriptors, refused ones included
+  int owned_beats = 0;
+  int taken_beats = 0;
+  int dsc_pass_limit = -1;
+
   function automatic void egress_beat(logic [127:0] data, logic [31:0] user, logic last);
     egress_beat_t expected;
     if (model.egr_expect.size() == 0) begin
@@ -474,6 +479,8 @@ module lrc_updater_tb;
       egr_packet_rows = 0;
       ing_fired = 1'b0;
       dsc_fired = 1'b0;
+      owned_beats = 0;
+      taken_beats = 0;
       return;
     end
     if (!core_reset_seen)
@@ -508,9 +515,26 @@ module lrc_updater_tb;
       end
     end
 
+    // descriptors
+    dsc_fired = (s_dsc_valid === 1'b1 && s_dsc_ready === 1'b1);
+    if (dsc_fired) begin
+      if (model.dsc_queue.size() != 0) begin
+        if (model.dsc_queue[0][1:0] == 2'd0)
+          owned_beats += int'(model.dsc_queue[0][26:19]) + 1;
+        void'(model.dsc_queue.pop_front());
+      end
+      if (dsc_pass_limit > 0)
+        dsc_pass_limit--;
+      dsc_accept_cycle = core_cycle;
+    end
+
     // ingress
     ing_fired = (s_ing_tvalid === 1'b1 && s_ing_tready === 1'b1);
     if (ing_fired) begin
+      if (taken_beats >= owned_beats)
+        fail($sformatf("ingress beat accepted while no accepted update descriptor owns it (%0d beats owned, %0d taken)",
+                       owned_beats, taken_beats));
+      taken_beats++;
       if (model.beat_queue.size() != 0)
         void'(model.beat_queue.pop_front());
       if (model.beat_tag.size() != 0)
@@ -532,14 +556,6 @@ module lrc_updater_tb;
           $display("stall at core cycle %0d before the beat of update %0d, window %0d offset %0d",
                    core_cycle, (model.beat_tag[0] >> 9) - 1, model.beat_tag[0][8], model.beat_tag[0][7:0]);
       end
-    end
-
-    // descriptors
-    dsc_fired = (s_dsc_valid === 1'b1 && s_dsc_ready === 1'b1);
-    if (dsc_fired) begin
-      if (model.dsc_queue.size() != 0)
-        void'(model.dsc_queue.pop_front());
-      dsc_accept_cycle = core_cycle;
     end
 
     // egress
@@ -580,7 +596,7 @@ module lrc_updater_tb;
     end
 
     if (!(dsc_valid && !dsc_fired && model.dsc_queue.size() != 0)) begin
-      if (model.dsc_queue.size() != 0 && dsc_enable && $urandom_range(99) >= dsc_bubble_pct)
+      if (model.dsc_queue.size() != 0 && dsc_enable && dsc_pass_limit != 0 && $urandom_range(99) >= dsc_bubble_pct)
         dsc_valid = 1'b1;
       else begin
         dsc_valid = 1'b0;
@@ -1013,6 +1029,11 @@ module lrc_updater_tb;
   task automatic test_hazard();
     bit [31:0] groups = quarter_groups();
     int index = 0;
+    int waited;
+    int owned_before;
+    int window;
+    int first_block;
+    int second_block;
     load_profile(0, 4'hF, 16'hFFFF, groups);
     load_profile(1, 4'h3, 16'h0000, groups);
     load_profile(2, 4'hC, 16'hFF00, groups);
@@ -1060,6 +1081,48 @@ module lrc_updater_tb;
     for (int beat = 0; beat < 24; beat++)
       op_update(1, 0, 0, 200 + (beat % 3), 1, 16'($urandom), 1'b0, 1'b0);
     drain("single-beat updates of one row");
+
+    // beats of the next update offered right behind the last owned beat, its descriptor held back
+    for (int beats = 1; beats <= 4; beats++) begin
+      waited = 0;
+      owned_before = owned_beats;
+      dsc_pass_limit = 1;
+      op_update(beats % 2, 0, 0, 16 * beats, beats, 16'($urandom), 1'b0, 1'b0);
+      op_update(beats % 2, 0, 0, 16 * beats + 3, 6, 16'($urandom), 1'b0, 1'b0);
+      while (taken_beats - owned_before < beats && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      core_wait(16);
+      if (taken_beats - owned_before != beats || model.beat_queue.size() != 6)
+        fail($sformatf("%0d-beat update with the next descriptor held: %0d beats taken, %0d of the next update still offered",
+                       beats, taken_beats - owned_before, model.beat_queue.size()));
+      dsc_pass_limit = -1;
+      wait_idle("beats offered ahead of their descriptor");
+    end
+    drain("beats offered ahead of their descriptor");
+
+    // block-crossing updates of 6 to 9 beats from every start in a block, each followed at once by
+    // one that starts on the last row of another block, so that up to three write-backs fall in a row
+    ing_enable = 1'b0;
+    for (int start = 0; start < 8; start++)
+      for (int length = 6; length <= 9; length++) begin
+        window = (start * 4 + length) % 2;
+        first_block = $urandom_range(29);
+        do
+          second_block = $urandom_range(29);
+        while (second_block >= first_block - 1 && second_block <= first_block + 1);
+        op_update(window, 0, 0, 8 * first_block + start, length, 16'($urandom), 1'b0, 1'b0);
+        op_update(window, 0, 0, 8 * second_block + 7, 6 + (start + length) % 4, 16'($urandom), 1'b0, 1'b0);
+      end
+    held_stream_start();
+    wait_idle("write-backs in a row");
+    meas_on = 1'b0;
+    $display("hazard: block-crossing pairs, %0d beats in %0d cycles, %0d stall cycles",
+             meas_beats, meas_last - meas_first + 1, meas_stalls);
+    if (meas_stalls != 0)
+      fail($sformatf("hazard: ingress stalled %0d cycles on block-crossing updates of 6 to 9 beats", meas_stalls));
+    drain("write-backs in a row");
     check_errors("the hazard test");
   endtask
 
@@ -1211,6 +1274,34 @@ module lrc_updater_tb;
     wait_idle("two passes with a flush");
     check_errors("a second pass after a flush");
     clear_errors();
+    drain("passes with and without a flush");
+
+    // refused updates inside a stream of updates of at least 6 beats, which must not stall
+    ing_enable = 1'b0;
+    op_update(0, 0, 0, 0, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(0, 0, other_pass, 3, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(0, 0, 0, 5, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(1, 0, 0, 130, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(0, 52, 0, 8, 7, 16'hFFFF, 1'b1, 1'b0);
+    op_update(1, 0, 0, 133, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(0, 0, 0, 9, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(1, 0, other_pass, 128, 8, 16'hFFFF, 1'b1, 1'b0);
+    op_update(0, 0, 0, 252, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(0, 0, 0, 12, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(1, 0, 0, 136, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(1, 0, other_pass, 139, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(0, 0, 0, 14, 6, 16'hFFFF, 1'b1, 1'b0);
+    op_update(1, 0, 0, 140, 6, 16'hFFFF, 1'b1, 1'b0);
+    held_stream_start();
+    wait_idle("refused updates in a stream");
+    meas_on = 1'b0;
+    $display("errors: refused updates in a stream, %0d beats in %0d cycles, %0d stall cycles",
+             meas_beats, meas_last - meas_first + 1, meas_stalls);
+    if (meas_beats != 87 || meas_stalls != 0)
+      fail($sformatf("refused updates in a stream: %0d of 87 beats, %0d stall cycles", meas_beats, meas_stalls));
+    check_errors("refused updates in a stream");
+    clear_errors();
+    drain("refused updates in a stream");
 
     // flags clear one at a time
     op_update(0, 55, 0, 250, 20, 16'hFFFF, 1'b0, 1'b0, 2);
