@@ -1210,6 +1210,7 @@ module lrc_updater_tb;
 
   task automatic test_errors();
     int other_pass = other_set_pass();
+    int stream_beats;
     load_profile(0, 4'hF, 16'hFFFF, quarter_groups());
     egr_ready_pct = 100;
 
@@ -1302,6 +1303,37 @@ module lrc_updater_tb;
     check_errors("refused updates in a stream");
     clear_errors();
     drain("refused updates in a stream");
+
+    // refused updates of 2 to 5 beats between 6-beat updates, for parity set, profile and range in
+    // turn. They need no profile, so the load for the update behind one must not wait for it.
+    ing_enable = 1'b0;
+    stream_beats = 0;
+    op_update(0, 0, 0, 0, 6, 16'hFFFF, 1'b1, 1'b0);
+    stream_beats += 6;
+    for (int beats = 2; beats <= 5; beats++) begin
+      case (beats % 3)
+        2: op_update(beats % 2, 0, other_pass, 40 + 8 * beats, beats, 16'hFFFF, 1'b1, 1'b0);
+        0: op_update(beats % 2, 48 + $urandom_range(15), 0, 140 + 8 * beats, beats, 16'hFFFF, 1'b1, 1'b0);
+        default: op_update(beats % 2, 0, 0, 257 - beats, beats, 16'hFFFF, 1'b1, 1'b0);
+      endcase
+      op_update(beats % 2, 0, 0, 6 * beats, 6, 16'hFFFF, 1'b1, 1'b0);
+      stream_beats += beats + 6;
+    end
+    for (int update = 0; update < 3; update++) begin
+      op_update(update % 2, 0, 0, 100 + 6 * update, 6, 16'hFFFF, 1'b1, 1'b0);
+      stream_beats += 6;
+    end
+    held_stream_start();
+    wait_idle("short refused updates in a stream");
+    meas_on = 1'b0;
+    $display("errors: short refused updates in a stream, %0d beats in %0d cycles, %0d stall cycles",
+             meas_beats, meas_last - meas_first + 1, meas_stalls);
+    if (meas_beats != stream_beats || meas_stalls != 0)
+      fail($sformatf("short refused updates in a stream: %0d of %0d beats, %0d stall cycles",
+                     meas_beats, stream_beats, meas_stalls));
+    check_errors("short refused updates in a stream");
+    clear_errors();
+    drain("short refused updates in a stream");
 
     // flags clear one at a time
     op_update(0, 55, 0, 250, 20, 16'hFFFF, 1'b0, 1'b0, 2);
