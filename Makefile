@@ -6,7 +6,7 @@ BUILD    := build
 SIGNOFF  ?= signoff
 CONFIG   := signoff/$(TOP).toml
 
-.PHONY: all help lint ci signoff clean
+.PHONY: all help lint ci ci-signoff own-checks signoff clean
 
 all: place
 
@@ -30,12 +30,18 @@ lint:
 
 # checks that CI runs on every landing
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci: ci-signoff model-test place check-floorplan equiv early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+# the whole sign-off from a clean checkout, then the project's own checks
+own-checks: check-floorplan scan-shift reset-x vt-mix
+
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is a rectangle of 161.89 x 98.28 um of core (164.05 x 100.44 um of
-die, with 1.08 um of margin on every side) and an aspect ratio of 1.65, with the
+The block is a rectangle of 155.47 x 98.28 um of core (157.63 x 100.44 um of
+die, with 1.08 um of margin on every side) and an aspect ratio of 1.58, with the
 long edge south. The sixteen lane slices and the global-parity engines fill a
 band along the south edge under the ingress pins. The eight accumulator macros
 stand in a row along the north edge above that band. The profile store stands
@@ -22,15 +22,15 @@ Regions
 =========================== ========================================= ===========================
 Region                      Contents                                  Extent (um, core origin)
 =========================== ========================================= ===========================
-lane band                   ``gen_lane[*]``, ``gen_engine[*]``,       x 0 to 113.29,
+lane band                   ``gen_lane[*]``, ``gen_engine[*]``,       x 0 to 108.81,
                             ``u_local`` (stages 0 to 2)               y 0 to 62.72
-accumulator row             eight ``fakeregfile_128x64`` in four      x 0 to 113.29,
+accumulator row             eight ``fakeregfile_128x64`` in four      x 0 to 108.81,
                             pairs, merge and write registers in the   y 63.72 to 98.28
                             channels
-north-east                  ``fakeram_256x128`` profile store on the  x 113.29 to 161.89,
+north-east                  ``fakeram_256x128`` profile store on the  x 108.81 to 155.47,
                             east edge, ``fakeram7_64x28`` dirty state  y 14.04 to 98.28
                             and the flush engine beside the row
-south-east                  descriptor queue, dispatcher, egress FIFO x 113.29 to 161.89,
+south-east                  descriptor queue, dispatcher, egress FIFO x 108.81 to 155.47,
                                                                       y 0 to 14.04
 =========================== ========================================= ===========================
 
@@ -41,13 +41,13 @@ group.
 Outline
 -------
 
-The outline is sized so that the lane band starts at 46% utilization. The
-band holds 3,269 um2 of standard cells in the scan netlist, before clock tree
-and repair (``gen_engine`` 2,018, ``gen_lane`` 927 and ``u_local`` 324 um2
-at four engines), which asks for 7,107 um2 of band. The band takes 70% of the
-core width, snapped to the 0.054 um site (113.29 um), and reaches from the south
-edge to one halo below the accumulator row, which gives 62.72 um of height and
-7,106 um2, so 46.0%.
+The outline was fixed at RTL freeze so that the lane band starts at 46%
+utilization. The band holds 3,140 um2 of standard cells in the scan netlist,
+before clock tree and repair (``gen_engine`` 1,890, ``gen_lane`` 925 and
+``u_local`` 324 um2 at four engines), which asks for 6,826 um2 of band. The band
+takes 70% of the core width, snapped to the 0.054 um site, and reaches from the
+south edge to one halo below the accumulator row. A core width of 155.47 um
+(2,879 sites) gives a band of 108.81 x 62.72 um and 6,825 um2, so 46.0%.
 
 The core height adds the accumulator macro (33.6 um), its halo and the gap to
 the north edge. Macros stand on a 2.16 um vertical grid (the least common
@@ -56,12 +56,13 @@ pins fall on tracks). The core top is chosen so that the top of the core minus
 33.6 um lies 0.72 to 1.0 um above a grid line. The accumulators, the profile
 store and the dirty-state memory then all end less than one halo below the north
 edge (gaps of 0.96, 0.24 and 0.48 um), and no short rows are left above them.
-With 98.28 um (364 rows) of height, a width of 161.89 um (2,998 sites) gives
-the band its 46%. The next such height, 100.44 um, would need 156.38 um of
-width, and either outline is within 0.05 of the aspect ratio of 1.6.
+Only heights of 98.28 + 2.16k um meet this. At 98.28 um (364 rows) the band's
+46% needs a core width of 155.47 um, an aspect ratio of 1.58. The neighbouring
+heights, 96.12 and 100.44 um, would need widths of 161.0 and 150.3 um and
+aspect ratios of 1.68 and 1.50, so 98.28 um is the height nearest to 1.6.
 
-The rest of the core holds the other 2,309 um2 of cells. The block average is
-45.8% (5,578 um2 of cells in the 12,171 um2 that the macros leave free).
+The rest of the core holds the other 2,318 um2 of cells. The block average is
+47.3% (5,458 um2 of cells in the 11,540 um2 that the macros leave free).
 
 Macros
 ------
@@ -72,28 +73,31 @@ which the rows are cut.
 
 The accumulator macros stand in four back-to-back pairs, ordered west to east
 by their index {window, half}. Each pair is the global macro in R0 with its pins
-facing west and the local macro in MY with its pins facing east, 0.01 um apart
-(the MY macro's origin rounded up to the site grid). Window 0 lies west of the
-centre and window 1 east of it. The row reads, west to east:
+facing west and the local macro in MY with its pins facing east. The two macros
+of a pair are 0.064 um apart, which is the 0.018 um spacing that their M1 to M3
+obstructions need, rounded up to the site grid for the MY macro's origin. The
+pairs of window 0 are placed from the west end of the row and those of window 1
+from the east end of the band, and the centre channel takes what is left
+between them. The row reads, west to east:
 
 ============================= =========
 Item                          Width (um)
 ============================= =========
+channel                       8.05
+pair {window 0, half 0}       16.78
 channel                       8.0
-pair {window 0, half 0}       16.77
+pair {window 0, half 1}       16.78
+centre channel                9.62
+pair {window 1, half 0}       16.78
 channel                       8.0
-pair {window 0, half 1}       16.77
-centre channel                14.20
-pair {window 1, half 0}       16.77
+pair {window 1, half 1}       16.78
 channel                       8.0
-pair {window 1, half 1}       16.77
-channel                       8.16
 ============================= =========
 
 Each 8 um channel leaves 6 um of rows between the halos for the merge,
 forward and write registers of the two macros that face it. The centre channel
-takes what the band width leaves and lies over the stage 2 root, whose row
-delta rises north to all four pairs.
+leaves 7.6 um and lies over the stage 2 root, whose row delta rises north to all
+four pairs.
 
 The profile store stands against the east edge in R0, so its pins face west
 towards the accumulator row and the lane band. The dirty-state memory stands
@@ -110,9 +114,9 @@ each centred on a routing track.
 Edge    Order                                                Pitch
 ======= ==================================================== =============================
 south   for lane 0 to 15, west to east: ``ing_tdata[32i]``   lane band: 33 pins in each
-        to ``ing_tdata[32i+31]`` (new slice, then old        7.08 um lane slice, 0.215 um
+        to ``ing_tdata[32i+31]`` (new slice, then old        6.80 um lane slice, 0.206 um
         slice), then ``ing_tuser[i]``. Then ``ing_tvalid``,  east of it: 232 pins in
-        ``ing_tready``, ``ing_tlast``, ``dsc_valid``,        48.60 um, 0.209 um
+        ``ing_tready``, ``ing_tlast``, ``dsc_valid``,        46.66 um, 0.201 um
         ``dsc_ready``, ``dsc_data[0:63]``, ``egr_tvalid``,
         ``egr_tready``, ``egr_tlast``, ``egr_tdata[0:127]``,
         ``egr_tuser[0:31]``
@@ -125,7 +129,9 @@ west    north to south: ``cfg_clk``, ``cfg_rst_n``,          112 pins in 98.28 u
 
 Each lane's 33 pins lie within the x range of its own slice of the band, so the
 stage 0 registers of a lane can sit under its pins. The south pitch is about
-4.4 M5 tracks (0.048 um).
+4.2 M5 tracks (0.048 um). Every pin is centred on a track of its layer, so
+the 760 south pins stand 4 or 5 tracks apart (0.192 or 0.24 um), well clear of
+the layer's 0.018 um spacing.
 
 Layers
 ------
@@ -140,8 +146,8 @@ Power grid
 Layer            Width (um) Pitch (um, a net) Role
 ================ ========== ================= ======================================
 M1, M2           0.018      0.54              rails along the rows
-M5 (vertical)    0.12       2.7               straps, VSS 0.192 um east of VDD
-M6 (horizontal)  0.288      2.7               straps, VSS 0.384 um north of VDD
+M5 (vertical)    0.12       2.7               straps, VSS 0.192 um west of VDD
+M6 (horizontal)  0.288      2.7               straps, VSS 0.384 um south of VDD
 M7 (vertical)    0.288      8.0               straps that join M6 to M8
 M8 (horizontal)  2.0        8.0               mesh, VDD and VSS alternating every 4 um
 M9 (vertical)    2.0        8.0               mesh, VDD centred at x = 2 + 8k um
@@ -150,7 +156,10 @@ M9 (vertical)    2.0        8.0               mesh, VDD centred at x = 2 + 8k um
 M6 and M8 both run east-west and never cross, so the M7 straps join them. The
 M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, which
 the ASAP7 deck needs for V6 and V8 spacing. The macros join the grid where the
-core M5 straps cross their M4 supply pins.
+core M5 straps cross their M4 supply pins, and every M4 supply stripe of every
+macro must carry at least one via. A strap that overlaps the end of a stripe by
+less than a via's width gets no via there (the grid stage warns), and the
+stripe is then fed through its other crossings.
 
 The DPU feeds the block from its bump array, taken as one point a rail on a
 40 um square pitch with VSS offset by half a pitch in both axes. The points lie
@@ -205,10 +214,10 @@ Results
 Figure                              Value
 =================================== ================================
 lane band starting utilization      46.0%
-block average starting utilization  45.8%
-placed design area                  61% of the core, macros included
-scan chains                         15 of 432 or 433 flops, 1 of 8
-global route estimate               18% of the tracks, no overflow
+block average starting utilization  47.3%
+placed design area                  62% of the core, macros included
+scan chains                         15 of 416 or 417 flops, 1 of 8
+global route estimate               19% of the tracks, no overflow
 =================================== ================================
 
 Placed timing is recorded in the run records.

@@ -33,6 +33,10 @@ proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
 proc macros_matching {block pattern} {
   set found {}
   foreach inst [$block getInsts] {
@@ -63,16 +67,24 @@ set regfile [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [ord::dbu_to_microns [$regfile getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
 set band_x1 [snap [expr {$core_x0 + $lane_band_fraction * $core_width}] $macro_grid_x]
-set pair_width [expr {2 * $regfile_width + $macro_grid_x}]
-set center_channel [expr {$band_x1 - $core_x0 - 4 * $pair_width - 4 * $channel_width}]
+set east_offset [snap_up [expr {$regfile_width + $pair_spacing}] $macro_grid_x]
+set pair_width [expr {$east_offset + $regfile_width}]
+set pair_step [snap_up [expr {$pair_width + $channel_width}] $macro_grid_x]
+
+# window 0 from the west edge, window 1 from the band's east end, the centre channel between
+set west_x [snap_up [expr {$core_x0 + $channel_width}] $macro_grid_x]
+set east_x [snap [expr {$band_x1 - $channel_width - $pair_width}] $macro_grid_x]
+set pair_xs [list $west_x [expr {$west_x + $pair_step}] [expr {$east_x - $pair_step}] $east_x]
 set row_y [snap [expr {$core_y1 - $regfile_height}] $macro_grid_y]
-set x [expr {$core_x0 + $channel_width}]
-foreach {west east} $accumulators pair {0 1 2 3} {
-  set x [snap $x $macro_grid_x]
+foreach {west east} $accumulators x $pair_xs {
   place_fixed $block $west $x $row_y R0
-  set east_x [expr {ceil(($x + $regfile_width) / $macro_grid_x - 1e-6) * $macro_grid_x}]
-  place_fixed $block $east $east_x $row_y MY
-  set x [expr {$x + $pair_width + ($pair == 1 ? $center_channel : $channel_width)}]
+  place_fixed $block $east [expr {$x + $east_offset}] $row_y MY
+}
+set center_channel [expr {[lindex $pair_xs 2] - [lindex $pair_xs 1] - $pair_width}]
+if {$center_channel < $channel_width} {
+  puts [format "error: the centre channel of the accumulator row is %.3f um, narrower than %.1f um" \
+    $center_channel $channel_width]
+  exit 1
 }
 set band_y1 [expr {$row_y - $macro_halo}]
 
@@ -180,6 +192,8 @@ foreach bterm [$block getBTerms] {
 # lane band record
 puts [format "floorplan: core %.2f x %.2f um, lane band %.2f x %.2f um, accumulator row at y %.2f" \
   $core_width $core_height [expr {$band_x1 - $core_x0}] [expr {$band_y1 - $core_y0}] $row_y]
+puts [format "floorplan: accumulator pairs at x %s um, %.3f um wide with %.3f um inside, centre channel %.3f um" \
+  [join [lmap x $pair_xs {format %.3f $x}] " "] $pair_width [expr {$east_offset - $regfile_width}] $center_channel]
 
 file mkdir $layout_dir
 write_db $layout_dir/1_floorplan.odb

@@ -12,4 +12,6 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V8} {
   lappend options -display_option [list $control false]
 }
-save_image -width 700 {*}$options $layout_dir/layout.png
+# at this width the viewer draws no standard cells unless the detailed view is on
+lappend options -display_option {Misc/Detailed\ view true}
+save_image -width 600 {*}$options $layout_dir/layout.png

@@ -43,12 +43,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # floorplan
 set site asap7sc7p5t
 set core_margin 1.08
-set core_width 161.892
+set core_width 155.466
 set core_height 98.28
 set macro_grid_x 0.054
 set macro_grid_y 2.16
 set macro_halo 1.0
 set channel_width 8.0
+# the two macros of a pair keep the M1 to M3 spacing between their obstructions
+set pair_spacing 0.018
 set lane_band_fraction 0.70
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -1,4 +1,6 @@
-LAYOUT_OUT := $(BUILD)/layout
+LAYOUT_OUT ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_OUT)/$(TOP).v
+layout_env = LAYOUT_DIR=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST)
 LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
 CHECK_CASES := $(wildcard tests/cases/*.tcl)
 
@@ -8,7 +10,7 @@ floorplan: $(LAYOUT_OUT)/3_pdn.odb
 place: $(LAYOUT_OUT)/4_placed.odb
 picture: runs/layout.png
 
-$(LAYOUT_OUT)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/settings.tcl
+$(LAYOUT_OUT)/1_floorplan.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/settings.tcl
 	mkdir -p $(LAYOUT_OUT)
 	$(call layout_stage,floorplan)
 
@@ -29,9 +31,9 @@ $(LAYOUT_OUT)/4_placed.odb: $(LAYOUT_OUT)/4_2_stitched.odb flow/resize.tcl $(LAY
 	grep -h '^place:' $(LAYOUT_OUT)/resize.log
 
 runs/layout.png: $(LAYOUT_OUT)/4_placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_OUT)/picture.log 2>&1 \
+	$(layout_env) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_OUT)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_OUT)/picture.log; exit 1; }
-	cp $(LAYOUT_OUT)/layout.png $@
+	magick $(LAYOUT_OUT)/layout.png -colors 32 $@
 
 # static drop of the grid at a uniform activity (ACTIVITY, default 0.2)
 ir-estimate: $(LAYOUT_OUT)/4_placed.odb flow/ir_estimate.tcl
@@ -40,7 +42,7 @@ ir-estimate: $(LAYOUT_OUT)/4_placed.odb flow/ir_estimate.tcl
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_OUT)/4_placed.odb
-	openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/check_floorplan.log 2>&1; \
+	$(layout_env) openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|utilization|scan|check_floorplan|Error)' $(LAYOUT_OUT)/check_floorplan.log; \
 	  exit $$status
 
@@ -49,7 +51,7 @@ check-floorplan-cases: $(LAYOUT_OUT)/4_placed.odb
 	@passed=0; failed=0; \
 	for case in $(CHECK_CASES); do \
 	  name=$$(basename $$case .tcl); \
-	  if CHECK_CASE=$$case openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/case_$$name.log 2>&1; then \
+	  if $(layout_env) CHECK_CASE=$$case openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/case_$$name.log 2>&1; then \
 	    echo "missed: $$name"; failed=$$((failed + 1)); \
 	  else \
 	    echo "caught: $$name: $$(grep -m1 '^FAIL' $(LAYOUT_OUT)/case_$$name.log)"; passed=$$((passed + 1)); \

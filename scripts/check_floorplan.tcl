@@ -108,8 +108,9 @@ foreach pair {0 1 2 3} {
     fail "accumulator pair $pair is [$west getOrient] and [$east getOrient], pins must face outward (R0 west, MY east)"
   }
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-  if {$gap < 0 || $gap >= $macro_grid_x || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
-    fail "accumulator pair $pair does not stand back to back"
+  if {$gap < $pair_spacing - 1e-6 || $gap >= $pair_spacing + $macro_grid_x || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+    fail [format "accumulator pair %d stands %.3f um apart, back to back needs %.3f um to one site more" \
+      $pair $gap $pair_spacing]
   }
   lappend names_by_x [$west getName] [$east getName]
   lappend row_y [um [[$west getBBox] yMin]]
@@ -235,6 +236,44 @@ proc pin_box {block name} {
   return {}
 }
 
+# a pin must be centred on a track of its layer and keep the layer's spacing to its neighbour
+proc check_pin_grid {block name box previous} {
+  lassign $box x0 y0 x1 y1 layer_name
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] == "VERTICAL"} {
+    set centre [expr {($x0 + $x1) / 2}]
+    set patterns [$grid getNumGridPatternsX]
+    set getter getGridPatternX
+  } else {
+    set centre [expr {($y0 + $y1) / 2}]
+    set patterns [$grid getNumGridPatternsY]
+    set getter getGridPatternY
+  }
+  set on_track 0
+  for {set index 0} {$index < $patterns} {incr index} {
+    lassign [$grid $getter $index] origin count step
+    if {($centre - $origin) % $step == 0 && $centre >= $origin && $centre < $origin + $count * $step} {
+      set on_track 1
+    }
+  }
+  if {!$on_track} {
+    fail "pin $name is off the $layer_name tracks"
+  }
+  if {$previous == {} || [lindex $previous 4] != $layer_name} {
+    return
+  }
+  lassign $previous px0 py0 px1 py1
+  if {[$layer getDirection] == "VERTICAL"} {
+    set space [expr {max($x0 - $px1, $px0 - $x1)}]
+  } else {
+    set space [expr {max($y0 - $py1, $py0 - $y1)}]
+  }
+  if {$space < [$layer getSpacing]} {
+    fail "pin $name is [um $space] um from its neighbour on $layer_name, the spacing is [um [$layer getSpacing]] um"
+  }
+}
+
 set lane_width [expr {($band_x1 - $core_x0) / 16.0}]
 set south {}
 for {set lane 0} {$lane < 16} {incr lane} {
@@ -260,6 +299,7 @@ foreach name $tail {
 }
 
 set previous -1
+set previous_box {}
 foreach item $south {
   lassign $item name lane
   set box [pin_box $block $name]
@@ -278,7 +318,9 @@ foreach item $south {
   if {$x <= $previous} {
     fail "pin $name breaks the west-to-east order"
   }
+  check_pin_grid $block $name $box $previous_box
   set previous $x
+  set previous_box $box
   if {$lane >= 0 && ($x < $core_x0 + $lane * $lane_width || $x > $core_x0 + ($lane + 1) * $lane_width)} {
     fail "pin $name is not under lane $lane"
   }
@@ -298,6 +340,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set previous inf
+set previous_box {}
 foreach name $west {
   set box [pin_box $block $name]
   if {$box == {}} {
@@ -315,7 +358,9 @@ foreach name $west {
   if {$y >= $previous} {
     fail "pin $name breaks the north-to-south order"
   }
+  check_pin_grid $block $name $box $previous_box
   set previous $y
+  set previous_box $box
 }
 set signal_ports 0
 foreach bterm [$block getBTerms] {
@@ -363,6 +408,76 @@ foreach name {VDD VSS} {
     if {![dict exists $layers $layer]} {
       fail "supply $name has no straps on $layer"
     }
+  }
+}
+
+# macros join the grid: a via from M5 onto every M4 supply stripe of every macro
+set m4_vias {VDD {} VSS {}}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via == "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] == "M4"} {
+        dict lappend m4_vias $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set local {VDD {} VSS {}}
+  foreach name {VDD VSS} {
+    foreach point [dict get $m4_vias $name] {
+      lassign $point x y
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        dict lappend local $name $point
+      }
+    }
+  }
+  set bare 0
+  set stripes 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [dict get {POWER VDD GROUND VSS} [$mterm getSigType]]
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] == "NULL" || [[$shape getTechLayer] getName] != "M4"} {
+          continue
+        }
+        if {[$inst getOrient] == "MY"} {
+          set x0 [expr {[$box xMax] - [$shape xMax]}]
+          set x1 [expr {[$box xMax] - [$shape xMin]}]
+        } else {
+          set x0 [expr {[$box xMin] + [$shape xMin]}]
+          set x1 [expr {[$box xMin] + [$shape xMax]}]
+        }
+        set y0 [expr {[$box yMin] + [$shape yMin]}]
+        set y1 [expr {[$box yMin] + [$shape yMax]}]
+        incr stripes
+        set joined 0
+        foreach point [dict get $local $net] {
+          lassign $point x y
+          if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+            set joined 1
+            break
+          }
+        }
+        if {!$joined} {
+          incr bare
+        }
+      }
+    }
+  }
+  if {$stripes == 0 || $bare > 0} {
+    fail "macro [$inst getName] has $bare of $stripes M4 supply stripes without a via to M5"
   }
 }
 

@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup figures
+of mode ``func`` at the SS corner; hold is the worst of SS and FF where the
+stage reaches the clock tree, else the SS estimate with ideal clocks. Area is
+the standard-cell area; utilization is given where it was the point of the
+run. Each row names the record that explains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth_engines``, 2 engines
+     - synthesis
+     - +27
+     - 
+     - 
+     - 
+     - 
+     - 3,717
+   * - ``synth_engines``, 3 engines
+     - synthesis
+     - -189
+     - 
+     - 
+     - 
+     - 
+     - 4,451
+   * - ``synth_engines``, 4 engines, LVT
+     - synthesis
+     - -181
+     - 
+     - 
+     - 
+     - 
+     - 4,961
+   * - ``synth_first``, LVT and SLVT
+     - synthesis
+     - -137
+     - 
+     - 
+     - 
+     - 
+     - 4,962
+   * - ``flow_scan_en``, before
+     - placement
+     - -353.7
+     - -2,829
+     - -9.5
+     - 
+     - 
+     - 62.1% of core
+   * - ``flow_scan_en``, after
+     - placement
+     - +34.5
+     - 0
+     - +14.3
+     - none
+     - 
+     - 62.6% of core
+   * - ``place_first``
+     - placement
+     - +33.1
+     - 0
+     - 
+     - 
+     - 
+     - band 47.9%
+   * - ``place_outline``
+     - placement
+     - +44.4
+     - 0
+     - +18.1
+     - none (17.9% of tracks)
+     - 
+     - band 46.0%
+   * - ``backend_first``, first placement
+     - sign-off (timing, layout, decks)
+     - -11.9
+     - -22.9
+     - +8.4
+     - none
+     - 0 on nets, 12 between macros
+     - 5,951
+   * - ``backend_first``, second placement
+     - sign-off (timing, layout, decks)
+     - +37.9
+     - 0
+     - +6.9
+     - none
+     - 0 on nets, 12 between macros
+     - 5,940
