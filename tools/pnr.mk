@@ -1,5 +1,5 @@
 # place and route up to detailed placement; the stage scripts keep to OpenROAD's commands
 PNR := laypnr
-layout_stage = /usr/bin/time -f "$(1) %e s %M KB" -o $(LAYOUT_OUT)/$(1).time \
+layout_stage = $(layout_env) /usr/bin/time -f "$(1) %e s %M KB" -o $(LAYOUT_OUT)/$(1).time \
   $(PNR) -exit flow/$(1).tcl > $(LAYOUT_OUT)/$(1).log 2>&1 \
   || { tail -30 $(LAYOUT_OUT)/$(1).log; exit 1; }
