@@ -1,0 +1,63 @@
+BACKEND := $(BUILD)/backend
+LAYOUT_DB := $(BUILD)/layout/4_placed.odb
+BACKEND_SCRIPTS := flow/settings.tcl $(CONSTRAINTS)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram7_64x28,$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the kit's memories have no layout and stay empty in the stream
+GDS_EMPTY := fake.*
+
+.PHONY: cts route finish gds views eco layout signoff-backend signoff-only-timing \
+  signoff-only-layout signoff-only-decks
+
+cts: $(BACKEND)/5_cts.odb
+route: $(BACKEND)/6_routed.odb
+finish: $(BACKEND)/final.def
+gds: $(BACKEND)/final.gds
+views: $(BACKEND)/views/$(TOP).lef
+eco: $(BACKEND)/7_eco.odb
+layout: gds views
+
+$(BACKEND)/5_cts.odb: $(LAYOUT_DB) flow/cts.tcl $(BACKEND_SCRIPTS)
+	mkdir -p $(BACKEND)
+	$(call backend_stage,cts)
+
+$(BACKEND)/6_routed.odb: $(BACKEND)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	$(call backend_stage,route)
+
+$(BACKEND)/final.def: $(BACKEND)/6_routed.odb flow/finish.tcl $(BACKEND_SCRIPTS)
+	$(call backend_stage,finish)
+
+$(BACKEND)/final.gds: $(BACKEND)/final.def flow/gds.py
+	/usr/bin/time -f "gds %e s %M KB" -o $(BACKEND)/gds.time \
+	  klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd technology=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd gds="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' > $(BACKEND)/gds.log 2>&1 \
+	  || { tail -20 $(BACKEND)/gds.log; exit 1; }
+	tail -1 $(BACKEND)/gds.log
+
+# each corner and mode in a session of its own
+$(BACKEND)/views/$(TOP).lef: $(BACKEND)/final.def flow/views.tcl $(BACKEND_SCRIPTS)
+	VIEW_CORNER=slow VIEW_MODE=func $(call backend_stage,views,_slow_func)
+	VIEW_CORNER=fast VIEW_MODE=func $(call backend_stage,views,_fast_func)
+	VIEW_CORNER=slow VIEW_MODE=shift $(call backend_stage,views,_slow_shift)
+
+# last violations on the routed design
+$(BACKEND)/7_eco.odb: $(BACKEND)/6_routed.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+	$(call backend_stage,eco)
+
+# sign-off of the layout between runs, each group in a folder of its own
+signoff-backend:
+	$(SIGNOFF) run $(CONFIG) --only timing,layout,decks --out $(BUILD)/signoff/backend
+
+signoff-only-timing:
+	$(SIGNOFF) run $(CONFIG) --only timing --out $(BUILD)/signoff/backend_timing
+
+signoff-only-layout:
+	$(SIGNOFF) run $(CONFIG) --only layout --out $(BUILD)/signoff/backend_layout
+
+signoff-only-decks:
+	$(SIGNOFF) run $(CONFIG) --only decks --out $(BUILD)/signoff/backend_decks
