@@ -44,7 +44,7 @@
     {
       "port": "cfg_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

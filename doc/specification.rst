@@ -244,6 +244,45 @@ so it has finished both halves long before the next update of window 0 reaches
 them, and the ingress never waits. The goal is at least 99% of cycles with an
 accepted beat between the first and the last beat.
 
+Implementation rules
+--------------------
+
+The models, the bench and the layout settled these points, which the RTL and
+the flow follow.
+
+- Ingress takes a beat only when an accepted update descriptor owns it. A
+  credit counter adds each descriptor's beat count one cycle after it is
+  accepted, and ``ing_tready`` also needs the stage 0 skid to be empty.
+- The current-block dirty word is queued on the beat that completes a block
+  (offset 8k+7) or ends an update, so a beat queues at most one write-back.
+  The queue's room check counts an entry whose write completes on the same
+  edge as free, and an entry that enters an empty queue is read on that edge.
+  With updates of at least 6 beats, at most three write-backs come in a row,
+  at least five cycles apart as groups, so two entries suffice.
+- A flush is dispatched only when no update besides the open one is pending.
+  It then waits for the open update (matched by window and flush count), for
+  stages 1 to 4 of its half and for that half's write-backs.
+- A 64-bit register of dirty blocks lets the flush read only dirty words. A
+  dirty word is zeroed as soon as it has been read, while the flush owns the
+  half. A half counts as cleared when the read of its last row is issued; the
+  zero write lands one cycle later and an update's read at least two cycles
+  later.
+- The flush engine holds back its last dirty row until it knows whether
+  another follows, so that ``egr_tlast`` marks the right row.
+- Stage 5 is valid only in the cycle after its write; a longer hold would
+  forward a row that a flush has since cleared.
+- Each accumulator macro has its own enable, address, slot mask and zero flag
+  registers at its pins, loaded from stage 3 or from the flush.
+- The egress port register is fed from a four-entry ring that never shifts,
+  and is split into eight slices with their own copy of the valid flag, so
+  ``egr_tready`` drives eight gates. The flush holds five credits.
+- Memories are clocked through a buffer of their own, driven from the net of
+  the nearest register leaf, so they arrive 15 to 30 ps after the register
+  mean.
+- Scan chains are ordered along east-west strips of 5.4 um. The kit's SDFHx1
+  has only an inverted output, so a chain of odd length inverts; the chain
+  file with the hand-off views lists each chain's order and inversion.
+
 Floorplan
 ---------
 

@@ -2,6 +2,9 @@ include = "signoff/lrc_updater.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/synth/lrc_updater.v"
 def = "build/backend/final.def"
@@ -60,6 +63,12 @@ scheme = "qualified"
 from = ["u_cfg_regs/read_data*"]
 reason = "loaded before the acknowledge level rises and held until the next access"
 
+# reserved descriptor bits, ignored by the specification
+[[allow]]
+what = "unread_input"
+names = ["dsc_data[27]", "dsc_data[28]", "dsc_data[29]", "dsc_data[30]", "dsc_data[31]", "dsc_data[32]", "dsc_data[33]", "dsc_data[34]", "dsc_data[35]", "dsc_data[36]", "dsc_data[37]", "dsc_data[38]", "dsc_data[39]", "dsc_data[40]", "dsc_data[41]", "dsc_data[42]", "dsc_data[43]", "dsc_data[44]", "dsc_data[45]", "dsc_data[46]", "dsc_data[47]", "dsc_data[48]", "dsc_data[49]", "dsc_data[50]", "dsc_data[51]", "dsc_data[52]", "dsc_data[53]", "dsc_data[54]", "dsc_data[55]", "dsc_data[56]", "dsc_data[57]", "dsc_data[58]", "dsc_data[59]", "dsc_data[60]", "dsc_data[61]", "dsc_data[62]", "dsc_data[63]"]
+reason = "reserved field of the descriptor, bits 63 to 27"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -67,7 +76,7 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
 
 [power]
-workload = "test=workload"
+workload = "$workload"
 mode = "func"
 # the DPU's bumps, one feed point a rail on a 40 um pitch, VSS offset by half a pitch
 sources.VDD = [
