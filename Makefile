@@ -12,7 +12,8 @@ all: place
 
 help:
 	@echo "targets: lint bench bench4 model model-test synth floorplan place picture"
-	@echo "         check-floorplan equiv early ci signoff clean"
+	@echo "         check-floorplan equiv early cts route eco gds views layout"
+	@echo "         own-checks ci signoff clean"
 
 -include tools/tools.mk
 -include tools/sim.mk
@@ -40,6 +41,8 @@ own-checks: check-floorplan scan-shift reset-x vt-mix
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D workload=test=sparse --only power,ir \
+	  --out $(BUILD)/signoff/ir_sparse || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -28,8 +28,9 @@ $(BACKEND)/5_cts.odb: $(LAYOUT_DB) flow/cts.tcl $(BACKEND_SCRIPTS)
 $(BACKEND)/6_routed.odb: $(BACKEND)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
 	$(call backend_stage,route)
 
-$(BACKEND)/final.def: $(BACKEND)/6_routed.odb flow/finish.tcl $(BACKEND_SCRIPTS)
-	$(call backend_stage,finish)
+# the last violations are mended by the ECO stage on the routed database
+$(BACKEND)/final.def: $(BACKEND)/7_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS)
+	FINISH_INPUT=7_eco $(call backend_stage,finish)
 
 $(BACKEND)/final.gds: $(BACKEND)/final.def flow/gds.py
 	/usr/bin/time -f "gds %e s %M KB" -o $(BACKEND)/gds.time \
