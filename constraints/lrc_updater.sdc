@@ -133,18 +133,19 @@ set crossing_bound 888.8
 set request_sync [get_pins u_cfg_regs/u_request_sync/meta*/D]
 set ack_sync [get_pins u_cfg_port/u_ack_sync/meta*/D]
 set core_reset_sync [get_pins u_cfg_port/u_core_reset_sync/meta*/D]
-set held_request [get_ports {cfg_write cfg_addr* cfg_wdata*}]
+set held_request [get_pins {u_cfg_port/write_held*/CLK u_cfg_port/address_held*/CLK u_cfg_port/data_held*/CLK}]
 set read_data [get_pins u_cfg_regs/read_data*/CLK]
+set read_held [get_pins u_cfg_port/read_held*/D]
 
-# cfg_req enters the core request synchronizer straight from its pin
-set_max_delay -ignore_clock_latency [expr {$register_budget + $crossing_bound}] -from [get_ports cfg_req] -to $request_sync
-# cfg_req is unrelated to core_clk, so hold is not checked at the synchronizer
-set_false_path -hold -from [get_ports cfg_req] -to $request_sync
+# the captured request level enters the core request synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks cfg_clk] -to $request_sync
+# the request is unrelated to core_clk, so hold is not checked at the synchronizer
+set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
 
-# address, write flag and data are held from cfg_req until cfg_ack, and the core reads
-# them two edges after the request reaches its synchronizer
-set_max_delay -ignore_clock_latency [expr {$register_budget + $crossing_bound}] -from $held_request -to [get_clocks core_clk]
-# the held request is stable while the core reads it, so hold is not checked
+# write flag, address and data are loaded with the request level and held until the
+# next request, and the core reads them two edges after the level reaches its synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from $held_request -to [get_clocks core_clk]
+# the held fields are stable while the core reads them, so hold is not checked
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 
 # the core acknowledge level enters the cfg_clk synchronizer
@@ -157,11 +158,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] 
 # the core reset state is unrelated to cfg_clk, so hold is not checked at the synchronizer
 set_false_path -hold -from [get_clocks core_clk] -to $core_reset_sync
 
-# read data is loaded at the edge that raises the core acknowledge, and the requester
-# samples it with cfg_ack two cfg_clk edges later at the earliest
-set_max_delay -ignore_clock_latency [expr {$register_budget + $crossing_bound}] -from $read_data -to [get_ports cfg_rdata*]
-# read data is stable while the requester samples it, so hold is not checked
-set_false_path -hold -from $read_data -to [get_ports cfg_rdata*]
+# read data is loaded at the edge that raises the core acknowledge, and the register
+# port takes it one cfg_clk edge after the acknowledge leaves its synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from $read_data -to $read_held
+# read data is stable while the register port takes it, so hold is not checked
+set_false_path -hold -from $read_data -to $read_held
 
 # scan_en into the cfg_clk chain, in the layout's own mode
 if {$sdc_mode eq "flow"} {

@@ -260,6 +260,13 @@ The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_req``. ``cfg_ack`` falls after ``cfg_req`` falls, and a new request may
 start once ``cfg_ack`` is low. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 
+The port takes a request, with its write flag, address and data, in the
+first ``cfg_clk`` cycle in which ``cfg_req`` is high and ``cfg_ack`` is low,
+and holds them until the core has performed the access. ``cfg_rdata`` comes
+from a register that is loaded in the cycle before ``cfg_ack`` rises, for
+writes as well, and does not change while ``cfg_ack`` is high. After
+``cfg_rst_n`` rises it reads zero until the first acknowledged access.
+
 Addresses not in the table read as zero and ignore writes. The counters
 take an event one cycle after it happens. Bits not named read
 as zero. W1C bits clear when written with 1.
@@ -336,7 +343,8 @@ the reset cleared the written flags; software reads the word back to see
 whether the first one took effect.
 
 A ``cfg_clk`` reset alone returns the register port to idle with ``cfg_ack``
-low and sets ``RESET_SEEN``. An access that the core domain has already performed stays performed.
+low and sets ``RESET_SEEN``. It leaves the fields of an access that the core
+is performing as they are. An access that the core domain has already performed stays performed.
 The requester, reset with the port, starts again.
 
 Scan

@@ -7,6 +7,10 @@ module lrc_cfg_port (
   input  wire [31:0] cfg_wdata,
   output wire        cfg_ack,
   output wire [31:0] cfg_rdata,
+  output reg         request_held,
+  output reg         write_held,
+  output reg  [7:0]  address_held,
+  output reg  [31:0] data_held,
   input  wire        core_ack,
   input  wire        core_in_reset,
   input  wire [31:0] core_read_data
@@ -39,23 +43,39 @@ module lrc_cfg_port (
     .data_out (core_reset_synced)
   );
 
-  // a write of 1 to reset seen is noted when the request rises and takes effect with its acknowledge
-  reg  request_seen;
+  // request capture
+  // a new request is taken only once the acknowledge of the last one has returned low,
+  // so that the held fields never change under an access that the core is still doing
+  wire request_start = cfg_req & !request_held & !ack_synced;
+
+  always @(posedge cfg_clk) begin
+    if (!reset_n) begin
+      request_held <= 1'b0;
+    end else begin
+      request_held <= request_held ? cfg_req : request_start;
+    end
+  end
+
+  // the held fields have no reset, so a register port reset leaves an access in the core intact
+  always @(posedge cfg_clk) begin
+    if (request_start) begin
+      write_held <= cfg_write;
+      address_held <= cfg_addr;
+      data_held <= cfg_wdata;
+    end
+  end
+
+  // a write of 1 to reset seen is noted when the request starts and takes effect with its acknowledge
   reg  clear_pending;
-  wire request_start = cfg_req & !request_seen;
   wire clear_seen = clear_pending & ack_synced;
 
   always @(posedge cfg_clk) begin
     if (!reset_n) begin
-      request_seen <= 1'b0;
       clear_pending <= 1'b0;
-    end else begin
-      request_seen <= cfg_req;
-      if (request_start) begin
-        clear_pending <= cfg_write & (cfg_addr == 8'h03) & cfg_wdata[0];
-      end else if (ack_synced) begin
-        clear_pending <= 1'b0;
-      end
+    end else if (request_start) begin
+      clear_pending <= cfg_write & (cfg_addr == 8'h03) & cfg_wdata[0];
+    end else if (ack_synced) begin
+      clear_pending <= 1'b0;
     end
   end
 
@@ -67,14 +87,27 @@ module lrc_cfg_port (
     end
   end
 
-  // the address is stable for the whole request, so its decode can be registered
-  reg reset_seen_selected;
+  // read data and acknowledge
+  // the read register loads on the first cycle of the synchronized acknowledge, and
+  // cfg_ack rises from the same edge, so cfg_rdata never changes while cfg_ack is high
+  reg        ack_returned;
+  reg [31:0] read_held;
+  wire       read_load = ack_synced & !ack_returned;
+  wire       reset_seen_selected = (address_held == 8'h03);
 
   always @(posedge cfg_clk) begin
-    reset_seen_selected <= (cfg_addr == 8'h03);
+    if (!reset_n) begin
+      ack_returned <= 1'b0;
+      read_held <= 32'd0;
+    end else begin
+      ack_returned <= ack_synced;
+      if (read_load) begin
+        read_held <= reset_seen_selected ? {31'd0, reset_seen} : core_read_data;
+      end
+    end
   end
 
-  assign cfg_ack = ack_synced & cfg_rst_n;
-  assign cfg_rdata = reset_seen_selected ? {31'd0, reset_seen} : core_read_data;
+  assign cfg_ack = ack_returned & cfg_rst_n;
+  assign cfg_rdata = read_held;
 
 endmodule

@@ -419,6 +419,10 @@ module lrc_updater #(
   );
 
   // register port
+  wire        request_held;
+  wire        write_held;
+  wire [7:0]  address_held;
+  wire [31:0] data_held;
   wire        core_ack;
   wire [31:0] core_read_data;
 
@@ -428,10 +432,10 @@ module lrc_updater #(
     .clock             (core_clk),
     .reset_n           (reset_n),
     .initialized       (initialized),
-    .cfg_req           (cfg_req),
-    .cfg_write         (cfg_write),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_req           (request_held),
+    .cfg_write         (write_held),
+    .cfg_addr          (address_held),
+    .cfg_wdata         (data_held),
     .ack               (core_ack),
     .read_data         (core_read_data),
     .update_open       (update_open),
@@ -463,6 +467,10 @@ module lrc_updater #(
     .cfg_wdata      (cfg_wdata),
     .cfg_ack        (cfg_ack),
     .cfg_rdata      (cfg_rdata),
+    .request_held   (request_held),
+    .write_held     (write_held),
+    .address_held   (address_held),
+    .data_held      (data_held),
     .core_ack       (core_ack),
     .core_in_reset  (!reset_n),
     .core_read_data (core_read_data)

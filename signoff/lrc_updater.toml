@@ -40,8 +40,8 @@ input_ns = [0.0, 0.18]
 # register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req"]
-reason = "register request, held by the requester until cfg_ack"
+from = ["u_cfg_port/request_held*"]
+reason = "register request level, captured from cfg_req in the cfg_clk domain and held until cfg_req falls"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -55,13 +55,13 @@ reason = "core reset state, recorded in RESET_SEEN"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_write", "cfg_addr", "cfg_wdata"]
-reason = "held by the requester from cfg_req to cfg_ack and read only after the synchronized request"
+from = ["u_cfg_port/write_held*", "u_cfg_port/address_held*", "u_cfg_port/data_held*"]
+reason = "loaded with the request level and held until the next request; the core reads them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_regs/read_data*"]
-reason = "loaded before the acknowledge level rises and held until the next access"
+reason = "loaded with the core acknowledge and held until the next access; the register port takes it in the first cycle of the synchronized acknowledge"
 
 # reserved descriptor bits, ignored by the specification
 [[allow]]
