@@ -649,6 +649,9 @@ module lrc_updater_tb;
   logic s_cfg_ack;
   logic [31:0] s_cfg_rdata;
   bit cfg_reset_seen = 1'b0;
+  bit rdata_zero_expected = 1'b0;
+  bit ack_was_high = 1'b0;
+  logic [31:0] ack_rdata;
 
   initial begin
     forever begin
@@ -658,8 +661,25 @@ module lrc_updater_tb;
           if (cfg_reset_seen && s_cfg_ack !== 1'b0)
             fail("cfg_ack not low at a cfg_clk edge with cfg_rst_n low");
           cfg_reset_seen = 1'b1;
-        end else if (cfg_reset_seen && $isunknown(s_cfg_ack))
-          fail("cfg_ack unknown");
+          rdata_zero_expected = 1'b1;
+          ack_was_high = 1'b0;
+        end else if (cfg_reset_seen) begin
+          if ($isunknown(s_cfg_ack))
+            fail("cfg_ack unknown");
+
+          // read data held through the acknowledge
+          if (s_cfg_ack === 1'b1) begin
+            if (ack_was_high && s_cfg_rdata !== ack_rdata)
+              fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high", ack_rdata, s_cfg_rdata));
+            ack_rdata = s_cfg_rdata;
+            rdata_zero_expected = 1'b0;
+          end
+          ack_was_high = (s_cfg_ack === 1'b1);
+
+          // zero from the reset to the first acknowledge
+          if (rdata_zero_expected && s_cfg_rdata !== 32'h0)
+            fail($sformatf("cfg_rdata reads %h after a register port reset, before any acknowledge", s_cfg_rdata));
+        end
       end
       #(cfg_period - cfg_guard);
       s_cfg_rst_n = cfg_rst_n;
@@ -680,6 +700,7 @@ module lrc_updater_tb;
     bit check;
     bit now;
     int timeout;
+    int hold;
     string what;
   } register_op_t;
 
@@ -688,7 +709,7 @@ module lrc_updater_tb;
     int issued = 0;
 
     function int push(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] mask,
-                      bit check, bit now, int timeout, string what);
+                      bit check, bit now, int timeout, string what, int hold = 0);
       register_op_t op;
       issued++;
       op.id = issued;
@@ -700,6 +721,7 @@ module lrc_updater_tb;
       op.now = now;
       op.timeout = timeout;
       op.what = what;
+      op.hold = hold;
       ops.push_back(op);
       return op.id;
     endfunction
@@ -755,6 +777,7 @@ module lrc_updater_tb;
       else if (op.check && ((rdata ^ op.data) & op.mask) !== 32'h0)
         fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", op.what, op.address, rdata, op.data, op.mask));
       register_result[op.id] = rdata;
+      repeat (op.hold) @(posedge cfg_clk);
       #(cfg_drive);
       cfg_req = 1'b0;
       cfg_write = 1'($urandom);
@@ -1507,6 +1530,7 @@ module lrc_updater_tb;
     bit [127:0] new_word;
     bit committed;
     int first_cycle;
+    int id;
     int other_pass = other_set_pass();
 
     load_profile(0, 4'hF, 16'hFFFF, quarter_groups());
@@ -1553,6 +1577,24 @@ module lrc_updater_tb;
       fail("no beat accepted within 16 cycles of the first descriptor after initialization");
     wait_idle("traffic after a core reset");
     expect_reg(REG_RESET_SEEN, 32'h1, "RESET_SEEN after a core reset");
+
+    // accesses that hold cfg_req 8 cycles past cfg_ack
+    // the clearing write changes RESET_SEEN under its own acknowledge, which cfg_rdata must not follow
+    id = regs.push(1'b1, REG_RESET_SEEN, 32'h1, '0, 1'b0, 1'b0, 300, "", 8);
+    wait (register_completed >= id);
+    expect_reg(REG_RESET_SEEN, 32'h0, "RESET_SEEN after a held clearing write");
+
+    // a core reset under the acknowledge of a held read, which keeps the value loaded before cfg_ack rose
+    id = regs.push(1'b0, REG_RESET_SEEN, '0, '0, 1'b0, 1'b0, 300, "", 8);
+    while (!register_result.exists(id))
+      @(posedge core_clk);
+    core_reset_assert();
+    core_reset_release(4);
+    wait_init();
+    wait (register_completed >= id);
+    if (register_result[id] !== 32'h0)
+      fail($sformatf("held read of RESET_SEEN with a core reset under its cfg_ack gave %h, expected 0", register_result[id]));
+    expect_reg(REG_RESET_SEEN, 32'h1, "RESET_SEEN after a core reset under a held read");
     cfg_wr(REG_RESET_SEEN, 32'h1);
     expect_reg(REG_RESET_SEEN, 32'h0, "RESET_SEEN after clearing");
     expect_reg(REG_STATUS, 32'h9, "STATUS after a core reset");
