@@ -142,21 +142,33 @@ M9 carry only the supply mesh.
 Power grid
 ----------
 
-================ ========== ================= ======================================
+================ ========== ================= ==========================================
 Layer            Width (um) Pitch (um, a net) Role
-================ ========== ================= ======================================
+================ ========== ================= ==========================================
 M1, M2           0.018      0.54              rails along the rows
 M5 (vertical)    0.12       2.7               straps, VSS 0.192 um west of VDD
 M6 (horizontal)  0.288      2.7               straps, VSS 0.384 um south of VDD
-M7 (vertical)    0.288      8.0               straps that join M6 to M8
-M8 (horizontal)  2.0        8.0               mesh, VDD and VSS alternating every 4 um
-M9 (vertical)    2.0        8.0               mesh, VDD centred at x = 2 + 8k um
-================ ========== ================= ======================================
+M7 (vertical)    0.288      5.714             straps that join M6 to M8
+M8 (horizontal)  1.85       5.714             mesh, VDD on every bump row
+M9 (vertical)    1.85       5.714             mesh, VDD on every bump column
+================ ========== ================= ==========================================
+
+Over each macro the core M5 to M7 straps give way to a denser macro grid,
+because the accumulator memories draw about 12 mA each through a region that
+one core M7 strap a net would otherwise lift to the mesh.
+
+================ ========== ================= ==========================================
+Layer            Width (um) Pitch (um, a net) Role
+================ ========== ================= ==========================================
+M5 (vertical)    0.216      1.35              crosses every M4 supply stripe of the macro
+M6 (horizontal)  0.544      1.888             spreads the macro current east and west
+M7 (vertical)    0.544      1.888             joins M6 to the M8 mesh
+================ ========== ================= ==========================================
 
 M6 and M8 both run east-west and never cross, so the M7 straps join them. The
 M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, which
 the ASAP7 deck needs for V6 and V8 spacing. The macros join the grid where the
-core M5 straps cross their M4 supply pins, and every M4 supply stripe of every
+M5 straps cross their M4 supply pins, and every M4 supply stripe of every
 macro must carry at least one via. A strap that overlaps the end of a stripe by
 less than a via's width gets no via there (the grid stage warns), and the
 stripe is then fed through its other crossings.
@@ -168,24 +180,58 @@ on the M9 straps: VDD at (10 + 40i, 12 + 40j) um, 12 points, and VSS at
 them, with their layer, for the sign-off configuration's power sources, and
 stops when a point misses an M9 strap of its net.
 
-The straps were sized by static analysis of the placed design with those points
-as sources, the specification's macro powers (24.5 mW for the ten macros) and
-the logic at the SS corner at a uniform switching activity. M8 and M9 take the
-extraction rules' resistance. VSS limits the grid, because it has 8 feed points
-against the 12 of VDD.
+The mesh pitch follows from the bumps. A VSS point lies 20 um from a VDD point
+in each axis, so 20 um must be an odd number of half pitches, and the pitch is
+40/(2n + 1) um. M8 and M9 take at most 2.0 um of width, and two straps of 1 um
+or more that run side by side need 1.0 um of space, so a strap is at most
+P/2 - 1.0 um wide:
 
-=============================================== ======= ======== ========
-Grid                                            Power   VDD drop VSS drop
-=============================================== ======= ======== ========
-M5 and M6 at 5.4 um, mesh 1.6 um, activity 0.2  41 mW   1.60%    2.19%
-M5 and M6 at 2.7 um, mesh 2.0 um, activity 0.2  41 mW   0.74%    1.20%
-M5 and M6 at 2.7 um, mesh 2.0 um, activity 0.3  46 mW   0.77%    1.24%
-=============================================== ======= ======== ========
+============ ============ ===========================
+Pitch (um)   Strap (um)   Share of the layer, a net
+============ ============ ===========================
+8.0          2.0          25%
+5.714        1.857        32.5%
+4.444        1.222        27.5%
+============ ============ ===========================
 
-The drops are estimates (``make ir-estimate``, with ``ACTIVITY`` for the
-activity). They rest on a uniform activity and on macro powers that the memory
-models do not carry. The sign-off figure comes from the workload's activity at
-the typical corner.
+The 5.714 um pitch with 1.85 um straps (1.007 um of space) gives the most
+metal. Its drift against the bump pattern is under 3 nm over 40 um.
+
+Static drop is limited by VSS. The block draws about 146 mA at the typical
+corner, 80 mW of its 102 mW in the ten macros, and eight VSS points carry it
+against twelve for VDD. The points nearest the accumulator row are at y = 72 um,
+so the current of the west memories spreads about 20 um through the mesh
+before it reaches a point, and that spreading, not the via stacks, sets the
+drop.
+
+The grid stage's estimate (``make ir-estimate``) solves both nets on the
+placed design from the feed points, at 0.7 V, with the sheet resistances of
+the platform's RC rules (the resistance per micron times the layer's minimum
+width, M8 and M9 at M7's value) and 17.2, 11.8, 8.2 and 6.3 ohm a cut for V1
+to V3, V4 and V5, V6 and V7, V8 and V9. The logic runs at a uniform activity
+(``ACTIVITY``, 0.2), and each macro draws its Liberty clock-pin power at
+1.125 GHz plus the specification's estimate:
+
+==================== ================= ================= ===========
+Macro                Clock pins (mW)   Estimate (mW)     Used (mW)
+==================== ================= ================= ===========
+fakeregfile_128x64   6.2               2.5               8.7
+fakeram_256x128      3.2               4.0               7.2
+fakeram7_64x28       3.2               0.5               3.7
+==================== ================= ================= ===========
+
+``POWER_TABLE`` can name the instance power table of a sign-off run instead
+of the uniform activity. The stage fails when either rail exceeds 2%.
+
+================================== ======== ======== ========
+Analysis                           Power    VDD drop VSS drop
+================================== ======== ======== ========
+estimate, placed design            97.4 mW  1.40%    2.39%
+sign-off, routed, workload at TT   101.0 mW 1.43%    2.23%
+================================== ======== ======== ========
+
+VSS misses the 2% limit. All the drops are estimates, because the memory
+models carry only clock-pin power and the rest is the specification's figure.
 
 Taps
 ----

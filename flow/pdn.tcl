@@ -38,10 +38,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# macros: the core M5 straps cross each macro's M4 supply pins
+# macros: a denser grid of their own, from the M4 supply pins up to the mesh
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# an accumulator memory draws about 12 mA, far more than the one core M7 strap a net
+# over it can lift to the mesh, so its grid carries wide M6 and M7 straps
+foreach layer {M5 M6 M7} strap [list $macro_m5_strap $macro_m6_strap $macro_m7_strap] {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

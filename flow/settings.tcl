@@ -80,13 +80,23 @@ set top_signal_layer M7
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7 0.3}
 set m6_strap {0.288 0.096 2.7 0.513}
-set mesh_width 2.0
-set mesh_pitch 8.0
+set mesh_width 1.85
+set mesh_pitch 5.714
 set m7_width 0.288
+set macro_m5_strap {0.216 0.072 1.35 0.3}
+set macro_m6_strap {0.544 0.4 1.888 0.4}
+set macro_m7_strap {0.544 0.4 1.888 0.4}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch {0.114 0.114}
 set bump_pitch 40.0
 set vdd_bump_origin {10.0 12.0}
+set bump_size 2.0
+set grid_resistance {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+}
+set macro_power {fakeregfile_128x64 0.0087 fakeram_256x128 0.0072 fakeram7_64x28 0.0037}
+set ir_limit_pct 2.0
 
 # placement
 set place_density 0.62
