@@ -335,7 +335,11 @@ request pending across a core reset is performed after the clear.
 after the core performed an access can still let that access be acknowledged,
 with the read data that it produced before the reset; the core keeps its read
 data register through a core reset for that reason. No other access is
-acknowledged until the core has initialized. ``RESET_SEEN`` records every core
+acknowledged until the core has initialized. A core reset can also lower ``cfg_ack``
+before ``cfg_req`` falls. The access was performed; a requester that still
+holds ``cfg_req`` when the core has initialized has it performed a second
+time, which every register tolerates (a repeated commit fails with
+``ERROR.commit``). ``RESET_SEEN`` records every core
 reset for software, which then rewrites ``PROF_ADDR`` and the parts of an
 interrupted profile word. A commit that the core performed before the reset
 and that the requester repeats afterwards fails with ``ERROR.commit``, since
