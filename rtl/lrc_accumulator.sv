@@ -3,6 +3,7 @@ module lrc_accumulator #(
 ) (
   input  wire                    clock,
   input  wire                    reset_n,
+  input  wire                    scan_en,
 
   // stage 1
   input  wire                    stage1_valid,
@@ -198,6 +199,7 @@ module lrc_accumulator #(
 
           lrc_acc_ram u_ram (
             .clock         (clock),
+            .scan_en       (scan_en),
             .read_enable   (update_read | flush_reads_here),
             .read_address  (read_address),
             .read_data     (half_read[HERE][64*part +: 64]),

@@ -1,5 +1,6 @@
 module lrc_dirty_ram (
   input  wire        clock,
+  input  wire        scan_en,
   input  wire        enable,
   input  wire        write_enable,
   input  wire [5:0]  address,
@@ -7,8 +8,17 @@ module lrc_dirty_ram (
   output wire [27:0] read_data
 );
 
+  wire macro_clock;
+
+  lrc_icg u_clock_gate (
+    .clock       (clock),
+    .enable      (enable),
+    .scan_en     (scan_en),
+    .gated_clock (macro_clock)
+  );
+
   fakeram7_64x28 u_macro (
-    .clk     (clock),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

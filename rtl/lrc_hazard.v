@@ -1,6 +1,7 @@
 module lrc_hazard (
   input  wire        clock,
   input  wire        reset_n,
+  input  wire        scan_en,
   input  wire        initialized,
 
   // ingress handshake
@@ -306,6 +307,7 @@ module lrc_hazard (
 
   lrc_dirty_ram u_dirty_state (
     .clock        (clock),
+    .scan_en      (scan_en),
     .enable       (op_valid),
     .write_enable (op_write),
     .address      (op_address),

@@ -3,6 +3,7 @@ module lrc_profile_loader #(
 ) (
   input  wire                     clock,
   input  wire                     reset_n,
+  input  wire                     scan_en,
 
   // load requests from the dispatcher
   input  wire                     load_request,
@@ -107,6 +108,7 @@ module lrc_profile_loader #(
 
   lrc_profile_ram u_profile_store (
     .clock        (clock),
+    .scan_en      (scan_en),
     .enable       (pin_enable),
     .write_enable (pin_write),
     .address      (pin_address),

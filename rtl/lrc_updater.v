@@ -157,6 +157,7 @@ module lrc_updater #(
   ) u_loader (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .load_request      (load_request),
     .load_base         (load_base),
     .load_set          (load_set),
@@ -209,6 +210,7 @@ module lrc_updater #(
   lrc_hazard u_hazard (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .initialized       (initialized),
     .ing_tvalid        (ing_tvalid),
     .ing_tlast         (ing_tlast),
@@ -339,6 +341,7 @@ module lrc_updater #(
   ) u_accumulator (
     .clock               (core_clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .stage1_valid        (stage1_valid),
     .stage1_window       (stage1_window),
     .stage1_offset       (stage1_offset),
