@@ -267,7 +267,8 @@ from a register that is loaded in the cycle before ``cfg_ack`` rises, for
 writes as well, and does not change while ``cfg_ack`` is high. After
 ``cfg_rst_n`` rises it reads zero until the first acknowledged access.
 
-Addresses not in the table read as zero and ignore writes. The counters
+After a core reset every core-domain register reads zero until written, and a
+commit leaves the part registers as they are. Addresses not in the table read as zero and ignore writes. The counters
 take an event one cycle after it happens. Bits not named read
 as zero. W1C bits clear when written with 1.
 

@@ -1401,7 +1401,11 @@ module lrc_updater_tb;
     cfg_wr(REG_STATUS, 32'h0);
     expect_reg(REG_STATUS, 32'h9, "STATUS after a write");
 
-    // profile word registers
+    // profile word registers, cleared by the power-on core reset
+    expect_reg(REG_PROF_ADDR, 32'h0, "PROF_ADDR after a core reset");
+    for (int part = 0; part < 4; part++)
+      expect_reg(REG_PROF_PART0 + 8'(part), 32'h0, $sformatf("PROF_PART%0d after a core reset", part));
+    expect_reg(REG_PROF_COMMIT, 32'h0, "written flags after a core reset");
     cfg_wr(REG_PROF_ADDR, 32'hFFFF_FFA5);
     expect_reg(REG_PROF_ADDR, 32'hA5, "PROF_ADDR");
     expect_reg(REG_PROF_COMMIT, 32'h1, "written flags after PROF_ADDR");
@@ -1416,6 +1420,25 @@ module lrc_updater_tb;
     expect_reg(REG_PROF_COMMIT, 32'h0, "written flags after a commit");
     expect_word(8'hA5, word, "a committed word");
     check_errors("a complete commit");
+
+    // every bit of every part at both values, with a pattern of its own in each part
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      address = (polarity == 1) ? 'hC3 : 'h3C;
+      word = {32'h0FF0_9669, 32'h33CC_A55A, 32'h5A5A_F00F, 32'hC3C3_6996};
+      if (polarity == 1)
+        word = ~word;
+      cfg_wr(REG_PROF_ADDR, 32'(address));
+      for (int part = 0; part < 4; part++)
+        cfg_wr(REG_PROF_PART0 + 8'(part), word[32 * part +: 32]);
+      for (int part = 0; part < 4; part++)
+        expect_reg(REG_PROF_PART0 + 8'(part), word[32 * part +: 32], $sformatf("PROF_PART%0d pattern", part));
+      cfg_wr(REG_PROF_COMMIT, 32'h0);
+      model.prof_word[address] = word;
+      expect_word(address, word, "a committed pattern");
+      for (int part = 0; part < 4; part++)
+        expect_reg(REG_PROF_PART0 + 8'(part), word[32 * part +: 32], $sformatf("PROF_PART%0d after its commit", part));
+    end
+    check_errors("the pattern commits");
 
     for (int index = 0; index < 4; index++) begin
       address = $urandom_range(255);
@@ -1625,6 +1648,9 @@ module lrc_updater_tb;
     core_reset_assert();
     core_reset_release(4);
     wait_init();
+    expect_reg(REG_PROF_ADDR, 32'h0, "PROF_ADDR after a core reset between parts");
+    for (int part = 0; part < 4; part++)
+      expect_reg(REG_PROF_PART0 + 8'(part), 32'h0, $sformatf("PROF_PART%0d after a core reset between parts", part));
     cfg_wr(REG_PROF_PART0 + 8'd2, word[95:64]);
     cfg_wr(REG_PROF_PART0 + 8'd3, word[127:96]);
     cfg_wr(REG_PROF_COMMIT, 32'h0);
