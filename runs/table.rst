@@ -98,3 +98,51 @@ run. Each row names the record that explains it.
      - none
      - 0 on nets, 12 between macros
      - 5,940
+   * - ``backend_first``, third placement
+     - sign-off (timing, layout, decks)
+     - +56.4
+     - 0
+     - +9.1
+     - none
+     - 0 on nets, 12 between macros
+     - 6,101
+   * - ``floorplan_freeze``
+     - placement
+     - +32.0
+     - 0
+     - +6.3
+     - none (19.2% of tracks)
+     - 
+     - band 46.0%
+   * - ``pdn_ir``
+     - sign-off (power, ir)
+     - +38.9 (flow)
+     - 0
+     - +7.3 (flow)
+     - none
+     - 0
+     - VSS drop 2.23%
+   * - ``memory_clock_gates``, before (``int2``)
+     - whole sign-off
+     - +34.9
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 5,977; VSS drop 2.22%
+   * - ``memory_clock_gates``, after (``int3``)
+     - whole sign-off
+     - +45.5
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 6,000; VSS drop 0.96%
+   * - ``signoff_final``
+     - whole sign-off, recorded
+     - +45.5
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 6,000; SIGNOFF PASS
