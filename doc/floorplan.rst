@@ -197,12 +197,14 @@ Pitch (um)   Strap (um)   Share of the layer, a net
 The 5.714 um pitch with 1.85 um straps (1.007 um of space) gives the most
 metal. Its drift against the bump pattern is under 3 nm over 40 um.
 
-Static drop is limited by VSS. The block draws about 146 mA at the typical
-corner, 80 mW of its 102 mW in the ten macros, and eight VSS points carry it
-against twelve for VDD. The points nearest the accumulator row are at y = 72 um,
-so the current of the west memories spreads about 20 um through the mesh
-before it reaches a point, and that spreading, not the via stacks, sets the
-drop.
+Static drop is limited by VSS, since eight VSS points carry the current
+against twelve for VDD. The points nearest the accumulator row are at
+y = 72 um, so the current of the west memories spreads about 20 um through the
+mesh before it reaches a point, and that spreading, not the via stacks, sets
+the drop. The memories' Liberty charges energy on every clock edge, so every
+memory clock pin has a clock gate that opens only in the cycles in which the
+memory is read or written. That takes the workload's power at the typical
+corner from 101 to 56 mW, 36 mW of it in the memories.
 
 The grid stage's estimate (``make ir-estimate``) solves both nets on the
 placed design from the feed points, at 0.7 V, with the sheet resistances of
@@ -221,17 +223,22 @@ fakeram7_64x28       3.2               0.5               3.7
 ==================== ================= ================= ===========
 
 ``POWER_TABLE`` can name the instance power table of a sign-off run instead
-of the uniform activity. The stage fails when either rail exceeds 2%.
+of the uniform activity. The stage fails when either rail exceeds 2%. Without
+a table it charges every memory clock edge, as if the gates were always open,
+so it overstates the drop of the gated design and serves as a bound.
 
 ================================== ======== ======== ========
 Analysis                           Power    VDD drop VSS drop
 ================================== ======== ======== ========
-estimate, placed design            97.4 mW  1.40%    2.39%
-sign-off, routed, workload at TT   101.0 mW 1.43%    2.23%
+estimate, placed, gates open       97.4 mW  1.40%    2.39%
+sign-off, before the memory gates  100.9 mW 1.40%    2.22%
+sign-off, workload at TT           56.1 mW  0.76%    0.96%
+sign-off, sparse workload at TT    46.8 mW  0.65%    0.80%
 ================================== ======== ======== ========
 
-VSS misses the 2% limit. All the drops are estimates, because the memory
-models carry only clock-pin power and the rest is the specification's figure.
+Both workloads hold 2% on both rails. All the drops are estimates, because the
+memory models carry only clock-pin power and the rest is the specification's
+figure.
 
 Taps
 ----

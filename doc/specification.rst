@@ -79,7 +79,10 @@ There are two modes. ``func`` runs both clocks at speed with ``scan_en`` held
 at 0. ``shift`` runs both clock ports at 10 ns with ``scan_en`` held at 1.
 Scan is full scan in 16 chains; chain 15 holds the ``cfg_clk`` flip-flops alone,
 and the reset synchronizers' flip-flops are on no chain. Clock gating uses the
-kit's ICGx1 cell behind a wrapper, with ``scan_en`` on its test enable.
+kit's ICGx1 cell behind a wrapper, with ``scan_en`` on its test enable. Sixteen
+gates hold the lanes' stage 0 banks in a stall, and one gate on every memory
+clock pin opens only in the cycles in which that memory is read or written,
+because the memories' Liberty charges energy on every clock edge.
 
 Memories
 --------
