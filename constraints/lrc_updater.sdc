@@ -133,6 +133,7 @@ set crossing_bound 888.8
 set request_sync [get_pins u_cfg_regs/u_request_sync/meta*/D]
 set ack_sync [get_pins u_cfg_port/u_ack_sync/meta*/D]
 set core_reset_sync [get_pins u_cfg_port/u_core_reset_sync/meta*/D]
+set busy_sync [get_pins u_cfg_port/u_busy_sync/meta*/D]
 set held_request [get_pins {u_cfg_port/write_held*/CLK u_cfg_port/address_held*/CLK u_cfg_port/data_held*/CLK}]
 set read_data [get_pins u_cfg_regs/read_data*/CLK]
 set read_held [get_pins u_cfg_port/read_held*/D]
@@ -152,6 +153,11 @@ set_false_path -hold -from $held_request -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $ack_sync
 # the acknowledge is unrelated to cfg_clk, so hold is not checked at the synchronizer
 set_false_path -hold -from [get_clocks core_clk] -to $ack_sync
+
+# the core busy level enters the cfg_clk synchronizer that holds off a new request
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $busy_sync
+# the busy level is unrelated to cfg_clk, so hold is not checked at the synchronizer
+set_false_path -hold -from [get_clocks core_clk] -to $busy_sync
 
 # the synchronized core reset enters the cfg_clk synchronizer behind RESET_SEEN and cfg_ack
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $core_reset_sync

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added cases C1
-to C6. Each fault below was shown with a failing case and is fixed in the
+to C6. Two later changes to the architecture, the capture of register
+requests in the ``cfg_clk`` domain and the clock gates on the memory clocks,
+were reviewed the same way and added L1. Each fault below was shown with a failing case and is fixed in the
 specification; the last column names the test or run that covers it. Runs are
 the testbench's plusargs (``test=NAME``), model tests are in the reference
 model's test file, and the Murphi models are run by ``make model``.
@@ -125,3 +127,14 @@ model's test file, and the Murphi models are run by ``make model``.
      - Resets asserted synchronously to their clock, with an input delay; the
        paths through the output gates are timed.
      - ``test=reset_core``, timing of the reset ports in sign-off
+   * - L1
+     - A register-port reset while the core waited for the profile store let
+       the next request reload the held fields under the running access: a
+       profile word was written without a commit and an acknowledged write was
+       lost.
+     - serious
+     - A new request waits for a synchronized core busy level, ``cfg_ack``
+       rises only for a held request, and the core captures the fields at the
+       start of the access.
+     - ``test=reset_cfg`` (register-port reset during a store wait under
+       profile loads); the memory clock gates showed no fault

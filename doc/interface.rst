@@ -261,7 +261,8 @@ The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 start once ``cfg_ack`` is low. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 
 The port takes a request, with its write flag, address and data, in the
-first ``cfg_clk`` cycle in which ``cfg_req`` is high and ``cfg_ack`` is low,
+first ``cfg_clk`` cycle in which ``cfg_req`` is high, ``cfg_ack`` is low and
+the core is idle,
 and holds them until the core has performed the access. ``cfg_rdata`` comes
 from a register that is loaded in the cycle before ``cfg_ack`` rises, for
 writes as well, and does not change while ``cfg_ack`` is high. After
@@ -308,7 +309,9 @@ core reset; otherwise it writes nothing and sets ``ERROR.commit``. Every commit
 clears the five written flags. A lost, repeated or reset-interrupted access
 therefore never moves data into another word unnoticed.
 
-Register accesses to the profile store wait while the profile loader uses it.
+Register accesses to the profile store wait while the profile loader uses it,
+with no bound: a sustained stream of updates shorter than 6 beats can hold a
+store access off until the stream pauses.
 
 Resets
 ------
@@ -348,8 +351,11 @@ the reset cleared the written flags; software reads the word back to see
 whether the first one took effect.
 
 A ``cfg_clk`` reset alone returns the register port to idle with ``cfg_ack``
-low and sets ``RESET_SEEN``. It leaves the fields of an access that the core
-is performing as they are. An access that the core domain has already performed stays performed.
+low and sets ``RESET_SEEN``. It leaves the core-domain registers, the written
+flags included, and the fields of an access that the core is performing as
+they are. A request made after a register-port reset waits
+until the core has finished the access that the reset interrupted, and
+``cfg_ack`` rises only for a request that is still held. An access that the core domain has already performed stays performed.
 The requester, reset with the port, starts again.
 
 Scan

@@ -12,12 +12,14 @@ module lrc_cfg_port (
   output reg  [7:0]  address_held,
   output reg  [31:0] data_held,
   input  wire        core_ack,
+  input  wire        core_busy,
   input  wire        core_in_reset,
   input  wire [31:0] core_read_data
 );
 
   wire reset_n;
   wire ack_synced;
+  wire busy_synced;
   wire core_reset_synced;
   reg  reset_seen;
 
@@ -34,6 +36,17 @@ module lrc_cfg_port (
     .data_out (ack_synced)
   );
 
+  // the busy synchronizer resets to 1, so that after a register port reset no request
+  // is taken before the core has been seen idle
+  lrc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_busy_sync (
+    .clock    (cfg_clk),
+    .reset_n  (reset_n),
+    .data_in  (core_busy),
+    .data_out (busy_synced)
+  );
+
   lrc_sync #(
     .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
@@ -44,9 +57,10 @@ module lrc_cfg_port (
   );
 
   // request capture
-  // a new request is taken only once the acknowledge of the last one has returned low,
-  // so that the held fields never change under an access that the core is still doing
-  wire request_start = cfg_req & !request_held & !ack_synced;
+  // a new request is taken only once the core is idle with its acknowledge low, so that
+  // the held fields never change under an access that the core is still doing, even one
+  // that a register port reset interrupted
+  wire request_start = cfg_req & !request_held & !ack_synced & !busy_synced;
 
   always @(posedge cfg_clk) begin
     if (!reset_n) begin
@@ -90,9 +104,12 @@ module lrc_cfg_port (
   // read data and acknowledge
   // the read register loads on the first cycle of the synchronized acknowledge, and
   // cfg_ack rises from the same edge, so cfg_rdata never changes while cfg_ack is high
+  // an acknowledge with no request held ends an access that a register port reset
+  // interrupted, and is ignored
   reg        ack_returned;
   reg [31:0] read_held;
-  wire       read_load = ack_synced & !ack_returned;
+  wire       ack_valid = ack_synced & request_held;
+  wire       read_load = ack_valid & !ack_returned;
   wire       reset_seen_selected = (address_held == 8'h03);
 
   always @(posedge cfg_clk) begin
@@ -100,7 +117,7 @@ module lrc_cfg_port (
       ack_returned <= 1'b0;
       read_held <= 32'd0;
     end else begin
-      ack_returned <= ack_synced;
+      ack_returned <= ack_valid;
       if (read_load) begin
         read_held <= reset_seen_selected ? {31'd0, reset_seen} : core_read_data;
       end

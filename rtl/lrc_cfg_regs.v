@@ -11,6 +11,7 @@ module lrc_cfg_regs #(
   input  wire [7:0]   cfg_addr,
   input  wire [31:0]  cfg_wdata,
   output reg          ack,
+  output reg          busy,
   output reg  [31:0]  read_data,
 
   // status and events
@@ -73,16 +74,34 @@ module lrc_cfg_regs #(
   wire store_done = (state == STATE_GRANT) & access_grant & access_write;
   wire data_done = (state == STATE_DATA) & access_read_valid;
 
+  // the register port can be reset and take a new request while a store access waits,
+  // so the write flag and word are taken at the start and the held fields are not used after it
+  reg       store_write;
+  reg [1:0] store_word;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      store_write <= 1'b0;
+      store_word <= 2'd0;
+    end else if (start) begin
+      store_write <= is_write;
+      store_word <= cfg_addr[1:0];
+    end
+  end
+
+  // busy covers every state but idle, for the register port to hold off a new request
   always @(posedge clock) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
       ack <= 1'b0;
+      busy <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (start) begin
             state <= (store_read | commit_ok) ? STATE_GRANT : STATE_DONE;
             ack <= !(store_read | commit_ok);
+            busy <= 1'b1;
           end
         end
         STATE_GRANT: begin
@@ -101,6 +120,7 @@ module lrc_cfg_regs #(
           if (!request) begin
             state <= STATE_IDLE;
             ack <= 1'b0;
+            busy <= 1'b0;
           end
         end
       endcase
@@ -108,7 +128,7 @@ module lrc_cfg_regs #(
   end
 
   assign access_request = (state == STATE_GRANT);
-  assign access_write = cfg_write;
+  assign access_write = store_write;
   assign access_address = profile_address;
   assign access_write_data = {part[3], part[2], part[1], part[0]};
 
@@ -232,7 +252,7 @@ module lrc_cfg_regs #(
     if (direct && !is_write) begin
       read_data <= register_value;
     end else if (data_done) begin
-      read_data <= access_read_data[32*cfg_addr[1:0] +: 32];
+      read_data <= access_read_data[32*store_word +: 32];
     end
   end
 

@@ -427,6 +427,7 @@ module lrc_updater #(
   wire [7:0]  address_held;
   wire [31:0] data_held;
   wire        core_ack;
+  wire        core_busy;
   wire [31:0] core_read_data;
 
   lrc_cfg_regs #(
@@ -440,6 +441,7 @@ module lrc_updater #(
     .cfg_addr          (address_held),
     .cfg_wdata         (data_held),
     .ack               (core_ack),
+    .busy              (core_busy),
     .read_data         (core_read_data),
     .update_open       (update_open),
     .flush_running     (flush_running),
@@ -475,6 +477,7 @@ module lrc_updater #(
     .address_held   (address_held),
     .data_held      (data_held),
     .core_ack       (core_ack),
+    .core_busy      (core_busy),
     .core_in_reset  (!reset_n),
     .core_read_data (core_read_data)
   );

@@ -50,6 +50,11 @@ reason = "the core's acknowledge level, returned to the register clock"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_cfg_regs/busy*"]
+reason = "the core's busy level, returned to the register clock to hold off a new request"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core_reset_sync/stage_two*"]
 reason = "core reset state, recorded in RESET_SEEN"
 

@@ -647,6 +647,8 @@ module lrc_updater_tb;
   bit cfg_sampled = 1'b0;
   logic s_cfg_rst_n;
   logic s_cfg_ack;
+  logic s_cfg_req;
+  logic cfg_req_before;
   logic [31:0] s_cfg_rdata;
   bit cfg_reset_seen = 1'b0;
   bit rdata_zero_expected = 1'b0;
@@ -667,6 +669,10 @@ module lrc_updater_tb;
           if ($isunknown(s_cfg_ack))
             fail("cfg_ack unknown");
 
+          // an acknowledge rises only under a held request
+          if (s_cfg_ack === 1'b1 && !ack_was_high && cfg_req_before !== 1'b1)
+            fail("cfg_ack rose with no request held");
+
           // read data held through the acknowledge
           if (s_cfg_ack === 1'b1) begin
             if (ack_was_high && s_cfg_rdata !== ack_rdata)
@@ -684,6 +690,8 @@ module lrc_updater_tb;
       #(cfg_period - cfg_guard);
       s_cfg_rst_n = cfg_rst_n;
       s_cfg_ack = cfg_ack;
+      cfg_req_before = s_cfg_req;
+      s_cfg_req = cfg_req;
       s_cfg_rdata = cfg_rdata;
       cfg_sampled = 1'b1;
     end
@@ -1709,11 +1717,60 @@ module lrc_updater_tb;
     cfg_rst_n = 1'b1;
   endtask
 
+  // the reset comes while a read of the profile store waits behind the loads of short updates
+  task automatic cut_read_while_loading(int delay);
+    bit [127:0] kept = {$urandom, $urandom, $urandom, $urandom};
+    bit [127:0] parts = {$urandom, $urandom, $urandom, $urandom};
+    int word_address = 245;
+    int new_address = 246 + delay % 8;
+    int id;
+    realtime request_time;
+
+    load_word(word_address, kept);
+    cfg_wr(REG_PROF_ADDR, 32'(word_address));
+    for (int part = 0; part < 4; part++)
+      cfg_wr(REG_PROF_PART0 + 8'(part), parts[32 * part +: 32]);
+
+    for (int update = 0; update < 40; update++)
+      op_update(update % 2, update % 2, 0, $urandom_range(252), $urandom_range(4, 1), 16'hFFFF, 1'b1, 1'b0);
+    core_wait(20);
+
+    @(posedge cfg_clk);
+    #(cfg_drive);
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = REG_PROF_DATA0;
+    cfg_wdata = $urandom;
+    cfg_wait(delay);
+    if (s_cfg_ack === 1'b1)
+      fail($sformatf("read of PROF_DATA0 acknowledged within %0d cycles, so it never waited for the store", delay));
+    cfg_reset_pulse(1);
+    if (model.dsc_queue.size() == 0 && model.beat_queue.size() == 0)
+      fail("the short updates had all been taken before the register port reset");
+
+    // the requester starts again in the first cycle after the release
+    request_time = $realtime;
+    id = regs.push(1'b1, REG_PROF_ADDR, 32'(new_address), '0, 1'b0, 1'b1, 600, "");
+    wait (register_completed >= id);
+    $display("PROF_ADDR write after a reset under a waiting read (held %0d cycles): cfg_ack after %0.1f cfg_clk cycles",
+             delay, (register_ack_time[id] - request_time) / cfg_period);
+    wait_idle("short updates across a register port reset");
+
+    expect_reg(REG_PROF_ADDR, 32'(new_address), "PROF_ADDR written after a reset under a waiting read");
+    expect_reg(REG_PROF_COMMIT, 32'h1F, "written flags after a reset under a waiting read");
+    cfg_wr(REG_PROF_COMMIT, 32'h0);
+    model.prof_word[new_address] = parts;
+    model.prof_loaded[new_address] = 1'b1;
+    expect_word(word_address, kept, "word left uncommitted across a reset under a waiting read");
+    expect_word(new_address, parts, "word committed after a reset under a waiting read");
+  endtask
+
   task automatic test_reset_cfg();
     logic [31:0] value;
     logic [31:0] old_address;
     logic [31:0] new_address;
     load_profile(0, 4'h5, 16'hF0F0, quarter_groups());
+    load_profile(1, 4'hA, 16'h0FFF, quarter_groups());
     cfg_wr(REG_PROF_ADDR, 32'h11);
     old_address = 32'h11;
 
@@ -1781,6 +1838,11 @@ module lrc_updater_tb;
     wait_idle("register port resets");
     ing_bubble_pct = 0;
     egr_ready_pct = 100;
+
+    // a reset under a read that waits for the profile store
+    for (int delay = 2; delay <= 6; delay += 2)
+      cut_read_while_loading(delay);
+
     drain("register port reset test");
     check_errors("the register port reset test");
   endtask
