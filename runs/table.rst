@@ -138,7 +138,7 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,000; VSS drop 0.96%
-   * - ``signoff_final``
+   * - ``signoff_final``, commit cc2aad3
      - whole sign-off, recorded
      - +45.5
      - 0
@@ -146,3 +146,11 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,000; SIGNOFF PASS
+   * - ``signoff_final``, commit a6dd73a (register-port hold-off)
+     - whole sign-off, recorded
+     - +52.7
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,043; SIGNOFF PASS
