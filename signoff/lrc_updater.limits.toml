@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 48,000 cells, since synthesis settings alone move the count by half
-cells = 96000
+# twice the 34,200 cells that synthesis gives at four engines, since synthesis
+# settings alone move the count by half
+cells = 70000
 
 [limits]
 ir_drop_pct = 2
@@ -84,3 +85,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ingress_rate_pct"
 min = 99.0
+
+# outline fixed at RTL freeze: die 157.63 x 100.44 um, core 155.47 x 98.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 15833
