@@ -1,26 +1,9 @@
 source flow/settings.tcl
-set_thread_count $thread_count
-set backend_dir build/backend
-if {[info exists ::env(BACKEND_DIR)]} {
-  set backend_dir $::env(BACKEND_DIR)
-}
-set reports $backend_dir/reports
-file mkdir $reports
-
 # slow corner for setup, fast corner for hold
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
-  read_liberty -corner fast $lib
-}
-read_db $layout_dir/4_placed.odb
-set block [ord::get_db_block]
-read_sdc $sdc_file
-source $rc_file
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set stage_input $layout_dir/4_placed.odb
+set stage_corners {slow fast}
+set stage_constraints 1
+source flow/stage.tcl
 
 # memories off the clock nets
 # the tree builder would put the ten memories on a macro tree of their own, clocked well

@@ -1,27 +1,13 @@
 source flow/settings.tcl
-set_thread_count $thread_count
-set backend_dir build/backend
-if {[info exists ::env(BACKEND_DIR)]} {
-  set backend_dir $::env(BACKEND_DIR)
-}
-set stage_input 6_routed
+set stage_name 6_routed
 if {[info exists ::env(FINISH_INPUT)]} {
-  set stage_input $::env(FINISH_INPUT)
+  set stage_name $::env(FINISH_INPUT)
 }
-set reports $backend_dir/reports
-file mkdir $reports
-
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
-  read_liberty -corner fast $lib
-}
-read_db $backend_dir/$stage_input.odb
-set block [ord::get_db_block]
+set stage_input $backend_dir/$stage_name.odb
+set stage_corners {slow fast}
+set stage_constraints 1
 set ::clock_tree_built 1
-read_sdc $sdc_file
+source flow/stage.tcl
 
 # final database and DEF come before extraction, which drops the router's patches
 write_db $backend_dir/final.odb

@@ -1,26 +1,9 @@
 source flow/settings.tcl
-set_thread_count $thread_count
-set backend_dir build/backend
-if {[info exists ::env(BACKEND_DIR)]} {
-  set backend_dir $::env(BACKEND_DIR)
-}
-set reports $backend_dir/reports
-file mkdir $reports
-
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
-  read_liberty -corner fast $lib
-}
-read_db $backend_dir/5_cts.odb
-set block [ord::get_db_block]
+set stage_input $backend_dir/5_cts.odb
+set stage_corners {slow fast}
+set stage_constraints 1
 set ::clock_tree_built 1
-read_sdc $sdc_file
-source $rc_file
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/stage.tcl
 
 # global route, which stops on overflow
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose

@@ -5,6 +5,10 @@ set layout_dir build/layout
 if {[info exists ::env(LAYOUT_DIR)]} {
   set layout_dir $::env(LAYOUT_DIR)
 }
+set backend_dir build/backend
+if {[info exists ::env(BACKEND_DIR)]} {
+  set backend_dir $::env(BACKEND_DIR)
+}
 set netlist build/synth/lrc_updater.v
 if {[info exists ::env(LAYOUT_NETLIST)]} {
   set netlist $::env(LAYOUT_NETLIST)

@@ -1,6 +1,6 @@
 BACKEND := $(BUILD)/backend
 LAYOUT_DB := $(BUILD)/layout/4_placed.odb
-BACKEND_SCRIPTS := flow/settings.tcl $(CONSTRAINTS)
+BACKEND_SCRIPTS := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -10,7 +10,7 @@ GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 # the kit's memories have no layout and stay empty in the stream
 GDS_EMPTY := fake.*
 
-.PHONY: cts route finish gds views eco layout signoff-backend signoff-only-timing \
+.PHONY: cts route finish gds views eco picture layout signoff-backend signoff-only-timing \
   signoff-only-layout signoff-only-decks
 
 cts: $(BACKEND)/5_cts.odb
@@ -19,6 +19,7 @@ finish: $(BACKEND)/final.def
 gds: $(BACKEND)/final.gds
 views: $(BACKEND)/views/$(TOP).lef
 eco: $(BACKEND)/7_eco.odb
+picture: runs/layout.png
 layout: gds views
 
 $(BACKEND)/5_cts.odb: $(LAYOUT_DB) flow/cts.tcl $(BACKEND_SCRIPTS)
@@ -62,3 +63,11 @@ signoff-only-layout:
 
 signoff-only-decks:
 	$(SIGNOFF) run $(CONFIG) --only decks --out $(BUILD)/signoff/backend_decks
+
+# picture of the final routed layout for the README, with the memories outlined
+runs/layout.png: $(BACKEND)/final.def flow/picture.tcl flow/settings.tcl
+	env BACKEND_DIR=$(BACKEND) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BACKEND)/picture.log 2>&1 \
+	  || { tail -20 $(BACKEND)/picture.log; exit 1; }
+	grep '^picture:' $(BACKEND)/picture.log
+	magick $(BACKEND)/layout.png -fill none -stroke white -strokewidth 2 -draw "$$(cat $(BACKEND)/layout_macros.mvg)" \
+	  -colors 32 $@

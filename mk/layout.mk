@@ -4,11 +4,10 @@ layout_env = LAYOUT_DIR=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST)
 LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
 CHECK_CASES := $(wildcard tests/cases/*.tcl)
 
-.PHONY: floorplan place picture ir-estimate check-floorplan check-floorplan-cases
+.PHONY: floorplan place ir-estimate check-floorplan check-floorplan-cases
 
 floorplan: $(LAYOUT_OUT)/3_pdn.odb
 place: $(LAYOUT_OUT)/4_placed.odb
-picture: runs/layout.png
 
 $(LAYOUT_OUT)/1_floorplan.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/settings.tcl
 	mkdir -p $(LAYOUT_OUT)
@@ -29,11 +28,6 @@ $(LAYOUT_OUT)/4_2_stitched.odb: $(LAYOUT_OUT)/4_1_global.odb flow/scan_stitch.tc
 $(LAYOUT_OUT)/4_placed.odb: $(LAYOUT_OUT)/4_2_stitched.odb flow/resize.tcl $(LAYOUT_SCRIPTS)
 	$(call layout_stage,resize)
 	grep -h '^place:' $(LAYOUT_OUT)/resize.log
-
-runs/layout.png: $(LAYOUT_OUT)/4_placed.odb flow/picture.tcl
-	$(layout_env) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_OUT)/picture.log 2>&1 \
-	  || { tail -20 $(LAYOUT_OUT)/picture.log; exit 1; }
-	magick $(LAYOUT_OUT)/layout.png -colors 32 $@
 
 # static drop of the grid at a uniform activity (ACTIVITY, default 0.2)
 ir-estimate: $(LAYOUT_OUT)/4_placed.odb flow/ir_estimate.tcl
