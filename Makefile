@@ -24,6 +24,7 @@ help:
 -include mk/layout.mk
 -include mk/backend.mk
 -include mk/verify.mk
+-include mk/figures.mk
 -include tools/backend.mk
 
 lint:
@@ -35,12 +36,12 @@ ci-signoff:
 
 ci: ci-signoff model-test place check-floorplan equiv early
 
-# the whole sign-off from a clean checkout, then the project's own checks
+# the whole sign-off at the release bars from a clean checkout, then the project's own checks
 own-checks: check-floorplan scan-shift reset-x vt-mix
 
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D workload=test=sparse --only power,ir \
 	  --out $(BUILD)/signoff/ir_sparse || status=1; \
 	$(MAKE) own-checks || status=1; \

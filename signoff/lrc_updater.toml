@@ -108,3 +108,36 @@ sources.VSS = [
   ["M9", 150.000, 32.000],
   ["M9", 150.000, 72.000],
 ]
+
+# hand-off views committed for integration, held to the ones that make views rebuilds
+[[rebuilt]]
+committed = "views/lrc_updater.lef"
+built = "build/backend/views/lrc_updater.lef"
+
+[[rebuilt]]
+committed = "views/lrc_updater_slow.lib"
+built = "build/backend/views/lrc_updater_slow.lib"
+
+[[rebuilt]]
+committed = "views/lrc_updater_fast.lib"
+built = "build/backend/views/lrc_updater_fast.lib"
+
+[[rebuilt]]
+committed = "views/lrc_updater_pins.txt"
+built = "build/backend/views/lrc_updater_pins.txt"
+
+[[rebuilt]]
+committed = "views/lrc_updater_func.sdc"
+built = "build/backend/views/lrc_updater_func.sdc"
+
+[[rebuilt]]
+committed = "views/lrc_updater_shift.sdc"
+built = "build/backend/views/lrc_updater_shift.sdc"
+
+[[rebuilt]]
+committed = "views/lrc_updater_scan_chains.txt"
+built = "build/backend/views/lrc_updater_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/lrc_updater_scan_order.txt"
+built = "build/backend/views/lrc_updater_scan_order.txt"
