@@ -36,3 +36,19 @@ verify-cases:
 	  > $(VERIFY_DIR)/cases/vt_mix.log 2>&1; \
 	status=$$?; echo "vt_mix_slvt_heavy: exit $$status"; [ $$status -eq 1 ] || failed=1; \
 	test $$failed -eq 0
+
+# windows of the die that the deck check drew, over the runs named in DRC_RUNS
+DRC_RUNS ?= $(BUILD)/signoff/release
+DIE_SIZE = $(shell python3 -c "import json; d = json.load(open('$(firstword $(DRC_RUNS))/report.json'))['figures']; print(d['die_width_um'], d['die_height_um'])")
+
+.PHONY: drc-windows drc-windows-case
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_SIZE) $(DRC_RUNS)
+
+drc-windows-case:
+	@mkdir -p $(VERIFY_DIR)/cases/drc_windows/drc
+	$(PYTHON_EXE) tests/cases/drc_windows_two_windows.py $(VERIFY_DIR)/cases/drc_windows/drc/window0.gds
+	@if $(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 $(VERIFY_DIR)/cases/drc_windows; then \
+	  echo "missed: drc_windows_two_windows"; exit 1; \
+	else echo "caught: drc_windows_two_windows"; fi
