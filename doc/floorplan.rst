@@ -10,9 +10,9 @@ against the east edge, and the descriptor and egress logic sit below it, next
 to their pins at the east end of the south edge. Clocks, resets, scan and the
 register port enter on the west edge.
 
-All numbers in this document are inputs of the layout scripts (the flow's
-settings file) and are held by the floorplan check, which runs in CI on the
-placed design.
+The outline, region, macro, pin and grid numbers in this document are inputs
+of the layout scripts (the flow's settings file) and are held by the floorplan
+check, which runs in CI on the placed design.
 
 .. image:: ../runs/layout.png
 
@@ -42,12 +42,13 @@ Outline
 -------
 
 The outline was fixed at RTL freeze so that the lane band starts at 46%
-utilization. The band holds 3,140 um2 of standard cells in the scan netlist,
-before clock tree and repair (``gen_engine`` 1,890, ``gen_lane`` 925 and
-``u_local`` 324 um2 at four engines), which asks for 6,826 um2 of band. The band
-takes 70% of the core width, snapped to the 0.054 um site, and reaches from the
-south edge to one halo below the accumulator row. A core width of 155.47 um
-(2,879 sites) gives a band of 108.81 x 62.72 um and 6,825 um2, so 46.0%.
+utilization. In the released layout the band holds 3,139 um2 of standard cells
+in the scan netlist, before clock tree and repair (``gen_engine`` 1,890,
+``gen_lane`` 923 and ``u_local`` 325 um2 at four engines), which asks for
+6,823 um2 of band. The band takes 70% of the core width, snapped to the
+0.054 um site, and reaches from the south edge to one halo below the
+accumulator row. A core width of 155.47 um (2,879 sites) gives a band of
+108.81 x 62.72 um and 6,825 um2, so 46.0%.
 
 The core height adds the accumulator macro (33.6 um), its halo and the gap to
 the north edge. Macros stand on a 2.16 um vertical grid (the least common
@@ -58,11 +59,11 @@ store and the dirty-state memory then all end less than one halo below the north
 edge (gaps of 0.96, 0.24 and 0.48 um), and no short rows are left above them.
 Only heights of 98.28 + 2.16k um meet this. At 98.28 um (364 rows) the band's
 46% needs a core width of 155.47 um, an aspect ratio of 1.58. The neighbouring
-heights, 96.12 and 100.44 um, would need widths of 161.0 and 150.3 um and
+heights, 96.12 and 100.44 um, would need widths of 161.0 and 150.2 um and
 aspect ratios of 1.68 and 1.50, so 98.28 um is the height nearest to 1.6.
 
-The rest of the core holds the other 2,318 um2 of cells. The block average is
-47.3% (5,458 um2 of cells in the 11,540 um2 that the macros leave free).
+The rest of the core holds the other 2,362 um2 of cells. The block average is
+47.7% (5,501 um2 of cells in the 11,540 um2 that the macros leave free).
 
 Macros
 ------
@@ -203,8 +204,9 @@ y = 72 um, so the current of the west memories spreads about 20 um through the
 mesh before it reaches a point, and that spreading, not the via stacks, sets
 the drop. The memories' Liberty charges energy on every clock edge, so every
 memory clock pin has a clock gate that opens only in the cycles in which the
-memory is read or written. That takes the workload's power at the typical
-corner from 101 to 56 mW, 36 mW of it in the memories.
+memory is read or written. With the gates the workload draws 58.1 mW at the
+typical corner in run ``release``, 37.3 mW of it in the memories, against
+100.9 mW in run ``int2`` without them.
 
 The grid stage's estimate (``make ir-estimate``) solves both nets on the
 placed design from the feed points, at 0.7 V, with the sheet resistances of
@@ -227,14 +229,15 @@ of the uniform activity. The stage fails when either rail exceeds 2%. Without
 a table it charges every memory clock edge, as if the gates were always open,
 so it overstates the drop of the gated design and serves as a bound.
 
-================================== ======== ======== ========
-Analysis                           Power    VDD drop VSS drop
-================================== ======== ======== ========
-estimate, placed, gates open       97.4 mW  1.40%    2.39%
-sign-off, before the memory gates  100.9 mW 1.40%    2.22%
-sign-off, workload at TT           56.1 mW  0.76%    0.96%
-sign-off, sparse workload at TT    46.8 mW  0.65%    0.80%
-================================== ======== ======== ========
+================================== ================================ ======== ======== ========
+Analysis                           Run                              Power    VDD drop VSS drop
+================================== ================================ ======== ======== ========
+estimate, placed, gates open       ``make ir-estimate`` on the      97.5 mW  1.40%    2.40%
+                                   placed design of ``release``
+sign-off, before the memory gates  ``int2``                         100.9 mW 1.40%    2.22%
+sign-off, workload at TT           ``release``                      58.1 mW  0.80%    1.01%
+sign-off, sparse workload at TT    ``release, sparse workload``     47.6 mW  0.66%    0.80%
+================================== ================================ ======== ======== ========
 
 Both workloads hold 2% on both rails. All the drops are estimates, because the
 memory models carry only clock-pin power and the rest is the specification's
@@ -263,14 +266,18 @@ a synchronizer. Each chain starts at ``scan_in[c]`` and its last flop drives
 Results
 -------
 
+The figures are those of the placed design of the layout that run
+``release`` signed off.
+
 =================================== ================================
 Figure                              Value
 =================================== ================================
 lane band starting utilization      46.0%
-block average starting utilization  47.3%
-placed design area                  62% of the core, macros included
-scan chains                         15 of 416 or 417 flops, 1 of 8
-global route estimate               19% of the tracks, no overflow
+block average starting utilization  47.7%
+placed design area                  62.6% of the core, macros
+                                    included
+scan chains                         15 of 416 or 417 flops, 1 of 83
+global route estimate               21.0% of the tracks, no overflow
 =================================== ================================
 
 Placed timing is recorded in the run records.

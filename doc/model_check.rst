@@ -21,7 +21,8 @@ current-block dirty register, the write-back queue and the flush engine on
 the shared dirty-state port. A read of a row on the edge that writes it
 returns an undefined value there, and merging it is an error. Stage 0 holds
 only for an uncleared half, a full write-back queue or a profile that is not
-loaded.
+loaded. The states and run times in the table are those of ``make model`` on
+the models as committed.
 
 ============================ ======================== ========================
 Item                         Message model            Pipeline model

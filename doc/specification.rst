@@ -11,12 +11,12 @@ stripe windows of 256 offsets, one 512-byte sector of every chunk, and leave on
 the egress stream when a window is flushed. The DPU instantiates the block
 twice, once per data pipe.
 
-The block is one flat hard macro on ASAP7 with about 48,000 standard cells and
-ten SRAM macros, closed at 1.125 GHz at the SS corner (0.63 V, 100 C) with 5%
-on-chip variation, and checked for hold at the FF corner as well. It has no
-hardened partitions. Everything visible at the ports and registers is defined
-in the interface document; this document describes how the block provides it
-and derives its main sizes and margins.
+The block is one flat hard macro on ASAP7 with ten SRAM macros and 34,218
+standard cells after synthesis, closed at 1.125 GHz at the SS corner (0.63 V,
+100 C) with 5% on-chip variation, and checked for hold at the FF corner as
+well. It has no hardened partitions. Everything visible at the ports and
+registers is defined in the interface document; this document describes how
+the block provides it and derives its main sizes and margins.
 
 Function
 --------
@@ -110,6 +110,18 @@ unknown word in the model, because the macro does not define it.
 
 All three Liberty views are typical-only, so every path into or out of a macro
 carries a 10% derate, and figures that depend on them are estimates.
+
+Size
+----
+
+The early estimate was about 48,000 standard cells. At four engines the block
+has 34,218 standard cells after synthesis, buffers and ties aside (34,236 in
+all), of which 6,335 are flip-flops. The layout swaps in the scan flip-flops
+and adds the clock tree, port buffers and timing repair, which gives 39,942
+placed cells and 6,043 um2 of cell area, fill, decap and tap cells aside (run
+``release``). The ten macros take 3,739 um2. The estimate was high rather than
+the design small, since the engine count is at its upper bound of four and
+every unit and memory has its full size.
 
 Operation
 ---------
@@ -280,8 +292,8 @@ the flow follow.
   and is split into eight slices with their own copy of the valid flag, so
   ``egr_tready`` drives eight gates. The flush holds five credits.
 - Memories are clocked through a buffer of their own, driven from the net of
-  the nearest register leaf, so they arrive 15 to 30 ps after the register
-  mean.
+  the nearest register leaf, so they arrive 8 to 13 ps after the register
+  mean at SS in the released layout.
 - Scan chains are ordered along east-west strips of 5.4 um. The kit's SDFHx1
   has only an inverted output, so a chain of odd length inverts; the chain
   file with the hand-off views lists each chain's order and inversion.

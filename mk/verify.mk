@@ -52,3 +52,14 @@ drc-windows-case:
 	@if $(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 $(VERIFY_DIR)/cases/drc_windows; then \
 	  echo "missed: drc_windows_two_windows"; exit 1; \
 	else echo "caught: drc_windows_two_windows"; fi
+# setup, hold and clock-to-output of the two Liberty views, by interface
+liberty-ports:
+	python3 scripts/liberty_ports.py views/$(TOP)_slow.lib views/$(TOP)_fast.lib
+
+# a view cut inside a pin group must stop the script
+liberty-ports-case:
+	@mkdir -p $(VERIFY_DIR)/cases
+	sed -f tests/cases/liberty_pin_cut.sed views/$(TOP)_slow.lib > $(VERIFY_DIR)/cases/liberty_pin_cut.lib
+	@if python3 scripts/liberty_ports.py $(VERIFY_DIR)/cases/liberty_pin_cut.lib views/$(TOP)_fast.lib; then \
+	  echo "missed: liberty_pin_cut"; exit 1; \
+	else echo "caught: liberty_pin_cut"; fi

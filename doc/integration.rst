@@ -1,0 +1,392 @@
+Integration
+===========
+
+The DPU places two instances of ``lrc_updater``, one in each data pipe. Each
+instance is the same flat hard macro and is taken at the top level as an
+abstract, two timing models and the hand-off constraints. Nothing inside the
+block is seen or changed at the top.
+
+Figures in this document come from the committed views, from the sign-off of
+the released layout (run ``release``, and run ``release, sparse workload`` for
+the sparse partial update) and from the clock figures of the final layout
+(``make clock-figures``).
+
+Views
+-----
+
+========================================= ========================================= ==================
+File                                      Content                                   Corner, mode
+========================================= ========================================= ==================
+``views/lrc_updater.lef``                 abstract: outline, signal pins, VDD and
+                                          VSS pins, obstructions
+``views/lrc_updater_slow.lib``            timing model                              SS, 0.63 V, 100 C,
+                                                                                    ``func``
+``views/lrc_updater_fast.lib``            timing model                              FF, 0.77 V, 0 C,
+                                                                                    ``func``
+``views/lrc_updater_func.sdc``            hand-off constraints                      ``func``
+``views/lrc_updater_shift.sdc``           hand-off constraints                      ``shift``
+``views/lrc_updater_pins.txt``            pin order: edge, index, port, layer and
+                                          centre of every signal pin
+``views/lrc_updater_scan_chains.txt``     length, inversion, first and last flop
+                                          of every chain
+``views/lrc_updater_scan_order.txt``      chain, position and instance of every
+                                          scan flop
+``build/backend/views/lrc_updater.v``     netlist, not committed
+``build/backend/views/lrc_updater.spef``  parasitics, not committed
+========================================= ========================================= ==================
+
+``make views`` writes every view into ``build/backend/views/`` from the final
+routed database, and ``make layout`` rebuilds that database from synthesis on,
+then the GDS and the views. The first line of each view says that it is
+generated. The sign-off configuration lists the eight committed views as
+rebuilt views, so sign-off fails when a committed view differs from the one
+that ``make views`` writes. In run ``release`` all eight are equal. The netlist
+and parasitics are not committed and are taken from the build.
+
+The timing models are extracted from the routed design in mode ``func``, one
+corner a session. Mode ``shift`` has constraints but no model. The parasitics
+of both corners come from the kit's one set of RC rules. The kit's memories
+have timing and power views at the typical corner only, which serve at SS and
+FF alike with a 10% derate on the memory cells. Every figure that involves
+them is an estimate, which includes the paths into and out of the memories, the
+power and the IR drop.
+
+Outline and orientation
+-----------------------
+
+================== ===============================================================
+Item               Value
+================== ===============================================================
+die                157.626 x 100.44 um (15,832 um2)
+core               155.466 x 98.28 um, 1.08 um inside the die on every side
+origin             lower-left corner of the die, (0, 0) in every view
+orientation        R0, the only one that the views describe and sign-off judged
+================== ===============================================================
+
+Both instances are placed in R0. The south edge then carries the ingress,
+descriptor and egress pins, with lane 0 at its west end, and the west edge
+carries the register port, the clocks, the resets and scan. Each instance
+must find the DPU's bumps at the feed points listed under Power, in its own
+coordinates. Because the bump array repeats every 40 um, the origins of the
+two instances differ by a multiple of 40 um in both axes. Side by side at
+160 um (a gap of 2.374 um) and one above the other at 120 um (a gap of
+19.56 um) are the closest placements.
+
+A mirrored instance changes the pin order that the DPU sees and, at the same
+bump phase as an R0 instance, moves the feed points relative to the block's
+mesh:
+
+=========== ====================================== ==============================================
+Orientation Pins                                   Feed points in the block's coordinates
+=========== ====================================== ==============================================
+MY          south and east edges, lane 0 at the    VDD at x = 27.626 + 40i, VSS at
+            east end of the south edge             x = 7.626 + 40i (x becomes 157.626 - x)
+MX          north and west edges, lane 0 at the    VDD at y = 8.44 + 40j, VSS at y = 28.44 + 40j
+            west end of the north edge, west-edge  (y becomes 100.44 - y)
+            order reversed
+R180        north and east edges, lane 0 at the    both of the above
+            east end of the north edge
+=========== ====================================== ==============================================
+
+The sign-off drop figures hold only for the feed points of the sign-off
+configuration. The pattern of those points is symmetric, so an MY instance
+whose origin lies 22.374 um east of an R0 position (modulo 40 um), or an MX
+instance 3.56 um north of one, finds them again, with its pin order still
+mirrored. The abstract states no symmetry, and the views and sign-off describe
+R0 alone.
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.24 um into the die from its edge,
+each centred on a routing track. The table is taken from the pin order file.
+The span gives the centres of the first and last pin (x on the south edge, y
+on the west edge) and the pitch is the span over the number of gaps.
+
+=============================== ===== ===== ===== ================== ======================
+Interface                       Edge  Layer Pins  Span (um)          Pitch (um)
+=============================== ===== ===== ===== ================== ======================
+ingress data and lane masks     south M5    528   1.164 to 109.788   0.206 (0.192 or 0.240)
+(``ing_tdata``, ``ing_tuser``)
+ingress handshake               south M5    3     109.980 to 110.412 0.216 (0.192 or 0.240)
+(``ing_tvalid``,
+``ing_tready``, ``ing_tlast``)
+descriptor (``dsc_*``)          south M5    66    110.604 to 123.660 0.201 (0.192 or 0.240)
+egress (``egr_*``)              south M5    163   123.852 to 156.444 0.201 (0.192 or 0.240)
+register port (``cfg_*``,       west  M4    77    32.220 to 98.940   0.878 (0.864 or 0.912)
+``cfg_clk`` and ``cfg_rst_n``
+included)
+``core_clk``, ``core_rst_n``,   west  M4    3     29.580 to 31.356   0.888 (0.864 or 0.912)
+``scan_en``
+scan (``scan_in``,              west  M4    32    1.500 to 28.716    0.878 (0.864 or 0.912)
+``scan_out``)
+=============================== ===== ===== ===== ================== ======================
+
+On the south edge, lane i takes ``ing_tdata[32i]`` to ``ing_tdata[32i+31]``
+and then ``ing_tuser[i]``, west to east, inside its own 6.80 um slice that
+starts at x = 1.08 + 6.80i um. East of the lanes follow ``ing_tvalid``,
+``ing_tready``, ``ing_tlast``, ``dsc_valid``, ``dsc_ready``,
+``dsc_data[0:63]``, ``egr_tvalid``, ``egr_tready``, ``egr_tlast``,
+``egr_tdata[0:127]`` and ``egr_tuser[0:31]``, each bus from bit 0 westmost. The
+west edge reads, north to south: ``cfg_clk``,
+``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_ack``, ``cfg_addr[0:7]``,
+``cfg_wdata[0:31]``, ``cfg_rdata[0:31]``, ``core_clk``, ``core_rst_n``,
+``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` for c = 0 to 15. The
+north and east edges have no pins.
+
+Power
+-----
+
+The block's supply is a mesh on M8 and M9, fed from above at the DPU's bumps.
+
+====== =========== ========== =========== ===================== =====================
+Layer  Direction   Width (um) Pitch (um,  VDD strap centres     VSS strap centres
+                              a net)      (um)                  (um)
+====== =========== ========== =========== ===================== =====================
+M8     east-west   1.85       5.714       y = 6.361 + 5.714k,   y = 9.218 + 5.714k,
+                                          17 straps             16 straps
+M9     north-south 1.85       5.714       x = 4.361 + 5.714k,   x = 7.218 + 5.714k,
+                                          27 straps             27 straps
+====== =========== ========== =========== ===================== =====================
+
+The mesh pitch is 40/7 um, so that a VDD strap passes through every VDD bump
+column and row and a VSS strap through every VSS one. M7 straps of 0.288 um
+under the M9 straps join the mesh to the M6 straps over the rows, and each
+memory has a denser grid of its own. The abstract's VDD and VSS pins are the
+27 M9 straps of each net, from y = 1.071 to 99.369 um.
+
+The DPU's feed must land on these points (M9, die coordinates), which are the
+power sources of the sign-off configuration:
+
+===== ====== ============================================
+Net   Points Position (um)
+===== ====== ============================================
+VDD   12     (10 + 40i, 12 + 40j), i = 0 to 3, j = 0 to 2
+VSS   8      (30 + 40i, 32 + 40j), i = 0 to 3, j = 0 to 1
+===== ====== ============================================
+
+Sign-off solves the static drop inside the block with ideal supplies at these
+points, at 0.7 V and the typical corner. The drops of the block and of the
+DPU's grid above it add, so the DPU's grid may drop, at each feed point, no
+more than what the block leaves of 2%:
+
+=============================== ======= ============== ============== ============== ==============
+Workload, run                   Power   Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
+=============================== ======= ============== ============== ============== ==============
+full encode, ``release``        58.1 mW 0.80%, 5.6 mV  1.01%, 7.1 mV  1.20%, 8.4 mV  0.99%, 6.9 mV
+sparse partial update,          47.6 mW 0.66%, 4.6 mV  0.80%, 5.6 mV  1.34%, 9.4 mV  1.20%, 8.4 mV
+``release, sparse workload``
+=============================== ======= ============== ============== ============== ==============
+
+The full-encode workload binds, so the DPU's grid may drop at most 0.99% on
+VSS and 1.20% on VDD under one instance. One instance draws about 83 mA at
+0.7 V on that workload. Both figures are estimates, since the memories' power
+is their typical Liberty plus the specification's estimate.
+
+Layers and obstructions
+-----------------------
+
+The abstract obstructs M1 to M9 and the six threshold-voltage layers over the
+whole die. The top level routes nothing over the block on any layer and
+reaches it only at the signal pins on the south and west edges and at the VDD
+and VSS pins on M9. Inside, signals route on M2 to M7 (clocks on M4 to M7),
+cell pins are on M1, and M8 and M9 carry only the mesh. Run ``release`` finds
+no net above M7.
+
+No cell of the block stands in the 1.08 um margin between the die edge and
+the core, and every row ends in a tap cell, so the block asks for no halo of
+its own. The memories' 1 um halos lie inside the core.
+
+Clocks
+------
+
+================ ============ ============ ============================================
+Clock            Port         Period       Domain
+================ ============ ============ ============================================
+core clock       ``core_clk`` 888.8 ps     all but the register port front end
+register clock   ``cfg_clk``  4.0 ns       register handshake and its synchronizers
+                              (250 MHz)
+scan shift       both ports   10 ns        every scan chain, mode ``shift``
+================ ============ ============ ============================================
+
+``core_clk`` and ``cfg_clk`` are asynchronous to each other. Every crossing
+between them is inside the block, through its own synchronizers, so the DPU
+needs no relation between the two clocks. The constraints assume 27 ps of
+setup and 8 ps of hold uncertainty on both clocks in both modes.
+
+Insertion delay from the clock port to the registers, from the clock figures
+of the final layout (``make clock-figures``), with the port's driving cell
+included:
+
+============== ============== ==================== ======== ==================== ========
+Clock          Sinks          SS (ps)              SS skew  FF (ps)              FF skew
+============== ============== ==================== ======== ==================== ========
+``core_clk``   6,250 flops    166.8 to 185.8       18.9     98.4 to 115.3        16.9
+``core_clk``   34 clock gates 124.8 to 136.4       11.7     73.9 to 85.6         11.8
+``core_clk``   18 memory      182.0 to 187.5                109.1 to 115.7
+               clock pins
+``cfg_clk``    85 flops       124.4 to 129.5       5.1      81.8 to 85.4         3.7
+============== ============== ==================== ======== ==================== ========
+
+The memory clock pins arrive 8 to 13 ps after the mean of the ``core_clk``
+flops at SS (174.3 ps in run ``release``) and 4 to 11 ps after it at FF
+(105.0 ps). The registers of each port group arrive within these spreads:
+
+============== ========= ========= ========== ========== ==========
+Interface      Side      Clock     Registers  SS skew    FF skew
+                                              (ps)       (ps)
+============== ========= ========= ========== ========== ==========
+ingress        inputs    core_clk  534        8.1        11.6
+ingress        outputs   core_clk  1          0          0
+descriptor     inputs    core_clk  124        3.9        4.4
+descriptor     outputs   core_clk  1          0          0
+egress         inputs    core_clk  181        16.4       14.8
+egress         outputs   core_clk  162        16.4       14.8
+register port  inputs    cfg_clk   45         4.9        3.6
+register port  outputs   cfg_clk   33         0.8        0.9
+core reset     inputs    core_clk  18         7.8        7.8
+============== ========= ========= ========== ========== ==========
+
+Sign-off holds every ``core_clk`` port register within 44.4 ps (5% of the
+period) of the mean, and the farthest lies 11.5 ps from it at SS in run
+``release``.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin. The DPU therefore balances its own
+interface registers with the block's registers, which puts the block's clock
+pin ahead of them by the insertion delay. Both timing models carry the
+insertion delay as the clock pin's minimum and maximum clock tree path, for a
+clock tree builder that balances to it.
+
+Resets
+------
+
+Each domain has an active-low reset, ``core_rst_n`` for ``core_clk`` and
+``cfg_rst_n`` for ``cfg_clk``, which the DPU asserts and releases synchronously
+to that domain's clock. Each passes through a two-stage synchronizer inside the
+block. ``core_rst_n`` also gates ``ing_tready``, ``dsc_ready`` and
+``egr_tvalid`` directly, so that no transfer completes on the first edge at
+which the reset is low. It must therefore come from a reset flop beside the
+block and arrive within 180 ps of ``core_clk``, which leaves about 320 ps
+inside the block and 360 to 450 ps outside for the path through those gates to
+the neighbour. ``cfg_rst_n`` is timed within the register port's 1.8 ns, and
+it gates ``cfg_ack`` in the same way.
+
+Either domain can be reset alone. A core reset alone empties the core domain
+and keeps the profile store, and can lower ``cfg_ack`` before ``cfg_req``
+falls. A register-port reset alone returns the port to idle with ``cfg_ack``
+low and leaves the core domain as it is. What each does at the ports, and what
+software does afterwards, is defined in the Interface document, section
+Resets.
+
+Port timing
+-----------
+
+The constraints model the DPU as a ``BUFx4_ASAP7_75t_L`` driving every input
+and a 5 fF load on every output. Delays outside the block, counted from the
+mean clock arrival at the block's registers (minimum 0 ps in every case):
+
+==================================== ========== ============= ==============
+Ports                                Clock      Input delay   Output delay
+==================================== ========== ============= ==============
+ingress (``ing_*``)                  core_clk   360 ps        360 ps
+descriptor (``dsc_*``)               core_clk   450 ps        450 ps
+egress (``egr_*``)                   core_clk   400 ps        400 ps
+``core_rst_n``                       core_clk   180 ps
+register port (``cfg_*``, with       cfg_clk    1.8 ns        1.8 ns
+``cfg_rst_n``)
+``scan_en``, ``scan_in[0:14]``,      core_clk   266.6 ps      266.6 ps
+``scan_out[0:14]``                              (30%)         (30%)
+``scan_in[15]``, ``scan_out[15]``    cfg_clk    1.2 ns (30%)  1.2 ns (30%)
+every port, mode ``shift``           both       3 ns (30%)    3 ns (30%)
+==================================== ========== ============= ==============
+
+Inside the block the worst port paths of the final layout
+(``make worst-paths``) keep this slack against those budgets, in ps:
+
+=============================== =========== ===========
+Port paths                      Setup, SS   Hold, FF
+=============================== =========== ===========
+ingress inputs                  +219.8      +13.8
+``ing_tready``                  +90.6       +77.7
+descriptor inputs               +53.1       +13.4
+``dsc_ready``                   +69.6       +70.6
+``egr_tready``                  +82.2       +27.0
+egress outputs                  +77.8       +60.9
+register port inputs            +311.2      +13.5
+register port outputs           +311.2      +21.5
+``core_rst_n`` to its           +478.6      +46.8
+synchronizer
+=============================== =========== ===========
+
+The worst setup path of each handshake output starts at ``core_rst_n`` and
+runs through the output's reset gate, and that of the register port runs from
+``cfg_rst_n`` through its gate to ``cfg_ack``. The hold figure of the register
+port inputs and the ``core_rst_n`` row are the recovery and removal of the
+resets at their synchronizers.
+
+The timing models give the following figures at the clock pin, worst over the
+pins of each group, for 20 ps transitions at the clock and data pins and 5 fF
+on every output. They include the block's insertion delay, which is why most
+hold figures are positive. The models are written without the constraints'
+driving cells, so the DPU's own drivers and wires set the transitions at the
+pins.
+``python3 scripts/liberty_ports.py`` prints these figures from the two views,
+and takes other transitions and loads as options.
+
+============================== ====== ========= ========= ========= =========
+Inputs                         Timed  Setup SS  Hold SS   Setup FF  Hold FF
+                               pins   (ps)      (ps)      (ps)      (ps)
+============================== ====== ========= ========= ========= =========
+ingress                        530    114       87        39        65
+descriptor                     28     189       85        92        64
+egress (``egr_tready``)        1      208       69        100       55
+``core_rst_n``                 1      325       41        169       36
+register port                  43     464       55        195       49
+``scan_in[0:14]``              15     140       73        42        62
+``scan_in[15]``                1      149       -67       49        -6
+============================== ====== ========= ========= ========= =========
+
+The descriptor's reserved bits 63:27 and ``scan_en`` have no arc in the
+models, since the block never reads the former and holds the latter at 0 in
+mode ``func``.
+
+============================== ====== ============ ============ ============ ============
+Outputs                        Timed  Clock to     Clock to     Reset to     Reset to
+                               pins   output SS    output FF    output SS    output FF
+                                      (ps)         (ps)         (ps)         (ps)
+============================== ====== ============ ============ ============ ============
+ingress (``ing_tready``)       1      329 to 358   186 to 197   202 to 216   114 to 119
+descriptor (``dsc_ready``)     1      318 to 337   179 to 189   141 to 149   83 to 88
+egress                         162    296 to 452   168 to 242   175 to 189   99 to 109
+register port                  33     309 to 557   178 to 291   53 to 60     33 to 35
+``scan_out[0:14]``             15     261 to 585   153 to 317
+``scan_out[15]``               1      561 to 586   302 to 314
+============================== ====== ============ ============ ============ ============
+
+Each range runs from the fastest early arc to the slowest late arc of the
+model. The reset arcs run from ``core_rst_n`` to ``ing_tready``,
+``dsc_ready`` and ``egr_tvalid``, and from ``cfg_rst_n`` to ``cfg_ack``.
+
+Scan
+----
+
+The block has 16 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``,
+listed with their order in the chain files of the views. ``scan_en`` selects
+the scan input of every scan flip-flop and the test enable of every clock
+gate. It is held at 0 in mode ``func`` and at 1 in mode ``shift``, where both
+clock ports run at 10 ns.
+
+========= ============ ======================= ==========
+Chains    Clock        Flip-flops a chain      Inverting
+========= ============ ======================= ==========
+0 to 14   ``core_clk`` 416 in chains 0, 2, 4,  chains of
+                       6, 8, 10 and 12, 417 in 417 flops
+                       the other eight
+15        ``cfg_clk``  83                      yes
+========= ============ ======================= ==========
+
+The scan flip-flop of the kit has only an inverted output, so a chain of odd
+length inverts its data from ``scan_in`` to ``scan_out``. The four flip-flops
+of the two reset synchronizers are on no chain. Run ``release`` signs off
+shift at SS with +178 ps of setup slack.
