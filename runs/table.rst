@@ -154,3 +154,11 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,043; SIGNOFF PASS
+   * - ``signoff_release``, commit 8c4e8a8 (stage scripts, views committed)
+     - whole sign-off, ``--release``
+     - +52.7
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,043; SIGNOFF PASS, layout equal to ``final``

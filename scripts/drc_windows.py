@@ -2,8 +2,7 @@
 """Windows of the die that the deck check drew in each run, and their union.
 
 Each drc/windowN.gds of a sign-off run holds the shapes near one window of the die's grid
-of windows of about 10 um. The window is taken as the grid cell that holds the most whole
-shapes and instances of the file.
+of windows of about 10 um, written whole, and the nearest tap cell.
 """
 import argparse
 import math
@@ -11,9 +10,11 @@ import sys
 from pathlib import Path
 
 import klayout.db as db
+import numpy
 
 WINDOW_UM = 10.0
 MARGIN_UM = 0.6
+TAP_SHAPES = 50
 
 
 def fail(message):
@@ -33,29 +34,36 @@ def window_of(path, die):
     if top is None:
         fail(f"{path}: no top cell")
     columns, lines, pitch_x, pitch_y = grid(die.width(), die.height())
-    votes = {}
 
-    def vote(box):
-        if box.empty():
-            return
-        column = int((box.center().x - die.left) // pitch_x)
-        line = int((box.center().y - die.bottom) // pitch_y)
-        cell = db.DBox(die.left + column * pitch_x, die.bottom + line * pitch_y,
-                       die.left + (column + 1) * pitch_x, die.bottom + (line + 1) * pitch_y)
-        if box.inside(cell.enlarged(MARGIN_UM + 0.1, MARGIN_UM + 0.1)):
-            votes[(column, line)] = votes.get((column, line), 0) + 1
-
-    for instance in top.each_inst():
-        vote(instance.dbbox())
+    boxes = []
     for layer in layout.layer_indexes():
-        for shape in top.shapes(layer).each():
-            vote(shape.dbbox())
-    if not votes:
-        fail(f"{path}: no shape lies inside one window")
-    ranked = sorted(votes.items(), key=lambda item: -item[1])
-    if len(ranked) > 1 and ranked[1][1] * 2 > ranked[0][1]:
-        fail(f"{path}: no clear window ({ranked[0]} against {ranked[1]})")
-    return ranked[0][0]
+        iterator = top.begin_shapes_rec(layer)
+        while not iterator.at_end():
+            box = iterator.shape().dbbox().transformed(iterator.dtrans())
+            if not box.empty() and box != die:
+                boxes.append((box.left, box.bottom, box.right, box.top))
+            iterator.next()
+    if len(boxes) < 100:
+        fail(f"{path}: only {len(boxes)} shapes")
+    boxes = numpy.array(boxes)
+
+    # every shape of the file touches its window and margin, but for the one tap cell
+    # added for the latch-up rule, so the window is the cell that the fewest shapes miss
+    misses = {}
+    for column in range(columns):
+        for line in range(lines):
+            left = die.left + column * pitch_x - MARGIN_UM
+            bottom = die.bottom + line * pitch_y - MARGIN_UM
+            right = left + pitch_x + 2 * MARGIN_UM
+            top_edge = bottom + pitch_y + 2 * MARGIN_UM
+            touching = ((boxes[:, 0] <= right) & (boxes[:, 2] >= left)
+                        & (boxes[:, 1] <= top_edge) & (boxes[:, 3] >= bottom))
+            misses[(column, line)] = int(len(boxes) - touching.sum())
+    ranked = sorted(misses.items(), key=lambda item: item[1])
+    (best, missed), (_, runner_up) = ranked[0], ranked[1]
+    if missed > TAP_SHAPES or runner_up <= 2 * TAP_SHAPES:
+        fail(f"{path}: no clear window (best {best} misses {missed} shapes, the next {runner_up})")
+    return best
 
 
 def main():

@@ -8,6 +8,7 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("lrc_updater")
 metal = layout.layer(19, 0)
-top.shapes(metal).insert(db.DBox(1.0, 1.0, 2.0, 2.0))
-top.shapes(metal).insert(db.DBox(21.0, 1.0, 22.0, 2.0))
+for index in range(100):
+    top.shapes(metal).insert(db.DBox(1.0 + 0.05 * index, 1.0, 1.02 + 0.05 * index, 2.0))
+    top.shapes(metal).insert(db.DBox(21.0 + 0.05 * index, 1.0, 21.02 + 0.05 * index, 2.0))
 layout.write(sys.argv[1])
