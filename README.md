@@ -13,24 +13,31 @@ macros.
 
 ![layout](runs/layout.png)
 
+The final routed layout (`make picture`), memories outlined: the eight
+accumulators in four pairs along the north edge, the dirty-state memory east
+of them, the profile store against the east edge, and the lane band and
+engines along the south edge.
+
 ## Status
 
-The design is signed off: the whole sign-off of the layout that `make layout`
-builds from commit a6dd73a ends SIGNOFF PASS (run `final`), the
-sparse-workload IR run passes, and the project's own checks pass on the same
-layout. Nothing is pending. The figures below come from
-`build/signoff/final/report.json`, `build/signoff/ir_sparse` and
-`make own-checks` of that commit; short excerpts are in
-[runs/signoff_final.rst](runs/signoff_final.rst), and `runs/signoff.csv` holds
-the recorded figures. A `make signoff` from a clean checkout of the earlier
-commit cc2aad3 also ended SIGNOFF PASS, with every recorded figure within its
-2%, and its own checks passed.
+The design is signed off at the release bars: the whole sign-off with
+`--release` of the layout that `make layout` builds from commit 8c4e8a8 ends
+SIGNOFF PASS (run `release`, by `make signoff`), the sparse-workload IR run
+passes, and the project's own checks pass on the same layout. Nothing is
+pending. The layout is equal byte for byte to the one of run `final`
+(commit a6dd73a), so the figures did not move. The figures below come from
+`build/signoff/release/report.json`, `build/signoff/ir_sparse` and
+`make own-checks` of that run; excerpts, the worst paths, the clock figures,
+the IR drop spots and the DRC windows drawn are in
+[runs/signoff_release.rst](runs/signoff_release.rst), and `runs/signoff.csv`
+holds the recorded figures.
 
 RTL freeze: the RTL of commit 2f1a963. The outline was fixed at freeze
-(`runs/floorplan_freeze.rst`): core 155.47 x 98.28 um, die 157.63 x 100.44 um,
-where the lane band starts at 46.0% and the block at 47.7%. One change came
-after freeze, with its reason from a review: the register port's hold-off
-after a register-port reset (review row L1, commit a6dd73a).
+(`runs/floorplan_freeze.rst`) and is a goal of the sign-off (die area at most
+15,833 um2): core 155.47 x 98.28 um, die 157.63 x 100.44 um, where the lane
+band starts at 46.0% and the block at 47.7%. One change came after freeze,
+with its reason from a review: the register port's hold-off after a
+register-port reset (review row L1, commit a6dd73a).
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -43,13 +50,13 @@ after a register-port reset (review row L1, commit a6dd73a).
 | forwarding into the next update of a row | 1 cycle | distances 1 and 2 forwarded, no stall (bench `test=hazard`) |
 | sustained ingress rate | 99% | 99.4% (bench `test=workload`) |
 | SLVT share | 25% of cells | 7.9% (own check) |
-| outline | near 1.6:1, long edge south | die 157.63 x 100.44 um (1.57), core 155.47 x 98.28 um |
+| outline | near 1.6:1, long edge south; die area frozen at 15,833 um2 | die 157.63 x 100.44 um (1.57, 15,832 um2), core 155.47 x 98.28 um |
 | starting utilization of the lane band | 46% | 46.0% (block 47.7%) |
 | signal layers | M1 to M7 | no net above M7 |
 | static IR drop per rail, full-encode workload | 2% | VDD 0.80%, VSS 1.01% at 58.1 mW (TT) |
 | static IR drop per rail, sparse partial update | 2% | VDD 0.66%, VSS 0.80% at 47.6 mW (TT) |
-| size | about 48,000 cells | 34,218 synthesized, 39,942 placed (cell area 6,043 um2) |
-| DRC, LVS, router | clean | 0 violations beyond the stock blocks' rules; LVS passes |
+| size | at most 70,000 cells (early estimate about 48,000) | 34,218 synthesized, 39,942 placed (cell area 6,043 um2) |
+| DRC, LVS, router | clean | 0 violations beyond the stock blocks' rules in the windows drawn (77.3% of the die over 12 runs); LVS passes |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.4% and 99.4%; 30 of 30 and 19 of 20 |
 
 Open and known:
@@ -68,15 +75,28 @@ Open and known:
   clock edge, which sign-off counts on top of the specification's macro
   powers; the memory clock gates keep both workloads under 2%.
 - Flat timing across a hierarchy has nothing to judge, since the block has one
-  level. The hand-off views are built by `make views` into
-  `build/backend/views/` and are not committed.
+  level.
+- The deck check draws windows of 10 um. Twelve runs with different seeds
+  drew 136 of the 176 windows (77.3% of the die) and found no violation; the
+  other 40, mostly over the profile store and the accumulator row, were not
+  checked by the deck.
+- `make ir-estimate`, the grid stage's bound without the memory gates, reads
+  2.40% on VSS and exits 1; sign-off's figures with the workload's activity
+  are the ones above.
+
+The hand-off views for integration are committed in [views/](views/) (abstract
+LEF, SS and FF timing models, pin order, hand-off constraints of each mode,
+scan chain list and order). Sign-off holds them equal to the ones that
+`make views` rebuilds. [doc/integration.rst](doc/integration.rst) describes
+them for the DPU top level. The netlist, parasitics and GDS are built by
+make and never committed.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD,
-Yosys, Verilator, KLayout, Python 3 with pytest, and the four tools listed in
-[tools/README.rst](tools/README.rst), which also says which tool runs each
-step. The ASAP7 platform is used in place from `$FLOW_HOME/platforms/asap7`.
+Yosys, Verilator, KLayout, ImageMagick (for the picture), Python 3 with
+pytest, and the four tools listed in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step. The ASAP7 platform is used in place from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
@@ -85,7 +105,11 @@ step. The ASAP7 platform is used in place from `$FLOW_HOME/platforms/asap7`.
 | `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's tests |
 | `make layout` | everything from synthesis to GDS and the hand-off views |
-| `make signoff` | `make layout`, the whole sign-off, and the project's own checks (floorplan, scan shift, four-state reset, Vt mix) |
+| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, and the project's own checks (floorplan, scan shift, four-state reset, Vt mix) |
+| `make picture` | the README picture from the final routed layout |
+| `make clock-figures`, `make worst-paths` | insertion delay and skew at SS and FF, and the worst path of each mode and port budget, from a sign-off run's database and parasitics |
+| `make drc-windows DRC_RUNS=...` | the windows of the die that the deck check drew over several sign-off runs |
+| `make liberty-ports` | setup, hold and clock-to-output of the timing models by interface |
 
 `build/` holds every result and is never committed.
 
@@ -94,6 +118,7 @@ step. The ASAP7 platform is used in place from `$FLOW_HOME/platforms/asap7`.
 - [doc/specification.rst](doc/specification.rst): the specification, with clocking, pipeline and budgets
 - [doc/interface.rst](doc/interface.rst): ports, descriptors, registers, ordering and resets
 - [doc/floorplan.rst](doc/floorplan.rst): outline, regions, pins and power grid
+- [doc/integration.rst](doc/integration.rst): integration notes for the DPU top level
 - [doc/model_check.rst](doc/model_check.rst): the Murphi models
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [runs/table.rst](runs/table.rst): the runs and their records
