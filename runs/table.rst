@@ -162,3 +162,11 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,043; SIGNOFF PASS, layout equal to ``final``
+   * - ``release_1_0``, commit 55ed395, fresh clone
+     - ``make signoff``, ``--release``
+     - +52.7
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,043; SIGNOFF PASS, release 1.0

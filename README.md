@@ -20,17 +20,16 @@ engines along the south edge.
 
 ## Status
 
-The design is signed off at the release bars: the whole sign-off with
-`--release` of the layout that `make layout` builds from commit 8c4e8a8 ends
-SIGNOFF PASS (run `release`, by `make signoff`), the sparse-workload IR run
-passes, and the project's own checks pass on the same layout. Nothing is
-pending. The layout is equal byte for byte to the one of run `final`
-(commit a6dd73a), so the figures did not move. The figures below come from
-`build/signoff/release/report.json`, `build/signoff/ir_sparse` and
-`make own-checks` of that run; excerpts, the worst paths, the clock figures,
-the IR drop spots and the DRC windows drawn are in
-[runs/signoff_release.rst](runs/signoff_release.rst), and `runs/signoff.csv`
-holds the recorded figures.
+Release 1.0 is commit 55ed395 (tag `v1.0`). A `make signoff` from a fresh
+clone of it with an empty build folder ended SIGNOFF PASS with `--release`,
+the sparse-workload IR run passed, and the project's own checks passed
+(run `release 1.0`, [runs/release_1_0.rst](runs/release_1_0.rst), with the
+views' sizes and SHA-256 sums). Nothing is pending. The figures below come
+from that run. Its layout is equal byte for byte to the one of run `release`
+in the working checkout (commit 8c4e8a8) and of run `final` (commit a6dd73a),
+so no figure moved; the worst paths, clock figures, IR drop spots and the DRC
+windows drawn are in [runs/signoff_release.rst](runs/signoff_release.rst),
+and `runs/signoff.csv` holds the recorded figures.
 
 RTL freeze: the RTL of commit 2f1a963. The outline was fixed at freeze
 (`runs/floorplan_freeze.rst`) and is a goal of the sign-off (die area at most
