@@ -14,6 +14,8 @@ ir_drop_pct = 2
 top_layer = "M7"
 
 [power]
+# power and static drop at the slow corner, where the targets hold
+corner = "SS"
 macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x28 = 0.5
