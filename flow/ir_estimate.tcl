@@ -59,8 +59,8 @@ if {$macro_count != 10} {
   exit 1
 }
 
-# static drop from the bump feed points at the typical supply
-set supply 0.7
+# static drop from the bump feed points at the slow corner's supply, whose libraries are loaded
+set supply 0.63
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} volts [list $supply 0] {
