@@ -204,13 +204,15 @@ y = 72 um, so the current of the west memories spreads about 20 um through the
 mesh before it reaches a point, and that spreading, not the via stacks, sets
 the drop. The memories' Liberty charges energy on every clock edge, so every
 memory clock pin has a clock gate that opens only in the cycles in which the
-memory is read or written. With the gates the workload draws 58.1 mW at the
-typical corner in run ``release``, 37.3 mW of it in the memories, against
-100.9 mW in run ``int2`` without them.
+memory is read or written. With the gates the workload draws 54.3 mW at the
+slow corner in run ``ss_full``, 37.3 mW of it in the memories (58.1 mW at the
+typical corner in run ``release``), against 100.9 mW at the typical corner in
+run ``int2`` without them.
 
 The grid stage's estimate (``make ir-estimate``) solves both nets on the
-placed design from the feed points, at 0.7 V, with the sheet resistances of
-the platform's RC rules (the resistance per micron times the layer's minimum
+placed design from the feed points, at the slow corner (its libraries and
+0.63 V), with the sheet resistances of the platform's RC rules (the
+resistance per micron times the layer's minimum
 width, M8 and M9 at M7's value) and 17.2, 11.8, 8.2 and 6.3 ohm a cut for V1
 to V3, V4 and V5, V6 and V7, V8 and V9. The logic runs at a uniform activity
 (``ACTIVITY``, 0.2), and each macro draws its Liberty clock-pin power at
@@ -229,19 +231,28 @@ of the uniform activity. The stage fails when either rail exceeds 2%. Without
 a table it charges every memory clock edge, as if the gates were always open,
 so it overstates the drop of the gated design and serves as a bound.
 
+The specification's 2% holds at SS, so sign-off judges power and drop at
+SS, 0.63 V, 100 C. The rows at TT come from earlier runs at the typical corner,
+0.7 V, and are kept for comparison.
+
 ================================== ================================ ======== ======== ========
 Analysis                           Run                              Power    VDD drop VSS drop
 ================================== ================================ ======== ======== ========
-estimate, placed, gates open       ``make ir-estimate`` on the      97.5 mW  1.40%    2.40%
+sign-off, workload at SS           ``ss_full``                      54.3 mW  0.90%    1.21%
+sign-off, sparse workload at SS    ``ss_sparse``                    44.7 mW  0.73%    0.92%
+estimate, placed, gates open, SS   ``make ir-estimate`` on the      97.5 mW  1.73%    2.97%
                                    placed design of ``release``
-sign-off, before the memory gates  ``int2``                         100.9 mW 1.40%    2.22%
+estimate, placed, gates open, TT   the same at 0.7 V                97.5 mW  1.40%    2.40%
+sign-off, before the memory gates, ``int2``                         100.9 mW 1.40%    2.22%
+TT
 sign-off, workload at TT           ``release``                      58.1 mW  0.80%    1.01%
 sign-off, sparse workload at TT    ``release, sparse workload``     47.6 mW  0.66%    0.80%
 ================================== ================================ ======== ======== ========
 
-Both workloads hold 2% on both rails. All the drops are estimates, because the
-memory models carry only clock-pin power and the rest is the specification's
-figure.
+Both workloads hold 2% on both rails at SS, with VSS binding at 1.21%. All the
+drops are estimates, because the memory models carry only clock-pin power at
+the typical corner and the rest is the specification's figure. The runs at SS
+are described in the run record "Power and static drop at the slow corner".
 
 Taps
 ----

@@ -9,7 +9,7 @@ lrc_updater,exceptions,14
 lrc_updater,hold_slack_ns,0.008657
 lrc_updater,max_delays_ns,0.8888
 lrc_updater,period_ns,0.8888
-lrc_updater,power_mw,58.0525
+lrc_updater,power_mw,54.3246
 lrc_updater,setup_slack_ns,0.052682
 lrc_updater,synth_cells,34236
 lrc_updater,timed_endpoints,28480

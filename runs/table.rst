@@ -170,3 +170,11 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,043; SIGNOFF PASS, release 1.0
+   * - ``power_ss``, full encode (``ss_full``) and sparse (``ss_sparse``), layout of release 1.0
+     - sign-off (power, ir) at SS, recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 54.3 and 44.7 mW; VSS drop 1.21% and 0.92%
