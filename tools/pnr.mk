@@ -3,3 +3,6 @@ PNR := laypnr
 layout_stage = $(layout_env) /usr/bin/time -f "$(1) %e s %M KB" -o $(LAYOUT_OUT)/$(1).time \
   $(PNR) -exit flow/$(1).tcl > $(LAYOUT_OUT)/$(1).log 2>&1 \
   || { tail -30 $(LAYOUT_OUT)/$(1).log; exit 1; }
+
+# timer settings of the views stage
+VIEW_TIMER_SETTINGS := tools/views_timer.tcl
