@@ -42,10 +42,10 @@ $(BACKEND)/final.gds: $(BACKEND)/final.def flow/gds.py
 	tail -1 $(BACKEND)/gds.log
 
 # each corner and mode in a session of its own
-$(BACKEND)/views/$(TOP).lef: $(BACKEND)/final.def flow/views.tcl $(BACKEND_SCRIPTS)
-	VIEW_CORNER=slow VIEW_MODE=func $(call backend_stage,views,_slow_func)
-	VIEW_CORNER=fast VIEW_MODE=func $(call backend_stage,views,_fast_func)
-	VIEW_CORNER=slow VIEW_MODE=shift $(call backend_stage,views,_slow_shift)
+$(BACKEND)/views/$(TOP).lef: $(BACKEND)/final.def flow/views.tcl $(VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
+	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_slow_func)
+	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_fast_func)
+	VIEW_CORNER=slow VIEW_MODE=shift VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_slow_shift)
 
 # last violations on the routed design
 $(BACKEND)/7_eco.odb: $(BACKEND)/6_routed.odb flow/eco.tcl $(BACKEND_SCRIPTS)
