@@ -13,7 +13,7 @@ all: place
 help:
 	@echo "targets: lint bench bench4 model model-test synth floorplan place picture"
 	@echo "         check-floorplan equiv early cts route eco gds views layout"
-	@echo "         own-checks ci signoff clean"
+	@echo "         own-checks views-check ci signoff clean"
 
 -include tools/tools.mk
 -include tools/sim.mk
@@ -25,6 +25,7 @@ help:
 -include mk/backend.mk
 -include mk/verify.mk
 -include mk/figures.mk
+-include mk/views_check.mk
 -include tools/backend.mk
 
 lint:
@@ -45,6 +46,7 @@ signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D workload=test=sparse --only power,ir \
 	  --out $(BUILD)/signoff/ir_sparse || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 clean:

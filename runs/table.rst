@@ -178,3 +178,11 @@ run. Each row names the record that explains it.
      - 
      - 
      - 54.3 and 44.7 mW; VSS drop 1.21% and 0.92%
+   * - ``views_timing``, models of release 1.0, then with the writer's timer fix
+     - own check of the views against the layout (``make views-check``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 93, then 69 arcs beyond their allowance (FF, 46.08 fF, pessimistic)
