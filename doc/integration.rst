@@ -7,9 +7,10 @@ abstract, two timing models and the hand-off constraints. Nothing inside the
 block is seen or changed at the top.
 
 Figures in this document come from the committed views, from the sign-off of
-the released layout (run ``release``, and run ``release, sparse workload`` for
-the sparse partial update) and from the clock figures of the final layout
-(``make clock-figures``).
+the released layout (run ``release``), from the power and drop runs of that
+layout at the slow corner (runs ``ss_full`` and ``ss_sparse``), from the clock
+figures of the final layout (``make clock-figures``) and from the check of the
+views against the layout (``make views-check``).
 
 Views
 -----
@@ -33,6 +34,7 @@ File                                      Content                               
                                           scan flop
 ``build/backend/views/lrc_updater.v``     netlist, not committed
 ``build/backend/views/lrc_updater.spef``  parasitics, not committed
+``build/backend/final.gds``               layout stream, not committed
 ========================================= ========================================= ==================
 
 ``make views`` writes every view into ``build/backend/views/`` from the final
@@ -50,6 +52,35 @@ have timing and power views at the typical corner only, which serve at SS and
 FF alike with a 10% derate on the memory cells. Every figure that involves
 them is an estimate, which includes the paths into and out of the memories, the
 power and the IR drop.
+
+Which views serve which use
+---------------------------
+
+The views come in three sets, and a set serves only with its own members:
+
+=============================== ============================================ ==============================================
+Use at the DPU                  Views                                        Remarks
+=============================== ============================================ ==============================================
+floorplan, placement, routing   abstract, pin order                          the block is a cell with pins on the south
+                                                                             and west edges
+timing with the block as a      SS and FF timing models, with the DPU's      the models carry the clock insertion delay,
+cell                            own constraints at the budgets of Port       so the DPU's tree balances to the clock pin
+                                timing
+flat timing of the DPU          netlist, parasitics, hand-off constraints    one set of parasitics serves SS and FF
+                                of each mode
+merge and deck checks           GDS                                          the memories are empty cells in the stream
+scan test                       scan chain list and scan order
+=============================== ============================================ ==============================================
+
+The hand-off constraints are the sign-off constraints as written out after
+routing. Their input and output delays refer to register clock pins inside
+the block with ``-reference_pin`` (for example
+``u_cfg_port/data_held[2]$_DFFE_PP_/CLK``), so they can be read only where
+the block's netlist is linked and its parasitics are annotated. With the
+abstract and the timing models those pins do not exist, and the DPU
+constrains the block's ports with its own constraints instead. The timing
+models in turn are extracted from the same netlist and parasitics, and are
+not meant to be mixed with them in one run.
 
 Outline and orientation
 -----------------------
@@ -166,22 +197,26 @@ VSS   8      (30 + 40i, 32 + 40j), i = 0 to 3, j = 0 to 1
 ===== ====== ============================================
 
 Sign-off solves the static drop inside the block with ideal supplies at these
-points, at 0.7 V and the typical corner. The drops of the block and of the
-DPU's grid above it add, so the DPU's grid may drop, at each feed point, no
-more than what the block leaves of 2%:
+points, at the specification's corner (SS, 0.63 V, 100 C), where 2% of the
+supply is 12.6 mV. The drops of the block and of the DPU's grid above it add,
+so at each feed point the DPU's grid may drop no more than what the block's
+worst point leaves of 2%:
 
-=============================== ======= ============== ============== ============== ==============
-Workload, run                   Power   Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
-=============================== ======= ============== ============== ============== ==============
-full encode, ``release``        58.1 mW 0.80%, 5.6 mV  1.01%, 7.1 mV  1.20%, 8.4 mV  0.99%, 6.9 mV
-sparse partial update,          47.6 mW 0.66%, 4.6 mV  0.80%, 5.6 mV  1.34%, 9.4 mV  1.20%, 8.4 mV
-``release, sparse workload``
-=============================== ======= ============== ============== ============== ==============
+=============================== ======= ======== ============== ============== ============== ==============
+Workload, run                   Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
+=============================== ======= ======== ============== ============== ============== ==============
+full encode, ``ss_full``        54.3 mW 86.2 mA  0.90%, 5.7 mV  1.21%, 7.6 mV  1.10%, 6.9 mV  0.79%, 5.0 mV
+sparse partial update,          44.7 mW 70.9 mA  0.73%, 4.6 mV  0.92%, 5.8 mV  1.27%, 8.0 mV  1.08%, 6.8 mV
+``ss_sparse``
+=============================== ======= ======== ============== ============== ============== ==============
 
-The full-encode workload binds, so the DPU's grid may drop at most 0.99% on
-VSS and 1.20% on VDD under one instance. One instance draws about 83 mA at
-0.7 V on that workload. Both figures are estimates, since the memories' power
-is their typical Liberty plus the specification's estimate.
+Power and current are per instance. The full-encode workload binds, so under
+one instance the DPU's grid may drop at most 0.79% (5.0 mV) on VSS and 1.10%
+(6.9 mV) on VDD at every feed point. One instance draws 86.2 mA from each rail
+on that workload, 59.3 mA of it in the memories. Both figures are estimates,
+since the memories' power is their typical Liberty plus the specification's
+estimate at every corner. At the typical corner (0.7 V) the same workload
+drew 58.1 mW and 82.9 mA and dropped 0.80% and 1.01% (run ``release``).
 
 Layers and obstructions
 -----------------------
@@ -339,8 +374,8 @@ Inputs                         Timed  Setup SS  Hold SS   Setup FF  Hold FF
                                pins   (ps)      (ps)      (ps)      (ps)
 ============================== ====== ========= ========= ========= =========
 ingress                        530    114       87        39        65
-descriptor                     28     189       85        92        64
-egress (``egr_tready``)        1      208       69        100       55
+descriptor                     28     189       84        92        64
+egress (``egr_tready``)        1      208       67        100       53
 ``core_rst_n``                 1      325       41        169       36
 register port                  43     464       55        195       49
 ``scan_in[0:14]``              15     140       73        42        62
@@ -367,6 +402,47 @@ register port                  33     309 to 557   178 to 291   53 to 60     33 
 Each range runs from the fastest early arc to the slowest late arc of the
 model. The reset arcs run from ``core_rst_n`` to ``ing_tready``,
 ``dsc_ready`` and ``egr_tvalid``, and from ``cfg_rst_n`` to ``cfg_ack``.
+
+The setup and hold arcs of the models contain the constraints' 5% derates,
+but the delay arcs (clock to output and reset to output) are nominal. The DPU
+must therefore apply its own derates to the block's cell, as it does to its
+other cells. Clock uncertainty is in neither.
+
+``make views-check`` times the final netlist at SS and at FF, each corner in
+a session of its own, with sign-off's parasitics of run ``release`` under the
+hand-off constraints of mode ``func``, and holds both models to it pin by
+pin, at 20 ps and 5 fF and at 80 ps and 46.08 fF. Each arc is allowed the
+shift between the writer's parasitics and sign-off's, measured in the same
+run, the table's interpolation error and 10 ps (SS) or 2.5 ps (FF) for the
+agreement of the two timers. The worst model-against-layout difference of
+each pin group, in ps, where a positive figure is a later or tighter model:
+
+=============== ================ ================ ================ ================
+Pin group       Setup, SS / FF   Hold, SS / FF    Clock to output, Reset to output,
+                                                  SS / FF          SS / FF
+=============== ================ ================ ================ ================
+ingress         +5.6 / +3.2      -3.1 / -2.0      +4.2 / +2.5
+descriptor      +4.3 / +2.4      -4.4 / -2.4      +5.5 / +3.2
+egress          +1.6 / +1.2      -3.1 / -1.5      +15.5 / +7.6
+core reset      +1.8 / +1.0      -3.1 / -1.9                       +4.6 / +3.1
+register port   +32.0 / +14.6    -28.1 / -13.2    +21.1 / +9.2     +1.9 / +1.9
+scan            +12.9 / +6.1     -11.9 / -5.7     +13.6 / +6.6
+=============== ================ ================ ================ ================
+
+Most of the larger figures are the extraction shift. Sign-off's extraction
+has about 9% less capacitance than the flow's own, which the writer reads,
+and the register port's long wires show it most. Every arc lies within its
+allowance except 69 late arcs of the FF model at 80 ps and 46.08 fF (64
+egress outputs, ``dsc_ready``, and ``core_rst_n`` to ``dsc_ready``), which
+stand up to 0.46 ps beyond it. There the writer's timer gives the wire from
+the output buffer to the port 5.5 ps, and sign-off's timer none. These arcs
+are later than the layout, which is safe for setup at the DPU. The early
+clock-to-output arcs are up to 18.3 ps (SS) and 8.0 ps (FF) later than the
+layout (``cfg_rdata[23]``), so a hold check at a DPU register that such an
+output feeds is that much optimistic when it is timed with the models. The
+same check holds the pins of the abstract, both models, the netlist, the pin
+order and both hand-off constraint files to each other (872 ports, their
+directions and buses), and the abstract's outline to the die.
 
 Scan
 ----

@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 55ed395, tagged ``v1.0``. It was cloned afresh beside
-the other checkouts, given an empty build folder, and built and judged by one
-``make signoff`` (``THREADS=8``): synthesis to GDS and views, the whole
-sign-off with ``--release``, the sparse-workload power and IR run, and the
-project's own checks. The target exited 0 after 1,797 s, at a peak of 5.7 GB.
+Release 1.0 is commit 55ed395. The repository keeps no tags, so a release is
+named by its commit, as in the release table of the README. The commit was
+cloned afresh beside the other checkouts, given an empty build folder, and
+built and judged by one ``make signoff`` (``THREADS=8``): synthesis to GDS and
+views, the whole sign-off with ``--release``, the sparse-workload power and IR
+run, and the project's own checks. The target exited 0 after 1,797 s, at a peak of 5.7 GB.
 
 Verdicts
 --------

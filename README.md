@@ -20,16 +20,29 @@ engines along the south edge.
 
 ## Status
 
-Release 1.0 is commit 55ed395 (tag `v1.0`). A `make signoff` from a fresh
-clone of it with an empty build folder ended SIGNOFF PASS with `--release`,
-the sparse-workload IR run passed, and the project's own checks passed
-(run `release 1.0`, [runs/release_1_0.rst](runs/release_1_0.rst), with the
-views' sizes and SHA-256 sums). Nothing is pending. The figures below come
-from that run. Its layout is equal byte for byte to the one of run `release`
-in the working checkout (commit 8c4e8a8) and of run `final` (commit a6dd73a),
-so no figure moved; the worst paths, clock figures, IR drop spots and the DRC
-windows drawn are in [runs/signoff_release.rst](runs/signoff_release.rst),
-and `runs/signoff.csv` holds the recorded figures.
+Releases are named by their commit:
+
+| Release | Commit | What changed | Run record |
+|---|---|---|---|
+| 1.0 | 55ed395 | first release: signed-off layout, hand-off views, integration notes | [runs/release_1_0.rst](runs/release_1_0.rst) |
+
+Release 1.0 ended SIGNOFF PASS with `--release` from a fresh clone and an
+empty build folder, with power and static drop judged at the typical corner.
+Since then the limits judge power and drop at SS, 0.63 V, 100 C, where the
+specification's targets hold, and both workloads pass there on the release
+1.0 layout (runs `ss_full` and `ss_sparse`,
+[runs/power_ss.rst](runs/power_ss.rst)). The timing models are now held to
+the layout by an own check (`make views-check`,
+[runs/views_timing.rst](runs/views_timing.rst)), which found the model
+writer's timer treating the inputs of one gate on the same net as switching
+together. With that mended, the register port's arcs match, and the check
+still lists 69 FF arcs at 80 ps and 46.08 fF up to 0.46 ps beyond their
+allowance (`signoff/pending`). The layout itself is that of release 1.0, and
+the figures below come from its runs: timing, size, DRC and the rest from
+run `release` of commit 8c4e8a8, equal byte for byte to release 1.0
+([runs/signoff_release.rst](runs/signoff_release.rst)), and power and drop
+from `ss_full` and `ss_sparse`. `runs/signoff.csv` holds the recorded
+figures.
 
 RTL freeze: the RTL of commit 2f1a963. The outline was fixed at freeze
 (`runs/floorplan_freeze.rst`) and is a goal of the sign-off (die area at most
@@ -52,15 +65,15 @@ register-port reset (review row L1, commit a6dd73a).
 | outline | near 1.6:1, long edge south; die area frozen at 15,833 um2 | die 157.63 x 100.44 um (1.57, 15,832 um2), core 155.47 x 98.28 um |
 | starting utilization of the lane band | 46% | 46.0% (block 47.7%) |
 | signal layers | M1 to M7 | no net above M7 |
-| static IR drop per rail, full-encode workload | 2% | VDD 0.80%, VSS 1.01% at 58.1 mW (TT) |
-| static IR drop per rail, sparse partial update | 2% | VDD 0.66%, VSS 0.80% at 47.6 mW (TT) |
+| static IR drop per rail, full-encode workload, SS | 2% | VDD 0.90%, VSS 1.21% at 54.3 mW |
+| static IR drop per rail, sparse partial update, SS | 2% | VDD 0.73%, VSS 0.92% at 44.7 mW |
 | size | at most 70,000 cells (early estimate about 48,000) | 34,218 synthesized, 39,942 placed (cell area 6,043 um2) |
 | DRC, LVS, router | clean | 0 violations beyond the stock blocks' rules in the windows drawn (77.3% of the die over 12 runs); LVS passes |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 99.4% and 99.4%; 30 of 30 and 19 of 20 |
 
 Open and known:
 
-- The DPU top-level owner has not yet taken the abstract.
+- The DPU top-level owner has not yet accepted the abstract.
 - Control mutant 103 survives: `store_word` in `rtl/lrc_cfg_regs.v` is taken
   at the start of an access, and while the register port holds a new request
   off until the core is idle, the held address cannot change, so taking it on
@@ -79,9 +92,17 @@ Open and known:
   drew 136 of the 176 windows (77.3% of the die) and found no violation; the
   other 40, mostly over the profile store and the accumulator row, were not
   checked by the deck.
-- `make ir-estimate`, the grid stage's bound without the memory gates, reads
-  2.40% on VSS and exits 1; sign-off's figures with the workload's activity
-  are the ones above.
+- `make ir-estimate`, the grid stage's bound, solves the placed design at the
+  slow corner (its libraries, 0.63 V) at a uniform activity of 0.2 with every
+  memory clock edge charged, as if the memory clock gates were always open.
+  It reads 97.5 mW, VDD 1.73% and VSS 2.97%, and exits 1; sign-off's figures
+  with the workload's activity are the ones above.
+- `make views-check` exits 1: 69 late clock-to-output arcs of the FF model at
+  80 ps and 46.08 fF (64 egress outputs, `dsc_ready`, and `core_rst_n` to
+  `dsc_ready`) stand up to 0.46 ps beyond their allowance, later than the
+  layout. The writer's timer gives the wire from each output buffer to its
+  port 5.5 ps at that load, and the sign-off timer none. Every other arc of
+  both models, and the pins of all the views, agree with the layout.
 
 The hand-off views for integration are committed in [views/](views/) (abstract
 LEF, SS and FF timing models, pin order, hand-off constraints of each mode,
@@ -104,11 +125,12 @@ which also says which tool runs each step. The ASAP7 platform is used in place f
 | `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's tests |
 | `make layout` | everything from synthesis to GDS and the hand-off views |
-| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, and the project's own checks (floorplan, scan shift, four-state reset, Vt mix) |
+| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix) and the views check |
 | `make picture` | the README picture from the final routed layout |
 | `make clock-figures`, `make worst-paths` | insertion delay and skew at SS and FF, and the worst path of each mode and port budget, from a sign-off run's database and parasitics |
 | `make drc-windows DRC_RUNS=...` | the windows of the die that the deck check drew over several sign-off runs |
 | `make liberty-ports` | setup, hold and clock-to-output of the timing models by interface |
+| `make views-check`, `make views-check-cases` | the timing models against the final netlist and sign-off's parasitics at SS and FF, pin by pin, and the pins of every view against each other; the check's two bad inputs |
 
 `build/` holds every result and is never committed.
 
