@@ -186,3 +186,11 @@ run. Each row names the record that explains it.
      - 
      - 
      - 93, then 69 arcs beyond their allowance (FF, 46.08 fF, pessimistic)
+   * - ``release_1_1``, commit e937455, fresh clone
+     - ``make signoff``, ``--release``
+     - +52.7
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,043; SIGNOFF PASS, release 1.1; views check lists 69 arcs

@@ -25,24 +25,25 @@ Releases are named by their commit:
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
 | 1.0 | 55ed395 | first release: signed-off layout, hand-off views, integration notes | [runs/release_1_0.rst](runs/release_1_0.rst) |
+| 1.1 | e937455 | power and static drop judged at SS; timing models held to the layout by an own check, and written with the writer's timer taking gate inputs one at a time; integration notes on which views serve which use | [runs/release_1_1.rst](runs/release_1_1.rst) |
 
-Release 1.0 ended SIGNOFF PASS with `--release` from a fresh clone and an
-empty build folder, with power and static drop judged at the typical corner.
-Since then the limits judge power and drop at SS, 0.63 V, 100 C, where the
-specification's targets hold, and both workloads pass there on the release
-1.0 layout (runs `ss_full` and `ss_sparse`,
-[runs/power_ss.rst](runs/power_ss.rst)). The timing models are now held to
-the layout by an own check (`make views-check`,
-[runs/views_timing.rst](runs/views_timing.rst)), which found the model
-writer's timer treating the inputs of one gate on the same net as switching
-together. With that mended, the register port's arcs match, and the check
-still lists 69 FF arcs at 80 ps and 46.08 fF up to 0.46 ps beyond their
-allowance (`signoff/pending`). The layout itself is that of release 1.0, and
-the figures below come from its runs: timing, size, DRC and the rest from
-run `release` of commit 8c4e8a8, equal byte for byte to release 1.0
-([runs/signoff_release.rst](runs/signoff_release.rst)), and power and drop
-from `ss_full` and `ss_sparse`. `runs/signoff.csv` holds the recorded
-figures.
+Release 1.1 is commit e937455. A `make signoff` from a fresh clone of it with
+an empty build folder ended SIGNOFF PASS with `--release`, the sparse-workload
+power and IR run passed, and the own checks of floorplan, scan shift,
+four-state reset and Vt mix passed (run `release 1.1`,
+[runs/release_1_1.rst](runs/release_1_1.rst), with the views' sizes and
+SHA-256 sums). The views check failed on the arcs that `signoff/pending` lists,
+so the target exited 2. The figures below come from that run. Its layout is equal
+byte for byte to that of release 1.0, and only power and drop moved, since
+they are now judged at SS, 0.63 V, 100 C, where the specification's targets
+hold ([runs/power_ss.rst](runs/power_ss.rst)). The views check
+([runs/views_timing.rst](runs/views_timing.rst)) holds the timing models to
+the layout pin by pin. It found the model writer's timer taking the inputs of
+one gate on the same net as switching together, which was mended, and it
+still lists 69 late arcs of the FF model at 80 ps and 46.08 fF up to 0.46 ps
+beyond their allowance. The worst paths, clock figures and DRC windows of the
+layout are in [runs/signoff_release.rst](runs/signoff_release.rst), and
+`runs/signoff.csv` holds the recorded figures.
 
 RTL freeze: the RTL of commit 2f1a963. The outline was fixed at freeze
 (`runs/floorplan_freeze.rst`) and is a goal of the sign-off (die area at most
@@ -65,6 +66,7 @@ register-port reset (review row L1, commit a6dd73a).
 | outline | near 1.6:1, long edge south; die area frozen at 15,833 um2 | die 157.63 x 100.44 um (1.57, 15,832 um2), core 155.47 x 98.28 um |
 | starting utilization of the lane band | 46% | 46.0% (block 47.7%) |
 | signal layers | M1 to M7 | no net above M7 |
+| timing models against the layout (own check, SS and FF) | every arc within its allowance | 13,299 of 13,368 arcs; 69 FF arcs at 80 ps and 46.08 fF up to 0.46 ps beyond, later than the layout (listed) |
 | static IR drop per rail, full-encode workload, SS | 2% | VDD 0.90%, VSS 1.21% at 54.3 mW |
 | static IR drop per rail, sparse partial update, SS | 2% | VDD 0.73%, VSS 0.92% at 44.7 mW |
 | size | at most 70,000 cells (early estimate about 48,000) | 34,218 synthesized, 39,942 placed (cell area 6,043 um2) |
