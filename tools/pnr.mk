@@ -6,3 +6,7 @@ layout_stage = $(layout_env) /usr/bin/time -f "$(1) %e s %M KB" -o $(LAYOUT_OUT)
 
 # timer settings of the views stage
 VIEW_TIMER_SETTINGS := tools/views_timer.tcl
+
+# the views' writer, whose timer the views check also runs on the port arcs, to measure its
+# agreement with the sign-off timer
+VIEW_WRITER := $(PNR)
