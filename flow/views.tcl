@@ -16,7 +16,9 @@ set stage_input $backend_dir/final.odb
 set stage_corners $view_corner
 set stage_constraints 0
 source flow/stage.tcl
-read_spef $backend_dir/final.spef
+# the hand-off extraction (flow/extract.tcl), made as sign-off's is; the finish stage's own
+# extraction stays the flow's margin and is not handed off
+read_spef $backend_dir/handoff.spef
 
 # the timer's own settings for the models, kept with the tools
 if {[info exists ::env(VIEW_TIMER_SETTINGS)]} {
@@ -88,7 +90,7 @@ if {$view_corner != "slow" || $view_mode != "func"} {
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 mark_generated $views_dir/$design.lef
 file copy -force $backend_dir/final.v $views_dir/$design.v
-file copy -force $backend_dir/final.spef $views_dir/$design.spef
+file copy -force $backend_dir/handoff.spef $views_dir/$design.spef
 
 # pin order, edge by edge along the die
 set die [$block getDieArea]

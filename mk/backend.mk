@@ -10,13 +10,14 @@ GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 # the kit's memories have no layout and stay empty in the stream
 GDS_EMPTY := fake.*
 
-.PHONY: cts route finish gds views eco picture layout signoff-backend signoff-only-timing \
+.PHONY: cts route finish extract gds views eco picture layout signoff-backend signoff-only-timing \
   signoff-only-layout signoff-only-decks
 
 cts: $(BACKEND)/5_cts.odb
 route: $(BACKEND)/6_routed.odb
 finish: $(BACKEND)/final.def
 gds: $(BACKEND)/final.gds
+extract: $(BACKEND)/handoff.spef
 views: $(BACKEND)/views/$(TOP).lef
 eco: $(BACKEND)/7_eco.odb
 picture: runs/layout.png
@@ -41,8 +42,15 @@ $(BACKEND)/final.gds: $(BACKEND)/final.def flow/gds.py
 	  || { tail -20 $(BACKEND)/gds.log; exit 1; }
 	tail -1 $(BACKEND)/gds.log
 
+# the hand-off extraction, made with OpenROAD's extractor as sign-off's is
+$(BACKEND)/handoff.spef: $(BACKEND)/final.def flow/extract.tcl flow/settings.tcl
+	/usr/bin/time -f "extract %e s %M KB" -o $(BACKEND)/extract.time \
+	  env BACKEND_DIR=$(BACKEND) openroad -no_splash -exit flow/extract.tcl > $(BACKEND)/extract.log 2>&1 \
+	  || { tail -20 $(BACKEND)/extract.log; exit 1; }
+	grep '^extract:' $(BACKEND)/extract.log
+
 # each corner and mode in a session of its own
-$(BACKEND)/views/$(TOP).lef: $(BACKEND)/final.def flow/views.tcl $(VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
+$(BACKEND)/views/$(TOP).lef: $(BACKEND)/final.def $(BACKEND)/handoff.spef flow/views.tcl $(VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
 	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_slow_func)
 	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_fast_func)
 	VIEW_CORNER=slow VIEW_MODE=shift VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_slow_shift)
