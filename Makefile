@@ -47,6 +47,7 @@ signoff: layout
 	  --out $(BUILD)/signoff/ir_sparse || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check-cases || status=1; \
 	exit $$status
 
 clean:

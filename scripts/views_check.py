@@ -29,12 +29,22 @@ CHECK_NAMES = {
     "through_early": "reset to output, early",
 }
 
-# the timer that writes the views and OpenSTA gave slacks within 9.6 ps (SS) and 2.2 ps (FF)
-# of each other on the paths of the finish stage's setup and hold reports, on the same
-# parasitics and constraints, so a model value may stand that far from the layout besides its
-# extraction shift and interpolation; the five reset paths from port to port were left out,
-# since the two timers count their output delays from the reference pin apart
-TIMER_AGREEMENT = {"SS": 10.0, "FF": 2.5}
+# An arc is optimistic where the model would let the DPU pass a path that the layout fails:
+# a setup or hold figure, or a late delay, below the layout's, or an early delay above it.
+LATER_IS_OPTIMISTIC = {"early", "through_early"}
+
+# Optimism may reach the two timers' disagreement on the same arcs, on the same parasitics and
+# constraints, measured in the same run (the writer's timer against OpenSTA, check by check and
+# corner by corner), plus interpolation and rounding.
+#
+# Pessimism costs the DPU time on its side of a port path, or hold buffers, but never a missed
+# path. The specification states every budget of a port path in steps of 10 ps for the core
+# clock (360, 400, 430, 450, 500, 180 ps) and of 0.1 ns for the register clock (1.8 and 2.2 ns),
+# and the DPU plans its side of each port in those steps; a model pessimistic by less than half
+# a step leaves every plan of the DPU as it is, so that much is what the DPU can afford. The
+# arc's clock chooses the margin; a reset-to-output arc takes the clock of its reset.
+PESSIMISM_MARGIN = {"core_clk": 5.0, "cfg_clk": 50.0}
+RESET_CLOCKS = {"core_rst_n": "core_clk", "cfg_rst_n": "cfg_clk"}
 
 # the models print two decimals
 ROUNDING = 0.005
@@ -471,7 +481,8 @@ def read_measurement(path, expected):
             continue
         if finished:
             raise CannotRun(f"{where}: a line after the end: {line!r}")
-        if words[0] in ("corner", "netlist", "parasitics", "constraints", "derates", "uncertainty") and len(words) == 2:
+        if words[0] in ("corner", "netlist", "parasitics", "constraints", "derates", "uncertainty", "settings") \
+                and len(words) == 2:
             header[words[0]] = words[1]
         elif words[0] == "unannotated" and len(words) == 2 and words[1].isdigit():
             header[words[0]] = int(words[1])
@@ -508,6 +519,14 @@ def read_measurement(path, expected):
     return header, points
 
 
+def margin_of(key):
+    check, name, edge, related = key
+    clock = RESET_CLOCKS.get(related) if check.startswith("through") else related
+    if clock not in PESSIMISM_MARGIN:
+        raise CannotRun(f"{name} {check} {edge} {related}: no pessimism margin for clock {clock}")
+    return PESSIMISM_MARGIN[clock]
+
+
 def compare(args, errors):
     derates = read_derates(args.func_sdc)
     factors = {"setup": 1.0, "hold": 1.0, "late": derates["late"], "early": derates["early"],
@@ -517,24 +536,42 @@ def compare(args, errors):
     results = []
     beyond = []
     untimed = {}
+    agreements = {}
     for corner, model in (("SS", args.slow), ("FF", args.fast)):
         arcs, unread = read_model_arcs(model)
         expected = {"corner": corner, "netlist": args.netlist, "constraints": args.func_sdc,
                     "derates": "sdc", "uncertainty": "none"}
-        _, signoff = read_measurement(args.timing[corner], dict(expected, parasitics=args.spef[corner]))
-        _, writer = read_measurement(args.writer_timing[corner], dict(expected, parasitics=args.writer_spef))
+        _, signoff = read_measurement(args.timing[corner],
+                                      dict(expected, parasitics=args.spef[corner], settings="none"))
+        _, writer = read_measurement(args.writer_timing[corner],
+                                     dict(expected, parasitics=args.writer_spef, settings=args.writer_settings))
         for measurement, path in ((signoff, args.timing[corner]), (writer, args.writer_timing[corner])):
             if list(measurement) != wanted_points:
                 raise CannotRun(f"{path}: points {list(measurement)}, expected {wanted_points}")
+
+        # the timers' agreement: the largest gap between the writer's timer and OpenSTA on the
+        # port arcs of each check, over all points
+        agreement = {check: {"gap": 0.0, "key": None, "point": None, "count": 0} for check in CHECKS}
+        for point in wanted_points:
+            measured = signoff[point]
+            other = writer[point]
+            label = f"{corner} {point[0]:g} ps {point[1]:g} fF"
+            if set(measured["values"]) != set(other["values"]) or measured["untimed"] != other["untimed"]:
+                errors.append(f"{label}: the two timers time different arcs")
+            for key in sorted(set(measured["values"]) & set(other["values"])):
+                entry = agreement[key[0]]
+                gap = other["values"][key] - measured["values"][key]
+                entry["count"] += 1
+                if entry["key"] is None or abs(gap) > abs(entry["gap"]):
+                    entry.update(gap=gap, key=key, point=point)
+        agreements[corner] = agreement
+
         model_pins = {key[1] for key in arcs}
         for point in wanted_points:
             measured = signoff[point]
-            shifted = writer[point]
             label = f"{corner} {point[0]:g} ps {point[1]:g} fF"
-            for text in measured["unexpected"] + shifted["unexpected"]:
+            for text in measured["unexpected"] + writer[point]["unexpected"]:
                 errors.append(f"{label}: a path end of no model arc: {text}")
-            if set(measured["values"]) != set(shifted["values"]) or measured["untimed"] != shifted["untimed"]:
-                errors.append(f"{label}: the two parasitics files time different arcs")
             for name in sorted(measured["untimed"] & model_pins):
                 errors.append(f"{label}: {name} has arcs in {model} but no path in the layout")
             untimed[corner] = sorted(measured["untimed"] - model_pins)
@@ -543,46 +580,57 @@ def compare(args, errors):
             for key in sorted(set(measured["values"]) - set(arcs)):
                 errors.append(f"{label}: {' '.join(key)} has a path in the layout but no arc in {model}")
             for key, table in sorted(arcs.items()):
-                if key not in measured["values"] or key not in shifted["values"]:
+                if key not in measured["values"]:
                     errors.append(f"{label}: {' '.join(key)} of {model} has no measured path")
                     continue
-                factor = factors[key[0]]
+                check = key[0]
+                factor = factors[check]
                 value = table.at(operating) * factor
                 layout = measured["values"][key]
-                extraction = layout - shifted["values"][key]
+                difference = value - layout
+                optimism = difference if check in LATER_IS_OPTIMISTIC else -difference
                 interpolation = table_bound(table, operating) * factor
-                allowance = abs(extraction) + interpolation + TIMER_AGREEMENT[corner] + ROUNDING
+                allowances = {"optimistic": abs(agreement[check]["gap"]) + interpolation + ROUNDING,
+                              "pessimistic": margin_of(key) + interpolation + ROUNDING}
+                direction = "optimistic" if optimism > 0 else "pessimistic"
+                allowance = allowances[direction]
                 entry = {"corner": corner, "point": point, "key": key, "model": value, "layout": layout,
-                         "difference": value - layout, "allowance": allowance, "extraction": extraction,
-                         "interpolation": interpolation, "where": measured["where"][key]}
+                         "difference": difference, "optimism": optimism, "direction": direction,
+                         "allowance": allowance, "allowances": allowances, "interpolation": interpolation,
+                         "writer": writer[point]["values"].get(key), "where": measured["where"][key]}
                 results.append(entry)
-                if abs(entry["difference"]) > allowance:
+                if abs(optimism) > allowance:
                     beyond.append(entry)
-    return results, beyond, untimed, unread, derates
+    return results, beyond, untimed, unread, derates, agreements
 
 
-def group_rows(results):
+def row_of(entry):
+    check, name, edge, related = entry["key"]
+    if check in ("setup", "hold"):
+        return (group_of(name), "inputs", check)
+    if check in ("late", "early"):
+        return (group_of(name), "outputs", check)
+    return (group_of(related), "outputs", check)
+
+
+def group_rows(results, point, corner):
     rows = collections.OrderedDict()
     for group, _ in GROUPS:
         for side in ("inputs", "outputs"):
             for check in CHECKS:
-                rows[(group, side, check)] = {}
+                rows[(group, side, check)] = None
     for entry in results:
-        check, name, edge, related = entry["key"]
-        if check in ("setup", "hold"):
-            row = (group_of(name), "inputs", check)
-        elif check in ("late", "early"):
-            row = (group_of(name), "outputs", check)
-        else:
-            row = (group_of(related), "outputs", check)
-        worst = rows[row].get(entry["corner"])
-        count, over = (worst["count"], worst["beyond"]) if worst else (0, 0)
-        if worst is None or abs(entry["difference"]) > abs(worst["difference"]):
-            worst = dict(entry)
-        worst["count"] = count + 1
-        worst["beyond"] = over + (abs(entry["difference"]) > entry["allowance"])
-        rows[row][entry["corner"]] = worst
-    return [(row, corners) for row, corners in rows.items() if corners]
+        if entry["point"] != point or entry["corner"] != corner:
+            continue
+        row = row_of(entry)
+        worst = rows[row] or {"count": 0, "beyond": 0, "optimistic": None, "pessimistic": None}
+        worst["count"] += 1
+        worst["beyond"] += abs(entry["optimism"]) > entry["allowance"]
+        side = entry["direction"]
+        if worst[side] is None or abs(entry["optimism"]) > abs(worst[side]["optimism"]):
+            worst[side] = entry
+        rows[row] = worst
+    return [(row, worst) for row, worst in rows.items() if worst]
 
 
 def describe(entry):
@@ -602,23 +650,28 @@ def main():
     parser.add_argument("--pins", required=True, help="pin order file")
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
-    parser.add_argument("--timing", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True)
-    parser.add_argument("--writer-timing", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True)
+    parser.add_argument("--timing", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True,
+                        help="OpenSTA's measurement of the layout on sign-off's parasitics")
+    parser.add_argument("--writer-timing", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True,
+                        help="the same measurement in the view writer's timer, on the writer's parasitics")
     parser.add_argument("--spef", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True)
     parser.add_argument("--writer-spef", required=True)
+    parser.add_argument("--writer-settings", required=True, help="the writer's timer settings file")
     parser.add_argument("--points", nargs="+", required=True, help="transition (ps) and load (fF) pairs")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--arcs", help="file for every compared arc, one a line")
     args = parser.parse_args()
     for name in ("timing", "writer_timing", "spef"):
         setattr(args, name, dict(getattr(args, name)))
 
     lines = ["# generated by scripts/views_check.py (make views-check)"]
     lines.append(f"# models {args.slow} and {args.fast}, abstract {args.lef}, netlist {args.netlist}")
-    lines.append("# layout timing " + ", ".join(f"{corner} {args.timing.get(corner)}" for corner in CORNERS)
-                 + "; with the writer's parasitics " + ", ".join(f"{corner} {args.writer_timing.get(corner)}"
-                                                                for corner in CORNERS))
+    lines.append("# layout timing (OpenSTA) " + ", ".join(f"{corner} {args.timing.get(corner)}" for corner in CORNERS)
+                 + "; the writer's timer " + ", ".join(f"{corner} {args.writer_timing.get(corner)}"
+                                                       for corner in CORNERS))
     errors = []
     status = 0
+    results = []
     try:
         if set(args.timing) != set(CORNERS) or set(args.writer_timing) != set(CORNERS) or set(args.spef) != set(CORNERS):
             raise CannotRun("--timing, --writer-timing and --spef must each name SS and FF")
@@ -630,42 +683,64 @@ def main():
         errors += pin_errors
         shown = len(errors)
 
-        results, beyond, untimed, unread, derates = compare(args, errors)
-        lines += ["", "Timing, model minus layout in ps",
-                  f"# delay arcs of the models scaled by the constraints' derates (late {derates['late']:g}, "
-                  f"early {derates['early']:g}); allowance = |extraction shift| + interpolation + "
-                  f"timer agreement (SS {TIMER_AGREEMENT['SS']:g}, FF {TIMER_AGREEMENT['FF']:g}) + rounding"]
-        header = f"{'group':14} {'side':7} {'check':24}"
+        results, beyond, untimed, unread, derates, agreements = compare(args, errors)
+        lines += ["", "Timers' agreement on the port arcs, the writer's timer minus OpenSTA in ps, largest gap"]
         for corner in CORNERS:
-            header += f" {corner + ' arcs':>8} {'worst':>8} {'allow':>6} {'beyond':>6}  {'at':34}"
-        lines.append(header)
-        for (group, side, check), corners in group_rows(results):
-            line = f"{group:14} {side:7} {CHECK_NAMES[check]:24}"
-            for corner in CORNERS:
-                worst = corners.get(corner)
-                if worst is None:
-                    line += f" {'-':>8} {'-':>8} {'-':>6} {'-':>6}  {'':34}"
+            for check in CHECKS:
+                entry = agreements[corner][check]
+                if entry["key"] is None:
+                    lines.append(f"agreement {corner} {check}: no arcs")
                     continue
-                at = f"{describe(worst)} @{worst['point'][0]:g}/{worst['point'][1]:g}"
-                line += (f" {worst['count']:8d} {worst['difference']:+8.2f} {worst['allowance']:6.2f} "
-                         f"{worst['beyond']:6d}  {at:34}")
-            lines.append(line)
+                point = entry["point"]
+                lines.append(f"agreement {corner} {check}: {entry['gap']:+.2f} over {entry['count']} arcs, at "
+                             f"{describe(dict(key=entry['key']))} @{point[0]:g}/{point[1]:g}")
+        lines += ["", "Timing, model against layout in ps, by direction",
+                  f"# delay arcs of the models scaled by the constraints' derates (late {derates['late']:g}, "
+                  f"early {derates['early']:g}); optimistic: a setup, hold or late figure below the layout's, "
+                  f"an early one above it",
+                  "# allowance: optimistic, the timers' agreement of the corner and check + interpolation + "
+                  f"rounding; pessimistic, the DPU's margin (core_clk {PESSIMISM_MARGIN['core_clk']:g}, cfg_clk "
+                  f"{PESSIMISM_MARGIN['cfg_clk']:g}) + interpolation + rounding; allow: the largest allowance "
+                  "in the row"]
+        points = [(float(args.points[index]), float(args.points[index + 1]))
+                  for index in range(0, len(args.points), 2)]
+        for point in points:
+            for corner in CORNERS:
+                lines += ["", f"{corner} at {point[0]:g} ps and {point[1]:g} fF"]
+                lines.append(f"{'group':14} {'side':7} {'check':24} {'arcs':>5} {'optimistic':>10} {'allow':>6} "
+                             f"{'pessimistic':>11} {'allow':>6} {'beyond':>6}  worst optimistic; worst pessimistic")
+                for (group, side, check), worst in group_rows(results, point, corner):
+                    figures = []
+                    places = []
+                    for direction in ("optimistic", "pessimistic"):
+                        entry = worst[direction]
+                        if entry is None:
+                            figures.append(f"{'-':>{10 if direction == 'optimistic' else 11}} {'-':>6}")
+                            places.append("-")
+                            continue
+                        allow = max(item["allowance"] for item in results
+                                    if item["point"] == point and item["corner"] == corner
+                                    and item["direction"] == direction and item["key"][0] == check
+                                    and row_of(item) == (group, side, check))
+                        figures.append(f"{abs(entry['optimism']):{10 if direction == 'optimistic' else 11}.2f} "
+                                       f"{allow:6.2f}")
+                        places.append(describe(entry))
+                    lines.append(f"{group:14} {side:7} {CHECK_NAMES[check]:24} {worst['count']:5d} {figures[0]} "
+                                 f"{figures[1]} {worst['beyond']:6d}  {places[0]}; {places[1]}")
         for corner in CORNERS:
             if untimed.get(corner):
                 lines.append(f"untimed in model and layout ({corner}): {' '.join(untimed[corner])}")
         lines.append(f"not compared: {', '.join(sorted(set(unread)))}")
 
         lines += ["", f"Beyond the allowance: {len(beyond)} arcs"]
-        for entry in sorted(beyond, key=lambda item: -abs(item["difference"]) + item["allowance"]):
+        for entry in sorted(beyond, key=lambda item: -abs(item["optimism"]) + item["allowance"]):
             check, name, edge, related = entry["key"]
-            # a later or tighter model is safe at the top, except for the early arcs, which bound hold there
-            safe = (entry["difference"] > 0) != check.endswith("early")
+            writer = "-" if entry["writer"] is None else f"{entry['writer']:.2f}"
             lines.append(f"beyond: {entry['corner']} {entry['point'][0]:g} ps {entry['point'][1]:g} fF: "
-                         f"{name} {check} {edge} {related}: {'pessimistic' if safe else 'optimistic'}, "
-                         f"model {entry['model']:.2f}, layout "
-                         f"{entry['layout']:.2f}, difference {entry['difference']:+.2f}, allowance "
-                         f"{entry['allowance']:.2f} (extraction {entry['extraction']:+.2f}, interpolation "
-                         f"{entry['interpolation']:.2f}), path at {entry['where']}")
+                         f"{name} {check} {edge} {related}: {entry['direction']} by {abs(entry['optimism']):.2f}, "
+                         f"model {entry['model']:.2f}, layout {entry['layout']:.2f}, writer's timer {writer}, "
+                         f"allowance {entry['allowance']:.2f} (interpolation {entry['interpolation']:.2f}), "
+                         f"path at {entry['where']}")
         if beyond:
             errors.append(f"{len(beyond)} arcs beyond the allowance")
         lines += ["", "Errors"] + [f"error: {error}" for error in errors[shown:]]
@@ -675,6 +750,16 @@ def main():
 
     with open(args.report, "w") as file:
         file.write("\n".join(lines) + "\n")
+    if args.arcs:
+        with open(args.arcs, "w") as file:
+            file.write("# generated by scripts/views_check.py: corner transition load check pin edge related "
+                       "model layout writer difference direction allowance optimistic_allowance pessimistic_allowance\n")
+            for entry in results:
+                writer = "-" if entry["writer"] is None else f"{entry['writer']:.4f}"
+                file.write(f"{entry['corner']} {entry['point'][0]:g} {entry['point'][1]:g} {' '.join(entry['key'])} "
+                           f"{entry['model']:.4f} {entry['layout']:.4f} {writer} {entry['difference']:+.4f} "
+                           f"{entry['direction']} {entry['allowance']:.4f} "
+                           f"{entry['allowances']['optimistic']:.4f} {entry['allowances']['pessimistic']:.4f}\n")
     for line in lines:
         if not line.startswith("#"):
             print(line)

@@ -20,13 +20,19 @@ set points [setting VIEWS_POINTS {20 5 80 46.08}]
 set derates [setting VIEWS_DERATES sdc]
 set uncertainty [setting VIEWS_UNCERTAINTY none]
 set report_file [setting VIEWS_OUT build/views_check/timing_${corner}_signoff.txt]
+# the view writer's timer settings, where this script runs in the writer's timer
+set timer_settings [setting VIEWS_TIMER_SETTINGS none]
 if {$corner ni {SS FF} || $derates ni {sdc none} || $uncertainty ni {sdc none}} {
   fail "corner $corner, derates $derates or uncertainty $uncertainty is unknown"
 }
 if {[llength $points] == 0 || [llength $points] % 2} {
   fail "VIEWS_POINTS must hold pairs of transition (ps) and load (fF)"
 }
-foreach file [list $netlist_file $spef_file $handoff_sdc] {
+set inputs [list $netlist_file $spef_file $handoff_sdc]
+if {$timer_settings ne "none"} {
+  lappend inputs $timer_settings
+}
+foreach file $inputs {
   if {![file readable $file]} {
     fail "$file is missing"
   }
@@ -49,6 +55,9 @@ foreach lib [concat $libs $macro_libs] {
 read_verilog $netlist_file
 link_design $design
 read_spef $spef_file
+if {$timer_settings ne "none"} {
+  source $timer_settings
+}
 
 # a driver without parasitics must drive nothing, such as a spare carry output or an
 # unused input, since any other would time its net without wires
@@ -166,11 +175,16 @@ lappend lines "parasitics $spef_file"
 lappend lines "constraints $handoff_sdc"
 lappend lines "derates $derates"
 lappend lines "uncertainty $uncertainty"
+lappend lines "settings $timer_settings"
 lappend lines "unannotated $unannotated"
 
 foreach {transition load} $points {
   set_input_transition $transition [all_inputs]
   set_load $load $outputs
+  # OpenSTA keeps the reduction of an output's net made at the earlier load until the
+  # parasitics are read again; without this the wire from an output buffer to its port gets
+  # no delay at the second load (0.0 ps for 5.6 at 46.08 fF on egr_tdata[7], FF)
+  read_spef $spef_file
   lappend lines "point $transition $load"
 
   # clock to output, from the registers alone
