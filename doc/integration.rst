@@ -34,7 +34,8 @@ File                                      Content                               
 ``views/lrc_updater_scan_order.txt``      chain, position and instance of every
                                           scan flop
 ``build/backend/views/lrc_updater.v``     netlist, not committed
-``build/backend/views/lrc_updater.spef``  parasitics, not committed
+``build/backend/views/lrc_updater.spef``  parasitics of the hand-off extraction,
+                                          equal to sign-off's; not committed
 ``build/backend/final.gds``               layout stream, not committed
 ========================================= ========================================= ==================
 
@@ -48,7 +49,15 @@ and parasitics are not committed and are taken from the build.
 
 The timing models are extracted from the routed design in mode ``func``, one
 corner a session. Mode ``shift`` has constraints but no model. The parasitics
-of both corners come from the kit's one set of RC rules. The kit's memories
+of both corners come from the kit's one set of RC rules. The handed-off SPEF
+and both models come from the hand-off extraction (``make extract``), which
+OpenROAD's extractor makes from the final DEF as sign-off's extraction is
+made, with the kit's rules and cut resistances; it equals sign-off's SS and
+FF parasitics net for net, in capacitance and resistance (run record
+"Hand-off extraction"). The place-and-route tool's own extraction, which the
+ECO and finish stages use and which has 9.7% more capacitance, is not handed
+off. A flat timing run of the DPU that reads this SPEF therefore times the
+block on the parasitics that it was signed off with. The kit's memories
 have timing and power views at the typical corner only, which serve at SS and
 FF alike with a 10% derate on the memory cells. Every figure that involves
 them is an estimate, which includes the paths into and out of the memories, the
@@ -67,8 +76,8 @@ floorplan, placement, routing   abstract, pin order                          the
 timing with the block as a      SS and FF timing models, with the DPU's      the models carry the clock insertion delay,
 cell                            own constraints at the budgets of Port       so the DPU's tree balances to the clock pin
                                 timing
-flat timing of the DPU          netlist, parasitics, hand-off constraints    one set of parasitics serves SS and FF
-                                of each mode
+flat timing of the DPU          netlist, parasitics, hand-off constraints    one set of parasitics serves SS and FF; it is
+                                of each mode                                 sign-off's extraction, net for net
 merge and deck checks           GDS                                          the memories are empty cells in the stream
 scan test                       scan chain list and scan order
 =============================== ============================================ ==============================================
@@ -374,13 +383,13 @@ and takes other transitions and loads as options.
 Inputs                         Timed  Setup SS  Hold SS   Setup FF  Hold FF
                                pins   (ps)      (ps)      (ps)      (ps)
 ============================== ====== ========= ========= ========= =========
-ingress                        530    114       87        39        65
-descriptor                     28     189       84        92        64
-egress (``egr_tready``)        1      208       67        100       53
-``core_rst_n``                 1      325       41        169       36
-register port                  43     464       55        195       49
-``scan_in[0:14]``              15     140       73        42        62
-``scan_in[15]``                1      149       -67       49        -6
+ingress                        530    109       89        36        65
+descriptor                     28     186       86        90        65
+egress (``egr_tready``)        1      206       70        99        54
+``core_rst_n``                 1      323       43        168       37
+register port                  43     442       60        185       52
+``scan_in[0:14]``              15     131       74        38        62
+``scan_in[15]``                1      142       -62       45        -3
 ============================== ====== ========= ========= ========= =========
 
 The descriptor's reserved bits 63:27 and ``scan_en`` have no arc in the
@@ -392,12 +401,12 @@ Outputs                        Timed  Clock to     Clock to     Reset to     Res
                                pins   output SS    output FF    output SS    output FF
                                       (ps)         (ps)         (ps)         (ps)
 ============================== ====== ============ ============ ============ ============
-ingress (``ing_tready``)       1      329 to 358   186 to 197   202 to 216   114 to 119
-descriptor (``dsc_ready``)     1      318 to 337   179 to 189   141 to 149   83 to 88
-egress                         162    296 to 452   168 to 242   175 to 189   99 to 109
-register port                  33     309 to 557   178 to 291   53 to 60     33 to 35
-``scan_out[0:14]``             15     261 to 585   153 to 317
-``scan_out[15]``               1      561 to 586   302 to 314
+ingress (``ing_tready``)       1      327 to 357   186 to 197   200 to 214   113 to 119
+descriptor (``dsc_ready``)     1      315 to 335   178 to 189   141 to 149   83 to 88
+egress                         162    295 to 444   168 to 240   174 to 189   99 to 109
+register port                  33     307 to 551   180 to 290   53 to 60     33 to 35
+``scan_out[0:14]``             15     259 to 581   152 to 316
+``scan_out[15]``               1      552 to 576   299 to 311
 ============================== ====== ============ ============ ============ ============
 
 Each range runs from the fastest early arc to the slowest late arc of the
@@ -412,38 +421,62 @@ other cells. Clock uncertainty is in neither.
 ``make views-check`` times the final netlist at SS and at FF, each corner in
 a session of its own, with sign-off's parasitics of run ``release`` under the
 hand-off constraints of mode ``func``, and holds both models to it pin by
-pin, at 20 ps and 5 fF and at 80 ps and 46.08 fF. Each arc is allowed the
-shift between the writer's parasitics and sign-off's, measured in the same
-run, the table's interpolation error and 10 ps (SS) or 2.5 ps (FF) for the
-agreement of the two timers. The worst model-against-layout difference of
-each pin group, in ps, where a positive figure is a later or tighter model:
+pin, at 20 ps and 5 fF and at 80 ps and 46.08 fF (run record "Timing models
+and abstract against the final layout"). An arc is optimistic where a setup
+or hold figure, or a late delay, is below the layout's, or an early delay
+above it. Optimism is allowed up to the agreement of the writer's timer with
+OpenSTA, measured on the same port arcs and parasitics in the same run (at
+most 0.28 ps on hold, 1.91 ps on setup and 2.66 ps on delay arcs), plus the
+table's interpolation error and rounding. Pessimism is allowed up to 5 ps on
+``core_clk`` arcs and 50 ps on ``cfg_clk`` arcs, half the step of 10 ps and
+0.1 ns in which the specification states the port budgets, so that no plan of
+the DPU's side of a port changes. The worst optimistic / worst pessimistic
+model-against-layout figure of each pin group, in ps ("-": no arc on that
+side; a reset-to-output arc belongs to its reset's group):
 
-=============== ================ ================ ================ ================
-Pin group       Setup, SS / FF   Hold, SS / FF    Clock to output, Reset to output,
-                                                  SS / FF          SS / FF
-=============== ================ ================ ================ ================
-ingress         +5.6 / +3.2      -3.1 / -2.0      +4.2 / +2.5
-descriptor      +4.3 / +2.4      -4.4 / -2.4      +5.5 / +3.2
-egress          +1.6 / +1.2      -3.1 / -1.5      +15.5 / +7.6
-core reset      +1.8 / +1.0      -3.1 / -1.9                       +4.6 / +3.1
-register port   +32.0 / +14.6    -28.1 / -13.2    +21.1 / +9.2     +1.9 / +1.9
-scan            +12.9 / +6.1     -11.9 / -5.7     +13.6 / +6.6
-=============== ================ ================ ================ ================
+============== ====================== ============= ============= ============= =============
+Pin group      Check                  SS 20/5       SS 80/46.08   FF 20/5       FF 80/46.08
+============== ====================== ============= ============= ============= =============
+ingress        setup                  0.01 / 0.10   - / 0.11      0.04 / 0.07   0.03 / 0.07
+ingress        hold                   0.11 / 0.09   0.12 / 0.08   - / 0.11      - / 0.09
+ingress        clock to output, late  0.21 / 0.01   2.14 / -      0.10 / 0.04   2.11 / -
+ingress        clock to output, early - / 0.75      - / 2.41      - / 0.46      - / 2.15
+descriptor     setup                  - / 0.11      - / 0.12      0.06 / 0.02   0.05 / 0.02
+descriptor     hold                   0.02 / 0.06   0.03 / 0.05   0.01 / 0.08   0.01 / 0.07
+descriptor     clock to output, late  0.23 / -      2.58 / -      0.08 / -      2.64 / -
+descriptor     clock to output, early - / 0.75      - / 2.90      - / 0.30      - / 2.65
+egress         setup                  - / 0.06      0.03 / 0.03   0.05 / -      0.02 / -
+egress         hold                   0.10 / -      0.12 / -      0.01 / 0.02   - / 0.04
+egress         clock to output, late  0.45 / 0.51   2.22 / 0.38   0.18 / 0.20   2.06 / 0.40
+egress         clock to output, early - / 0.78      - / 2.41      - / 0.53      - / 2.18
+core reset     setup                  - / 0.04      - / 0.06      0.04 / -      0.04 / 0.00
+core reset     hold                   0.01 / 0.08   0.01 / 0.08   - / 0.06      - / 0.05
+core reset     reset to output, late  0.44 / -      2.96 / -      0.24 / -      2.85 / -
+core reset     reset to output, early - / 0.57      - / 2.85      - / 0.37      - / 2.67
+register port  setup                  0.30 / 0.31   0.29 / 0.23   0.14 / 0.15   0.17 / 0.10
+register port  hold                   0.21 / 0.27   0.16 / 0.28   0.12 / 0.18   0.09 / 0.20
+register port  clock to output, late  0.06 / 0.49   1.64 / 0.59   - / 0.30      1.38 / 0.31
+register port  clock to output, early 0.10 / 0.89   0.05 / 1.73   - / 0.26      0.06 / 1.56
+register port  reset to output, late  0.12 / -      1.66 / -      0.05 / -      1.57 / -
+register port  reset to output, early - / 0.14      - / 1.52      - / 0.07      - / 1.48
+scan           setup                  0.18 / 0.18   0.16 / 0.16   0.12 / 0.11   0.13 / 0.11
+scan           hold                   0.21 / 0.17   0.21 / 0.15   0.04 / 0.11   0.02 / 0.13
+scan           clock to output, late  0.04 / 0.53   1.30 / 0.90   0.08 / 0.56   1.47 / 0.65
+scan           clock to output, early - / 0.62      - / 1.72      0.05 / 0.43   0.13 / 1.57
+============== ====================== ============= ============= ============= =============
 
-Most of the larger figures are the extraction shift. Sign-off's extraction
-has about 9% less capacitance than the flow's own, which the writer reads,
-and the register port's long wires show it most. Every arc lies within its
-allowance except 69 late arcs of the FF model at 80 ps and 46.08 fF (64
-egress outputs, ``dsc_ready``, and ``core_rst_n`` to ``dsc_ready``), which
-stand up to 0.46 ps beyond it. There the writer's timer gives the wire from
-the output buffer to the port 5.5 ps, and sign-off's timer none. These arcs
-are later than the layout, which is safe for setup at the DPU. The early
-clock-to-output arcs are up to 18.3 ps (SS) and 8.0 ps (FF) later than the
-layout (``cfg_rdata[23]``), so a hold check at a DPU register that such an
-output feeds is that much optimistic when it is timed with the models. The
-same check holds the pins of the abstract, both models, the netlist, the pin
-order and both hand-off constraint files to each other (872 ports, their
-directions and buses), and the abstract's outline to the die.
+A hold check at the DPU timed with the models is optimistic by at most
+0.21 ps at the block's inputs and 0.13 ps at a DPU register that an output
+feeds, at these two points. Every arc lies within its allowance except five
+reset-to-output late arcs at 46.08 fF, ``core_rst_n`` to ``dsc_ready`` (both
+edges, SS and FF) and to ``ing_tready`` (falling, SS), which stand up to
+2.96 ps optimistic, 0.59 ps beyond the allowance: the writer's timer gives
+the output buffer at that load 2.4 ps less than OpenSTA, and the models a
+further 0.4 to 0.7 ps less. A setup check at the DPU through these arcs is
+that much optimistic, and only towards heavy loads. The same check holds the
+pins of the abstract, both models, the netlist, the pin order and both
+hand-off constraint files to each other (872 ports, their directions and
+buses), and the abstract's outline to the die.
 
 Scan
 ----

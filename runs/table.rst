@@ -194,3 +194,19 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,043; SIGNOFF PASS, release 1.1; views check lists 69 arcs
+   * - ``extraction``, layout of release 1.0, hand-off extraction against sign-off's
+     - own comparison of parasitics (``make views-check-spef``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 of 41,254 nets beyond 1% in C or R (place-and-route extraction: C +16.8%, R -2.0%, median)
+   * - ``views-check``, models from the hand-off extraction, allowance by direction
+     - own check of the views against the layout (``make views-check``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 arcs beyond their allowance (reset to output, 46.08 fF, optimistic by up to 2.96 ps)

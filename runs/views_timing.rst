@@ -2,20 +2,20 @@ Timing models and abstract against the final layout
 ===================================================
 
 Run ``views-check``: ``make views-check`` on the final layout
-(``build/backend/final.v``), with the sign-off parasitics of run ``release``
-(``build/signoff/release/parasitics/SS.spef`` and ``FF.spef``), holds the
-committed views to that layout. It timed the netlist in four OpenROAD sessions
-side by side, one for each corner and parasitics file, in 6 minutes (each
-session 345 to 369 s, 0.8 GB), and then compared. On the views of release
-1.0 it exited 1: the pins of the abstract, the models, the netlist, the pin
-order and both constraint files agree, and the outline equals the DEF's die,
-but 93 of 13,368 timing arcs stood beyond their allowance, all of them
-pessimistic. The writer was then mended for the cause of 24 of them, and on
-the models written again it still exits 1, with the 69 arcs that are left.
-``make views-check-cases`` passed (14 s): the check rejected a slow model with the
-setup arc of ``egr_tready`` moved 1 ns later and an abstract with ``cfg_req``
-renamed, each with exit 1 and its own message, and the committed views give
-neither message.
+(``build/backend/final.v``, the layout of release 1.0), with the sign-off
+parasitics of run ``release`` (``build/signoff/release/parasitics/SS.spef``
+and ``FF.spef``), holds the committed views to that layout. The models are
+those that the views stage writes from the hand-off extraction, which equals
+sign-off's net for net (run record "Hand-off extraction"). The check timed
+the netlist in four sessions side by side, OpenSTA at SS and FF on sign-off's
+parasitics (314 and 338 s, 0.85 GB each) and the writer's own timer at SS and
+FF on the hand-off parasitics (4 s each), and then compared.
+
+It exits 1. The pins of the abstract, the models, the netlist, the pin order
+and both constraint files agree, the outline equals the DEF's die, and 13,363
+of 13,368 arcs lie within their allowance by direction; 5 reset-to-output
+late arcs at 46.08 fF are optimistic beyond it by 0.11 to 0.59 ps, and are
+listed in ``signoff/pending``. ``make views-check-cases`` passed (41 s).
 
 Method
 ------
@@ -27,8 +27,13 @@ port delays, drivers and loads. Clock uncertainty is set to 0, and the
 derates stay. Every input, the clocks included, gets a 20 ps transition and
 every output 5 fF, the operating point of the integration notes (section Port
 timing), and then 80 ps and 46.08 fF, which lie on the grid of every table of
-both models, so that the second point compares without interpolation. Each
-port keeps the clock of its hand-off delays.
+both models, so that the second point compares without interpolation. After
+each load is set the parasitics are read again: OpenSTA keeps each net's
+reduced model from the first timing, and a later ``set_load`` does not reach
+it (the sign-off command reads its SPEF after the constraints for that
+reason). Each port keeps the clock of its hand-off delays. The writer's
+sessions run the same script in the writer's timer, with the views stage's
+timer settings.
 
 ============================ ==================================================
 Figure                       Measurement
@@ -48,153 +53,188 @@ reset to output              every input and output that a path joins
 
 The model side reads both Liberty files with the reader of
 ``scripts/liberty_ports.py`` and interpolates each table bilinearly at the same
-points. What the models include was found from full measurements with and
-without the derates, on both parasitics files, and from a few pins timed with
-the clock uncertainty kept:
+points. The models' setup and hold arcs carry the constraints' 5% derates, and
+their delay arcs are nominal (found on the models of release 1.0 from
+measurements with and without the derates), so the check scales the delay
+arcs by the constraints' 1.05 (late) and 0.95 (early) before comparing. Clock
+uncertainty and the driving cells are in neither.
 
-============================ ========================================================
-Item                         In the models
-============================ ========================================================
-clock insertion delay        yes, setup and hold count from the clock pin
-clock uncertainty            no, it would move setup by 27 ps and hold by 8 ps
-5% OCV derates               in setup and hold, but not in clock to output and reset
-                             to output, which match the layout without derates
-                             within 0.9 ps at 20 ps and 5 fF on the writer's own
-                             parasitics
-memory derate                not seen, since no port's worst path meets a memory
-driving cells                no, the writer strips them, and the tables run against
-                             the pin's transition
-============================ ========================================================
+Allowance by direction
+----------------------
 
-A global ``set_timing_derate`` derates cell and net delays but not timing
-checks, so a top level that applies the hand-off derates to the block's cell
-completes the models exactly. The check therefore scales the models' delay
-arcs by the constraints' 1.05 (late) and 0.95 (early) before comparing.
+An arc is optimistic where the model would let the DPU pass a path that the
+layout fails: a setup or hold figure, or a late delay, below the layout's, or
+an early delay above it. The other way it is pessimistic.
 
-Tolerance
----------
-
-Each arc is allowed the sum of four terms:
-
-- The extraction shift, measured in every run by timing the layout a second
-  time on ``build/backend/final.spef``, the flow's own extraction, which the
-  writer read. Sign-off's extraction has 9% less capacitance (median over the
-  nets) and 2% more resistance. The shift reaches 32.1 ps (SS) and 14.6 ps (FF)
-  on the register port inputs.
+- Optimism may reach the timers' agreement, plus the table's interpolation
+  bound and 0.005 ps for the models' two decimals. The agreement is measured
+  in the same run: the largest gap between the writer's timer and OpenSTA
+  over every arc of a check at a corner, at both points, on the same
+  parasitics and constraints. It is the one term by which a model written by
+  another timer can stand from sign-off's without a fault of the writer.
+- Pessimism may reach a margin that the DPU can afford, plus interpolation and
+  rounding. A pessimistic arc costs the DPU time on its side of a port path,
+  or hold buffers, and never a missed path. The specification states every
+  budget of a port path in steps of 10 ps for the core clock (360, 400, 430,
+  450, 500 and 180 ps) and of 0.1 ns for the register clock (1.8 and 2.2 ns),
+  and the DPU plans its side of each port in those steps. A model pessimistic
+  by less than half a step leaves every such plan as it is: 5 ps for arcs of
+  ``core_clk`` and 50 ps for arcs of ``cfg_clk`` (a reset-to-output arc takes
+  its reset's clock).
 - The interpolation bound ``|f''| (p - a)(b - p) / 2`` of each table, with
-  ``f''`` from the table's second differences. It is 0 at 80 ps and
-  46.08 fF and for every setup and hold table, and at most 0.83 ps elsewhere.
-- The agreement of the writer's timer with OpenSTA on the same parasitics and
-  constraints: the setup and hold reports of the finish stage
-  (``build/backend/reports/final_*``), timed again in OpenSTA, gave slacks
-  within 9.6 ps at SS (a path delay bound inside the register port) and 2.2 ps
-  at FF over 103 paths. The five reset paths from port to port were left out
-  (29.5 ps apart), since the two timers count their output delays from the
-  reference pin apart, while their model arcs agree within 0.7 ps at 20 ps
-  and 5 fF. This term
-  is taken as 10 ps (SS) and 2.5 ps (FF), rounded up to the next half
-  picosecond.
-- 0.005 ps for the models' two decimals.
+  ``f''`` from the table's second differences, is 0 at 80 ps and 46.08 fF and
+  for every setup and hold table, and at most 0.83 ps elsewhere.
+
+The timers' agreement in this run, the writer's timer minus OpenSTA, largest
+gap in ps (``build/views_check/report.txt``):
+
+====================== ============ ============ =====================================
+Check                  SS           FF           Where (both corners, 80 ps, 46.08 fF)
+====================== ============ ============ =====================================
+setup                  +1.91        +1.71        ``cfg_req`` rise
+hold                   +0.28        +0.20        ``cfg_wdata[0]`` / ``[20]`` fall
+clock to output, late  -2.65        -2.66        ``dsc_ready`` fall
+clock to output, early -2.50        -2.41        ``dsc_ready`` fall
+reset to output, late  -2.36        -2.37        ``core_rst_n`` to ``dsc_ready`` fall
+reset to output, early -2.41        -2.44        ``core_rst_n`` to ``dsc_ready`` fall
+====================== ============ ============ =====================================
+
+The delay gaps lie in the output buffer at 46.08 fF: on ``egr_tdata[5]`` at FF
+the writer's timer gives ``output4609`` 42.00 ps and OpenSTA 43.72 ps, for the
+same slew at its input; the wire after it agrees (4.651 and 4.658 ps).
+
+The wire from an output buffer to its port
+------------------------------------------
+
+Release 1.1's record said that OpenSTA gives this wire no delay at 46.08 fF,
+where the writer's timer gave it 5.5 ps. The SPEF settles it. On
+``egr_tdata[7]`` the net runs from ``output4631/Y`` through resistors of 37.1,
+44.8 and 34.5 ohm to the port, 116.3 ohm in all, so R times the load is
+116.3 ohm x 46.08 fF = 5.36 ps, 5.63 ps with the 1.05 late derate; on
+``egr_tdata[5]``, 97.0 ohm and 4.47 ps (4.70 derated). Timed with the load set
+before any timing, OpenSTA gives the ``egr_tdata[5]`` wire 4.658 ps at FF, and
+the writer's timer 4.651 ps. OpenSTA's 0.000 ps came from the check's own
+script, which set the second load after timing the first without reading the
+SPEF again; with the load set so, OpenSTA gave ``egr_tdata[7]`` 0.000 ps and a
+total capacitance of 46.080 fF, the wire's own 0.16 fF missing. Both timers
+are right about the wire, and a flat run of the DPU, whose loads hang behind
+this resistance, gives it the same delay. The check now reads the SPEF again
+after each load.
 
 Results
 -------
 
-Worst model minus layout in ps, over both points, for the models written
-with the fix below. A positive figure means a later or tighter model:
+Worst optimistic / worst pessimistic model-against-layout figure of each pin
+group, in ps, at 20 ps and 5 fF and at 80 ps and 46.08 fF ("-": no arc on that
+side). Inputs are judged by setup and hold, outputs by their delay arcs, and a
+reset-to-output arc belongs to its reset's group:
 
-=============== ==================== ======= =========
-Pin group       Check                SS      FF
-=============== ==================== ======= =========
-ingress         setup                +5.56   +3.23
-ingress         hold                 -3.13   -2.03
-ingress         clock to output      +4.24   +2.45
-descriptor      setup                +4.30   +2.43
-descriptor      hold                 -4.38   -2.40
-descriptor      clock to output      +5.45   +3.15
-egress          setup                +1.64   +1.18
-egress          hold                 -3.13   -1.52
-egress          clock to output      +15.51  +7.63
-core reset      setup                +1.76   +0.98
-core reset      hold                 -3.12   -1.92
-core reset      reset to output      +4.55   +3.08
-register port   setup                +32.00  +14.64
-register port   hold                 -28.07  -13.16
-register port   clock to output      +21.06  +9.15
-register port   reset to output      +1.91   +1.86
-scan            setup                +12.93  +6.05
-scan            hold                 -11.92  -5.66
-scan            clock to output      +13.58  +6.62
-=============== ==================== ======= =========
+============== ====================== ============= ============= ============= =============
+Pin group      Check                  SS 20/5       SS 80/46.08   FF 20/5       FF 80/46.08
+============== ====================== ============= ============= ============= =============
+ingress        setup                  0.01 / 0.10   - / 0.11      0.04 / 0.07   0.03 / 0.07
+ingress        hold                   0.11 / 0.09   0.12 / 0.08   - / 0.11      - / 0.09
+ingress        clock to output, late  0.21 / 0.01   2.14 / -      0.10 / 0.04   2.11 / -
+ingress        clock to output, early - / 0.75      - / 2.41      - / 0.46      - / 2.15
+descriptor     setup                  - / 0.11      - / 0.12      0.06 / 0.02   0.05 / 0.02
+descriptor     hold                   0.02 / 0.06   0.03 / 0.05   0.01 / 0.08   0.01 / 0.07
+descriptor     clock to output, late  0.23 / -      2.58 / -      0.08 / -      2.64 / -
+descriptor     clock to output, early - / 0.75      - / 2.90      - / 0.30      - / 2.65
+egress         setup                  - / 0.06      0.03 / 0.03   0.05 / -      0.02 / -
+egress         hold                   0.10 / -      0.12 / -      0.01 / 0.02   - / 0.04
+egress         clock to output, late  0.45 / 0.51   2.22 / 0.38   0.18 / 0.20   2.06 / 0.40
+egress         clock to output, early - / 0.78      - / 2.41      - / 0.53      - / 2.18
+core reset     setup                  - / 0.04      - / 0.06      0.04 / -      0.04 / 0.00
+core reset     hold                   0.01 / 0.08   0.01 / 0.08   - / 0.06      - / 0.05
+core reset     reset to output, late  0.44 / -      2.96 / -      0.24 / -      2.85 / -
+core reset     reset to output, early - / 0.57      - / 2.85      - / 0.37      - / 2.67
+register port  setup                  0.30 / 0.31   0.29 / 0.23   0.14 / 0.15   0.17 / 0.10
+register port  hold                   0.21 / 0.27   0.16 / 0.28   0.12 / 0.18   0.09 / 0.20
+register port  clock to output, late  0.06 / 0.49   1.64 / 0.59   - / 0.30      1.38 / 0.31
+register port  clock to output, early 0.10 / 0.89   0.05 / 1.73   - / 0.26      0.06 / 1.56
+register port  reset to output, late  0.12 / -      1.66 / -      0.05 / -      1.57 / -
+register port  reset to output, early - / 0.14      - / 1.52      - / 0.07      - / 1.48
+scan           setup                  0.18 / 0.18   0.16 / 0.16   0.12 / 0.11   0.13 / 0.11
+scan           hold                   0.21 / 0.17   0.21 / 0.15   0.04 / 0.11   0.02 / 0.13
+scan           clock to output, late  0.04 / 0.53   1.30 / 0.90   0.08 / 0.56   1.47 / 0.65
+scan           clock to output, early - / 0.62      - / 1.72      0.05 / 0.43   0.13 / 1.57
+============== ====================== ============= ============= ============= =============
 
-The arcs beyond their allowance on the models of release 1.0, from
-``build/views_check/report.txt``::
+The five arcs beyond their allowance, from ``build/views_check/report.txt``::
 
-  beyond: SS 20 ps 5 fF: cfg_wdata[25] setup rise cfg_clk: pessimistic, model 293.64,
-    layout 251.99, difference +41.65, allowance 36.95 (extraction -26.95, interpolation 0.00)
-  beyond: FF 80 ps 46.08 fF: egr_tdata[7] late rise core_clk: pessimistic, model 289.69,
-    layout 282.06, difference +7.63, allowance 7.38 (extraction -4.87, interpolation 0.00)
+  beyond: SS 80 ps 46.08 fF: dsc_ready through_late fall core_rst_n: optimistic by 2.96,
+    model 219.16, layout 222.12, writer's timer 219.76, allowance 2.37
+  beyond: FF 80 ps 46.08 fF: dsc_ready through_late fall core_rst_n: optimistic by 2.85,
+    model 130.61, layout 133.46, writer's timer 131.09, allowance 2.38
+  beyond: SS 80 ps 46.08 fF: dsc_ready through_late rise core_rst_n: optimistic by 2.80,
+    model 224.37, layout 227.17, writer's timer 225.07, allowance 2.37
+  beyond: FF 80 ps 46.08 fF: dsc_ready through_late rise core_rst_n: optimistic by 2.60,
+    model 126.57, layout 129.17, writer's timer 127.01, allowance 2.38
+  beyond: SS 80 ps 46.08 fF: ing_tready through_late fall core_rst_n: optimistic by 2.48,
+    model 318.10, layout 320.58, writer's timer 318.69, allowance 2.37
 
-- 24 arcs on seven register port inputs (``cfg_addr[1]``, ``cfg_addr[3]``,
-  ``cfg_addr[4]``, ``cfg_wdata[3]``, ``cfg_wdata[10]``, ``cfg_wdata[13]``,
-  ``cfg_wdata[25]``), setup from the rising and hold from the falling edge,
-  10 at SS and 14 at FF.
-- 69 late arcs at FF and 46.08 fF, 66 of them for a rising output, namely the
-  clock to output of 64 egress outputs and of ``dsc_ready``, and ``core_rst_n``
-  to ``dsc_ready``, each 0.46 ps or less beyond its allowance.
+On each, the writer's timer stands 2.4 ps below OpenSTA, in the output buffer
+as above, and the model a further 0.4 to 0.7 ps below the writer's own timer.
+That second part is the same at 20 ps and 5 fF and with the derates off
+(``core_rst_n`` to ``dsc_ready`` rise at FF, nominal: model 85.43 ps, writer's
+timer 85.95 ps), so it lies in how the writer builds the reset-to-output arcs;
+the writer has no setting for it. These arcs are optimistic for setup at the
+DPU by at most 2.96 ps, and only towards heavy loads.
 
-Cause
------
+Against release 1.1
+-------------------
 
-With the writer's own parasitics the register port inputs still differ by up
-to 21.1 ps (SS). On ``cfg_wdata[13]`` the difference lies in one arc, the AO32
-gate ``u_cfg_port/_125_`` from ``A2``: the writer's timer gives it 84.6 ps late
-and 39.5 ps early, and OpenSTA 66.3 ps and 60.4 ps, at the same input slew
-(201 and 150 ps) and load. The same signal drives two inputs of that gate, and
-the writer's timer treats such inputs as switching together, where sign-off's
-timer takes one input at a time. Both models were written again in a scratch
-session with that setting off, from the same database, parasitics and
-constraints. They changed 136 (SS) and 117 (FF) input arcs and no output arc,
-and they match the layout on the writer's parasitics within 0.31 ps on every
-input:
+Release 1.1's models were written from the place-and-route tool's extraction,
+and its check allowed the extraction shift in both directions. Reading the
+sign-off extraction moved the worst figures so (ps, model minus layout, the
+worst by magnitude over both points, as release 1.1's record gave them):
 
-========================================== ================ =================
-Figure                                     Release 1.0      With the fix
-========================================== ================ =================
-arcs beyond the allowance, SS              10               0
-arcs beyond the allowance, FF              83               69
-register port setup, SS / FF (ps)          +41.65 / +19.29  +32.00 / +14.64
-register port hold, SS / FF (ps)           -27.77 / -13.08  -28.07 / -13.16
-inputs against the writer's parasitics,    +21.09 / +12.64  +0.31 / -0.22
-worst, SS / FF (ps)
-========================================== ================ =================
+================================= ================ =================
+Figure                            Release 1.1      Now
+================================= ================ =================
+register port hold, SS / FF       -28.07 / -13.16  +0.28 / +0.20
+register port setup, SS / FF      +32.00 / +14.64  +0.31 / -0.17
+scan hold, SS / FF                -11.92 / -5.66   -0.21 / +0.13
+egress clock to output, SS / FF   +15.51 / +7.63   -2.41 / -2.18
+early ``cfg_rdata[23]``, SS / FF  +18.3 / +8.0     -1.51 / -1.43
+arcs beyond the allowance         69               5
+================================= ================ =================
 
-The setting is a command of the place-and-route tool, so it stands in the
-timer settings of the views stage in the tools folder, which
-``flow/views.tcl`` now sources after it reads the parasitics. ``make views``
-wrote both models again in 14 s. They are equal byte for byte to the trial
-models, the other six committed views did not change, and the check gives the
-figures of the table above. Both models were copied into ``views/``.
+A negative setup or hold figure and a positive early figure are optimistic; ``cfg_rdata[23]``'s early
+arcs, 18.3 ps later than the layout before, are now 1.51 ps earlier. The 69
+arcs of release 1.1 were late FF arcs at 46.08 fF, pessimistic by up to
+7.63 ps against a layout timed without the wire to the port. Of them, the
+egress outputs now stand within 2.06 ps optimistic and 0.40 ps pessimistic,
+``dsc_ready`` 2.64 ps optimistic, and ``core_rst_n`` to ``dsc_ready`` is
+among the five arcs beyond.
 
-The 69 FF arcs come from the last stage of each output. At 46.08 fF the
-writer's timer gives the output buffer of ``egr_tdata[7]`` 3.0 ps less and the
-wire from it to the port 5.5 ps, where OpenSTA gives that wire 0.0 ps, while
-the path up to the buffer's input agrees within 0.1 ps::
+Bad inputs
+----------
 
-  sign-off's timer  46.08   79.49   48.00  286.93 ^ output4631/Y (BUFx3_ASAP7_75t_SL)
-                            79.49    0.00  286.93 ^ egr_tdata[7] (out)
-  writer's timer    46.27   85.48   44.98  283.97 ^ output4631/Y (BUFx3_ASAP7_75t_SL)
-                            86.48    5.49  289.46 ^ egr_tdata[7] (out)
+``make views-check-cases`` measures the layout once and runs the check on
+the committed views and on each bad input (41 s):
 
-The writer's timer puts the port's load behind the resistance of the wire and
-the vias up to the pin, while sign-off's gives that wire no delay. No setting
-of the writer was found for it, so these 69 arcs stay listed as a miss of the
-check, each at most 0.46 ps beyond its allowance and on the safe side for
-setup at the DPU.
+============================== ==================================================== ======
+Case                           Input                                                Exit
+============================== ==================================================== ======
+committed views                as committed                                         1
+``views_check_arc_moved``      SS setup arc of ``egr_tready`` 1 ns later            1
+``views_check_pin_renamed``    ``cfg_req`` renamed in the abstract                  1
+hold, optimistic               FF hold of ``egr_tready`` (rise, ``core_clk``)       1
+                               moved -0.275 ps, just beyond its optimistic bound
+                               of 0.20 ps at 20 ps and 5 fF
+hold, pessimistic              the same arc moved +0.235 ps, the same distance to   1, as
+                               the pessimistic side                                 committed
+hold, beyond the margin        the same arc moved +5.015 ps, just beyond the        1
+                               pessimistic margin
+``spef_compare_cap_raised``    hand-off SPEF with one net's capacitance raised      1
+============================== ==================================================== ======
 
-Within their allowance, the early clock-to-output arcs stand up to 18.3 ps
-(SS) and 8.0 ps (FF) later than the layout (``cfg_rdata[23]``), because the
-writer's parasitics are slower than sign-off's. A hold check at the DPU's
-registers that these outputs feed is that much optimistic.
+Each failing case gives its own message, which the committed views do not;
+the pessimistic hold case gives no message for that arc and fails only on the
+five arcs above, as the committed views do. The moves are worked out from the
+committed run's arcs (``build/views_check/cases/committed_arcs.txt``), so
+they follow the measured bound.
 
 Not checked
 -----------
@@ -204,6 +244,4 @@ The clock pins' arcs (clock tree paths, minimum period, pulse width), mode
 than the two points. Pin capacitances and limits of the models, the abstract's
 obstructions and supply geometry beyond the pins' names and use, and the scan
 chain files. The writer leaves out path exceptions given with ``-to``, and no
-port arc showed an effect of that. The timer agreement of the tolerance comes
-from one comparison of the finish reports, run once and not part of the
-check.
+port arc showed an effect of that.

@@ -66,7 +66,8 @@ register-port reset (review row L1, commit a6dd73a).
 | outline | near 1.6:1, long edge south; die area frozen at 15,833 um2 | die 157.63 x 100.44 um (1.57, 15,832 um2), core 155.47 x 98.28 um |
 | starting utilization of the lane band | 46% | 46.0% (block 47.7%) |
 | signal layers | M1 to M7 | no net above M7 |
-| timing models against the layout (own check, SS and FF) | every arc within its allowance | 13,299 of 13,368 arcs; 69 FF arcs at 80 ps and 46.08 fF up to 0.46 ps beyond, later than the layout (listed) |
+| timing models against the layout (own check, SS and FF) | every arc within its allowance by direction | 13,363 of 13,368 arcs; hold within 0.21 ps optimistic; 5 reset-to-output late arcs at 46.08 fF up to 0.59 ps beyond, optimistic (listed) |
+| hand-off parasitics against sign-off's (own check) | no net beyond 1% in C or R | 0 of 41,254 nets; median and worst 0.000% at SS and FF |
 | static IR drop per rail, full-encode workload, SS | 2% | VDD 0.90%, VSS 1.21% at 54.3 mW |
 | static IR drop per rail, sparse partial update, SS | 2% | VDD 0.73%, VSS 0.92% at 44.7 mW |
 | size | at most 70,000 cells (early estimate about 48,000) | 34,218 synthesized, 39,942 placed (cell area 6,043 um2) |
@@ -99,12 +100,15 @@ Open and known:
   memory clock edge charged, as if the memory clock gates were always open.
   It reads 97.5 mW, VDD 1.73% and VSS 2.97%, and exits 1; sign-off's figures
   with the workload's activity are the ones above.
-- `make views-check` exits 1: 69 late clock-to-output arcs of the FF model at
-  80 ps and 46.08 fF (64 egress outputs, `dsc_ready`, and `core_rst_n` to
-  `dsc_ready`) stand up to 0.46 ps beyond their allowance, later than the
-  layout. The writer's timer gives the wire from each output buffer to its
-  port 5.5 ps at that load, and the sign-off timer none. Every other arc of
-  both models, and the pins of all the views, agree with the layout.
+- `make views-check` exits 1: five reset-to-output late arcs at 80 ps and
+  46.08 fF (`core_rst_n` to `dsc_ready`, both edges at SS and FF, and to
+  `ing_tready`, falling, at SS) are up to 2.96 ps earlier than the layout,
+  0.59 ps beyond the optimistic allowance. The writer's timer gives the output
+  buffer at that load 2.4 ps less than the sign-off timer, and the model a
+  further 0.4 to 0.7 ps less than the writer's own timer; no setting of the
+  writer changes either. Every other arc of both models, the hand-off SPEF
+  and the pins of all the views agree with the layout within their
+  allowances ([runs/views_timing.rst](runs/views_timing.rst)).
 
 The hand-off views for integration are committed in [views/](views/) (abstract
 LEF, SS and FF timing models, pin order, hand-off constraints of each mode,
@@ -127,12 +131,13 @@ which also says which tool runs each step. The ASAP7 platform is used in place f
 | `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's tests |
 | `make layout` | everything from synthesis to GDS and the hand-off views |
-| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix) and the views check |
+| `make extract` | the hand-off extraction of the final layout, made as sign-off's is; the views stage writes the SPEF and both timing models from it |
+| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix), the views check and its bad inputs |
 | `make picture` | the README picture from the final routed layout |
 | `make clock-figures`, `make worst-paths` | insertion delay and skew at SS and FF, and the worst path of each mode and port budget, from a sign-off run's database and parasitics |
 | `make drc-windows DRC_RUNS=...` | the windows of the die that the deck check drew over several sign-off runs |
 | `make liberty-ports` | setup, hold and clock-to-output of the timing models by interface |
-| `make views-check`, `make views-check-cases` | the timing models against the final netlist and sign-off's parasitics at SS and FF, pin by pin, and the pins of every view against each other; the check's two bad inputs |
+| `make views-check`, `make views-check-cases` | the hand-off SPEF against sign-off's, net by net; the timing models against the final netlist and sign-off's parasitics at SS and FF, pin by pin and by direction; the pins of every view against each other; the check's bad inputs |
 
 `build/` holds every result and is never committed.
 
