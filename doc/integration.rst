@@ -7,9 +7,9 @@ abstract, two timing models and the hand-off constraints. Nothing inside the
 block is seen or changed at the top.
 
 Figures in this document come from the committed views, from the sign-off of
-the released layout (run ``release``, whose layout release 1.1 rebuilt byte
-for byte), from the power and drop runs of that layout at the slow corner
-(runs ``ss_full`` and ``ss_sparse``, equal to those of release 1.1), from the clock
+the released layout (run ``release``, whose layout releases 1.1 and 1.2
+rebuilt byte for byte), from the power and drop runs of that layout at the slow corner
+(runs ``ss_full`` and ``ss_sparse``, equal to those of releases 1.1 and 1.2), from the clock
 figures of the final layout (``make clock-figures``) and from the check of the
 views against the layout (``make views-check``).
 
@@ -44,7 +44,7 @@ routed database, and ``make layout`` rebuilds that database from synthesis on,
 then the GDS and the views. The first line of each view says that it is
 generated. The sign-off configuration lists the eight committed views as
 rebuilt views, so sign-off fails when a committed view differs from the one
-that ``make views`` writes. In run ``release 1.1`` all eight are equal. The netlist
+that ``make views`` writes. In run ``release 1.2`` all eight are equal. The netlist
 and parasitics are not committed and are taken from the build.
 
 The timing models are extracted from the routed design in mode ``func``, one

@@ -210,3 +210,11 @@ run. Each row names the record that explains it.
      - 
      - 
      - 5 arcs beyond their allowance (reset to output, 46.08 fF, optimistic by up to 2.96 ps)
+   * - ``release_1_2``, commit 3f1883a, fresh clone
+     - ``make signoff``, ``--release``
+     - +52.7
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,043; SIGNOFF PASS, release 1.2; views check lists 5 arcs

@@ -20,30 +20,27 @@ engines along the south edge.
 
 ## Status
 
-Releases are named by their commit:
+Release 1.2 is commit 3f1883a. One `make signoff` from a fresh clone of it
+with an empty build folder ended
+`SIGNOFF PASS lrc_updater: 30 passed; not applicable: frozen, antenna, levels, faults`
+with `--release`, and exited 2: the views check failed on the five arcs that
+`signoff/pending` lists, while the sparse-workload IR run, the own checks, the
+hand-off SPEF's comparison with sign-off's and the views check's bad inputs
+passed ([runs/release_1_2.rst](runs/release_1_2.rst)). The figures below come
+from that run.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
 | 1.0 | 55ed395 | first release: signed-off layout, hand-off views, integration notes | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | e937455 | power and static drop judged at SS; timing models held to the layout by an own check, and written with the writer's timer taking gate inputs one at a time; integration notes on which views serve which use | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.2 | 3f1883a | hand-off SPEF and timing models from an extraction equal to sign-off's; views check allows model error by direction; same layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 
-Release 1.1 is commit e937455. A `make signoff` from a fresh clone of it with
-an empty build folder ended SIGNOFF PASS with `--release`, the sparse-workload
-power and IR run passed, and the own checks of floorplan, scan shift,
-four-state reset and Vt mix passed (run `release 1.1`,
-[runs/release_1_1.rst](runs/release_1_1.rst), with the views' sizes and
-SHA-256 sums). The views check failed on the arcs that `signoff/pending` lists,
-so the target exited 2. The figures below come from that run. Its layout is equal
-byte for byte to that of release 1.0, and only power and drop moved, since
-they are now judged at SS, 0.63 V, 100 C, where the specification's targets
-hold ([runs/power_ss.rst](runs/power_ss.rst)). The views check
-([runs/views_timing.rst](runs/views_timing.rst)) holds the timing models to
-the layout pin by pin. It found the model writer's timer taking the inputs of
-one gate on the same net as switching together, which was mended, and it
-still lists 69 late arcs of the FF model at 80 ps and 46.08 fF up to 0.46 ps
-beyond their allowance. The worst paths, clock figures and DRC windows of the
-layout are in [runs/signoff_release.rst](runs/signoff_release.rst), and
-`runs/signoff.csv` holds the recorded figures.
+The worst paths, clock figures and DRC windows of the layout are in
+[runs/signoff_release.rst](runs/signoff_release.rst), power and drop at SS in
+[runs/power_ss.rst](runs/power_ss.rst), the hand-off extraction in
+[runs/handoff_extraction.rst](runs/handoff_extraction.rst), the views check in
+[runs/views_timing.rst](runs/views_timing.rst), and `runs/signoff.csv` holds
+the recorded figures.
 
 RTL freeze: the RTL of commit 2f1a963. The outline was fixed at freeze
 (`runs/floorplan_freeze.rst`) and is a goal of the sign-off (die area at most
