@@ -181,6 +181,16 @@ timer 85.95 ps), so it lies in how the writer builds the reset-to-output arcs;
 the writer has no setting for it. These arcs are optimistic for setup at the
 DPU by at most 2.96 ps, and only towards heavy loads.
 
+Two trials on the same database, parasitics and constraints, in scratch
+sessions, found no remedy. The writer's FF model written without the
+constraints' 5 fF output load, or without their derates, has the same
+reset-to-output tables to the last digit. OpenSTA's own model writer
+(``write_timing_model`` in OpenROAD) writes these arcs as tables of the load
+alone, with no transition axis: ``core_rst_n`` to ``dsc_ready`` rise at FF
+reads 82.04 ps at 5 fF and 111.16 ps at 46.08 fF, against 85.66 and
+123.02 ps of the layout with the late derate taken out, so it is at least
+3.6 ps optimistic and was not taken.
+
 Against release 1.1
 -------------------
 
