@@ -10,3 +10,7 @@ VIEW_TIMER_SETTINGS := tools/views_timer.tcl
 # the views' writer, whose timer the views check also runs on the port arcs, to measure its
 # agreement with the sign-off timer
 VIEW_WRITER := $(PNR)
+
+# laypnr settings of a speed grade, sourced by each layout stage; g1125 has none
+GRADE_HOOKS_g1250 := tools/pnr_g1250.tcl
+export GRADE_HOOKS := $(GRADE_HOOKS_$(GRADE))

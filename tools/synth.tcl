@@ -1,5 +1,6 @@
-# gatesyn tools/synth.tcl out=DIR engines=N threads=N vt="LVT SLVT" files=rtl/files.f sdc=FILE
-set settings [dict create out build/synth engines 4 threads 4 vt {LVT SLVT} files rtl/files.f \
+# gatesyn tools/synth.tcl out=DIR engines=N grade=MHZ threads=N vt="LVT SLVT" files=rtl/files.f sdc=FILE
+# (the constraints take the period from the environment's GRADE)
+set settings [dict create out build/g1125/synth engines 4 grade 1125 threads 4 vt {LVT SLVT} files rtl/files.f \
   sdc constraints/lrc_updater_func.sdc top lrc_updater]
 foreach word $argv {
   set split [string first = $word]
@@ -58,7 +59,7 @@ foreach line [split [read $list_file] \n] {
   }
 }
 close $list_file
-set options [list -top $top -parameter ENGINES=$engines]
+set options [list -top $top -parameter ENGINES=$engines -define LRC_GRADE=$grade]
 foreach folder $includes {
   lappend options -include $folder
 }
