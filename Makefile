@@ -2,9 +2,19 @@
 TOP      := lrc_updater
 ENGINES  ?= 4
 THREADS  ?= 8
-BUILD    := build
 SIGNOFF  ?= signoff
-CONFIG   := signoff/$(TOP).toml
+
+# speed grade: g1125 (core clock 888.8 ps, release 1.2's block) or g1250 (800 ps), each
+# with a build folder of its own; the constraints, synthesis and the layout read GRADE
+# from the environment, and sign-off gets it as the configuration's variable
+GRADES   := g1125 g1250
+GRADE    ?= g1125
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+export GRADE
+BUILD    := build/$(GRADE)
+CONFIG   := signoff/$(TOP).toml -D grade=$(GRADE)
 
 .PHONY: all help lint ci ci-signoff own-checks signoff clean
 
@@ -15,6 +25,7 @@ help:
 	@echo "         check-floorplan equiv early cts route eco gds views layout"
 	@echo "         own-checks views-check ci signoff clean"
 
+-include mk/grade.mk
 -include tools/tools.mk
 -include tools/sim.mk
 -include tools/pnr.mk
@@ -29,7 +40,7 @@ help:
 -include tools/backend.mk
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -f rtl/files.f tb/models/*.v --top-module $(TOP)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL +define+$(GRADE_DEFINE) -f rtl/files.f tb/models/*.v --top-module $(TOP)
 
 # checks that CI runs on every landing
 ci-signoff:

@@ -5,12 +5,24 @@ if {![info exists sdc_mode]} {
 }
 set shift [expr {$sdc_mode eq "shift"}]
 
+# speed grade: g1125 (888.8 ps, the default) or g1250 (800 ps), from the environment's
+# GRADE, which the build and sign-off's mode variables set
+set grade g1125
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+set grade_periods {g1125 888.8 g1250 800.0}
+if {![dict exists $grade_periods $grade]} {
+  error "unknown speed grade '$grade'"
+}
+set grade_period [dict get $grade_periods $grade]
+
 # clocks
 if {$shift} {
   set core_period 10000.0
   set cfg_period 10000.0
 } else {
-  set core_period 888.8
+  set core_period $grade_period
   set cfg_period 4000.0
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -129,7 +141,7 @@ if {$shift} {
 # the clocks are unrelated, so each crossing is bounded to one core period inside the
 # block and has no hold check, since a clock group would remove the bound; paths that
 # start or end at a port count its delay, so their bound adds the port budget
-set crossing_bound 888.8
+set crossing_bound $grade_period
 set request_sync [get_pins u_cfg_regs/u_request_sync/meta*/D]
 set ack_sync [get_pins u_cfg_port/u_ack_sync/meta*/D]
 set core_reset_sync [get_pins u_cfg_port/u_core_reset_sync/meta*/D]

@@ -17,3 +17,8 @@ if {$unmatched > 0} {
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# settings of the speed grade, where it has any
+if {[info exists ::env(GRADE_HOOKS)] && $::env(GRADE_HOOKS) ne ""} {
+  source $::env(GRADE_HOOKS)
+}

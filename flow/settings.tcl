@@ -1,15 +1,15 @@
 # design
 set design lrc_updater
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set layout_dir build/layout
+set layout_dir build/g1125/layout
 if {[info exists ::env(LAYOUT_DIR)]} {
   set layout_dir $::env(LAYOUT_DIR)
 }
-set backend_dir build/backend
+set backend_dir build/g1125/backend
 if {[info exists ::env(BACKEND_DIR)]} {
   set backend_dir $::env(BACKEND_DIR)
 }
-set netlist build/synth/lrc_updater.v
+set netlist build/g1125/synth/lrc_updater.v
 if {[info exists ::env(LAYOUT_NETLIST)]} {
   set netlist $::env(LAYOUT_NETLIST)
 }

@@ -30,4 +30,7 @@ if {$stage_constraints} {
   source $rc_file
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {[info exists ::env(GRADE_HOOKS)] && $::env(GRADE_HOOKS) ne ""} {
+    source $::env(GRADE_HOOKS)
+  }
 }

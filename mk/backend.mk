@@ -1,6 +1,6 @@
 BACKEND := $(BUILD)/backend
 LAYOUT_DB := $(BUILD)/layout/4_placed.odb
-BACKEND_SCRIPTS := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS)
+BACKEND_SCRIPTS := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS) $(GRADE_HOOKS)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

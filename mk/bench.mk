@@ -1,10 +1,10 @@
 -include tools/sim.mk
 
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := lrc_updater_tb
 BENCH_FILES := tb/lrc_updater_tb.sv
-BENCH_SOURCES ?= -f rtl/files.f $(wildcard tb/models/*.v)
-BENCH_PERIOD ?= 0.8888
+BENCH_SOURCES ?= +define+$(GRADE_DEFINE) -f rtl/files.f $(wildcard tb/models/*.v)
+BENCH_PERIOD ?= $(GRADE_PERIOD)
 BENCH_TIMEOUT ?= 300
 BENCH_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 

@@ -1,7 +1,7 @@
 LAYOUT_OUT ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_OUT)/$(TOP).v
 layout_env = LAYOUT_DIR=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST)
-LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
+LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(GRADE_HOOKS)
 CHECK_CASES := $(wildcard tests/cases/*.tcl)
 
 .PHONY: floorplan place ir-estimate check-floorplan check-floorplan-cases

@@ -54,12 +54,12 @@ drc-windows-case:
 	else echo "caught: drc_windows_two_windows"; fi
 # setup, hold and clock-to-output of the two Liberty views, by interface
 liberty-ports:
-	python3 scripts/liberty_ports.py views/$(TOP)_slow.lib views/$(TOP)_fast.lib
+	python3 scripts/liberty_ports.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 
 # a view cut inside a pin group must stop the script
 liberty-ports-case:
 	@mkdir -p $(VERIFY_DIR)/cases
-	sed -f tests/cases/liberty_pin_cut.sed views/$(TOP)_slow.lib > $(VERIFY_DIR)/cases/liberty_pin_cut.lib
-	@if python3 scripts/liberty_ports.py $(VERIFY_DIR)/cases/liberty_pin_cut.lib views/$(TOP)_fast.lib; then \
+	sed -f tests/cases/liberty_pin_cut.sed $(VIEWS)/$(TOP)_slow.lib > $(VERIFY_DIR)/cases/liberty_pin_cut.lib
+	@if python3 scripts/liberty_ports.py $(VERIFY_DIR)/cases/liberty_pin_cut.lib $(VIEWS)/$(TOP)_fast.lib; then \
 	  echo "missed: liberty_pin_cut"; exit 1; \
 	else echo "caught: liberty_pin_cut"; fi

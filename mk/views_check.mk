@@ -12,9 +12,9 @@ VIEWS_CHECK_SESSIONS := SS_signoff FF_signoff SS_writer FF_writer
 VIEWS_CHECK_TIMING := $(foreach session,$(VIEWS_CHECK_SESSIONS),$(VIEWS_CHECK_DIR)/timing_$(session).txt)
 
 # arguments of the check with the slow model $(1) and the abstract $(2)
-views_check_args = --slow $(1) --fast views/$(TOP)_fast.lib --lef $(2) --die $(VIEWS_CHECK_DEF) \
-  --netlist $(VIEWS_CHECK_NETLIST) --pins views/$(TOP)_pins.txt \
-  --func-sdc views/$(TOP)_func.sdc --shift-sdc views/$(TOP)_shift.sdc \
+views_check_args = --slow $(1) --fast $(VIEWS)/$(TOP)_fast.lib --lef $(2) --die $(VIEWS_CHECK_DEF) \
+  --netlist $(VIEWS_CHECK_NETLIST) --pins $(VIEWS)/$(TOP)_pins.txt \
+  --func-sdc $(VIEWS)/$(TOP)_func.sdc --shift-sdc $(VIEWS)/$(TOP)_shift.sdc \
   --timing SS $(VIEWS_CHECK_DIR)/timing_SS_signoff.txt --timing FF $(VIEWS_CHECK_DIR)/timing_FF_signoff.txt \
   --writer-timing SS $(VIEWS_CHECK_DIR)/timing_SS_writer.txt --writer-timing FF $(VIEWS_CHECK_DIR)/timing_FF_writer.txt \
   --spef SS $(VIEWS_CHECK_SS_SPEF) --spef FF $(VIEWS_CHECK_FF_SPEF) --writer-spef $(VIEWS_CHECK_WRITER_SPEF) \
@@ -46,7 +46,7 @@ views-check-timing:
 	    FF_signoff) spef=$(VIEWS_CHECK_FF_SPEF); timer=openroad; settings=none;; \
 	    *) spef=$(VIEWS_CHECK_WRITER_SPEF); timer=$(VIEW_WRITER); settings=$(VIEW_TIMER_SETTINGS);; \
 	  esac; \
-	  VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_SPEF=$$spef VIEWS_SDC=views/$(TOP)_func.sdc \
+	  VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_SPEF=$$spef VIEWS_SDC=$(VIEWS)/$(TOP)_func.sdc \
 	    VIEWS_POINTS="$(VIEWS_CHECK_POINTS)" VIEWS_OUT=$(VIEWS_CHECK_DIR)/timing_$$session.txt \
 	    VIEWS_TIMER_SETTINGS=$$settings \
 	    /usr/bin/time -f "$$session %e s %M KB" -o $(VIEWS_CHECK_DIR)/timing_$$session.time \
@@ -60,7 +60,7 @@ views-check-timing:
 
 views-check: views-check-timing
 	@$(MAKE) --no-print-directory views-check-spef || status=1; \
-	python3 scripts/views_check.py $(call views_check_args,views/$(TOP)_slow.lib,views/$(TOP).lef) \
+	python3 scripts/views_check.py $(call views_check_args,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS)/$(TOP).lef) \
 	  --report $(VIEWS_CHECK_DIR)/report.txt --arcs $(VIEWS_CHECK_DIR)/arcs.txt || status=1; \
 	exit $${status:-0}
 
@@ -74,11 +74,11 @@ views-check-cases:
 	@mkdir -p $(VIEWS_CHECK_DIR)/cases
 	@(for file in $(VIEWS_CHECK_TIMING); do test -s $$file || exit 1; done) \
 	  || $(MAKE) --no-print-directory views-check-timing
-	sed -f tests/cases/views_check_arc_moved.sed views/$(TOP)_slow.lib > $(VIEWS_CHECK_DIR)/cases/arc_moved_slow.lib
-	sed -f tests/cases/views_check_pin_renamed.sed views/$(TOP).lef > $(VIEWS_CHECK_DIR)/cases/pin_renamed.lef
+	sed -f tests/cases/views_check_arc_moved.sed $(VIEWS)/$(TOP)_slow.lib > $(VIEWS_CHECK_DIR)/cases/arc_moved_slow.lib
+	sed -f tests/cases/views_check_pin_renamed.sed $(VIEWS)/$(TOP).lef > $(VIEWS_CHECK_DIR)/cases/pin_renamed.lef
 	sed -f tests/cases/spef_compare_cap_raised.sed $(VIEWS_CHECK_WRITER_SPEF) > $(VIEWS_CHECK_DIR)/cases/cap_raised.spef
 	@failed=0; \
-	python3 scripts/views_check.py $(call views_check_args,views/$(TOP)_slow.lib,views/$(TOP).lef) \
+	python3 scripts/views_check.py $(call views_check_args,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS)/$(TOP).lef) \
 	  --report $(VIEWS_CHECK_DIR)/cases/committed.txt --arcs $(VIEWS_CHECK_DIR)/cases/committed_arcs.txt \
 	  > $(VIEWS_CHECK_DIR)/cases/committed.log 2>&1; \
 	committed=$$?; echo "committed views: exit $$committed"; \
@@ -86,13 +86,13 @@ views-check-cases:
 	  -e ': egr_tready hold rise core_clk:' $(VIEWS_CHECK_DIR)/cases/committed.log; then \
 	  echo "committed views give a case's message"; failed=1; fi; \
 	python3 scripts/views_check.py \
-	  $(call views_check_args,$(VIEWS_CHECK_DIR)/cases/arc_moved_slow.lib,views/$(TOP).lef) \
+	  $(call views_check_args,$(VIEWS_CHECK_DIR)/cases/arc_moved_slow.lib,$(VIEWS)/$(TOP).lef) \
 	  --report $(VIEWS_CHECK_DIR)/cases/arc_moved.txt > $(VIEWS_CHECK_DIR)/cases/arc_moved.log 2>&1; \
 	status=$$?; echo "views_check_arc_moved: exit $$status"; \
 	grep '^beyond: SS .*: egr_tready setup rise core_clk:' $(VIEWS_CHECK_DIR)/cases/arc_moved.log \
 	  && [ $$status -eq 1 ] || failed=1; \
 	python3 scripts/views_check.py \
-	  $(call views_check_args,views/$(TOP)_slow.lib,$(VIEWS_CHECK_DIR)/cases/pin_renamed.lef) \
+	  $(call views_check_args,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS_CHECK_DIR)/cases/pin_renamed.lef) \
 	  --report $(VIEWS_CHECK_DIR)/cases/pin_renamed.txt > $(VIEWS_CHECK_DIR)/cases/pin_renamed.log 2>&1; \
 	status=$$?; echo "views_check_pin_renamed: exit $$status"; \
 	grep -e 'port cfg_req of the netlist is no pin of the abstract' \
@@ -107,9 +107,9 @@ views-check-cases:
 	else \
 	  echo "hold cases: $(VIEWS_CASE_ARC) moved by $$1 ps (optimistic), $$2 ps (pessimistic) and $$3 ps (beyond the margin)"; \
 	  for move in optimistic:$$1 pessimistic:$$2 margin:$$3; do \
-	    python3 tests/cases/views_check_hold_shift.py views/$(TOP)_fast.lib egr_tready core_clk rise $${move#*:} \
+	    python3 tests/cases/views_check_hold_shift.py $(VIEWS)/$(TOP)_fast.lib egr_tready core_clk rise $${move#*:} \
 	      > $(VIEWS_CHECK_DIR)/cases/hold_$${move%%:*}_fast.lib || failed=1; \
-	    python3 scripts/views_check.py $(subst --fast views/$(TOP)_fast.lib,--fast $(VIEWS_CHECK_DIR)/cases/hold_$${move%%:*}_fast.lib,$(call views_check_args,views/$(TOP)_slow.lib,views/$(TOP).lef)) \
+	    python3 scripts/views_check.py $(subst --fast $(VIEWS)/$(TOP)_fast.lib,--fast $(VIEWS_CHECK_DIR)/cases/hold_$${move%%:*}_fast.lib,$(call views_check_args,$(VIEWS)/$(TOP)_slow.lib,$(VIEWS)/$(TOP).lef)) \
 	      --report $(VIEWS_CHECK_DIR)/cases/hold_$${move%%:*}.txt > $(VIEWS_CHECK_DIR)/cases/hold_$${move%%:*}.log 2>&1; \
 	    status=$$?; echo "views_check_hold_$${move%%:*}: exit $$status"; \
 	    grep '^beyond: FF .*: egr_tready hold rise core_clk:' $(VIEWS_CHECK_DIR)/cases/hold_$${move%%:*}.log; \

@@ -1,5 +1,6 @@
 module lrc_dispatch #(
-  parameter ENGINES = 4
+  parameter ENGINES = 4,
+  parameter GRADE = 1125
 ) (
   input  wire        clock,
   input  wire        reset_n,
@@ -233,6 +234,21 @@ module lrc_dispatch #(
   // descriptor queue registers
   wire [2:0] count_next = count + {2'd0, push} - {2'd0, pop};
 
+  // ready for the next cycle; the faster grade works out both outcomes from the count and
+  // the pop alone, so that the port's valid, which comes late, only selects between them
+  // (the count never exceeds DEPTH, and a pop needs a queued descriptor)
+  wire       ready_next;
+  generate
+    if (GRADE == 1250) begin : g_ready_early
+      wire [2:0] count_kept = count - {2'd0, pop};
+      wire       ready_pushed = (count_kept < DEPTH - 1);
+      wire       ready_kept = (count_kept < DEPTH);
+      assign ready_next = push ? ready_pushed : ready_kept;
+    end else begin : g_ready
+      assign ready_next = (count_next < DEPTH);
+    end
+  endgenerate
+
   always @(posedge clock) begin
     if (!reset_n) begin
       write_pointer <= 2'd0;
@@ -247,7 +263,7 @@ module lrc_dispatch #(
         read_pointer <= read_pointer + 2'd1;
       end
       count <= count_next;
-      dsc_ready_reg <= initialized & (count_next < DEPTH);
+      dsc_ready_reg <= initialized & ready_next;
     end
   end
 

@@ -1,5 +1,11 @@
+`ifndef LRC_GRADE
+`define LRC_GRADE 1125
+`endif
+
+// GRADE is the speed grade in MHz: 1125 builds release 1.2's logic, 1250 the faster grade's
 module lrc_updater #(
-  parameter ENGINES = 4
+  parameter ENGINES = 4,
+  parameter GRADE = `LRC_GRADE
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,
@@ -95,7 +101,8 @@ module lrc_updater #(
   assign dsc_ready = dsc_ready_reg & core_rst_n;
 
   lrc_dispatch #(
-    .ENGINES (ENGINES)
+    .ENGINES (ENGINES),
+    .GRADE   (GRADE)
   ) u_dispatch (
     .clock             (core_clk),
     .reset_n           (reset_n),

@@ -13,9 +13,9 @@ proc setting {name default} {
 }
 
 set corner [setting FIGURES_CORNER SS]
-set odb_file [setting FIGURES_ODB build/signoff/release/layout/final.odb]
-set spef_file [setting FIGURES_SPEF build/signoff/release/parasitics/$corner.spef]
-set report_file [setting FIGURES_OUT build/figures/clock_figures_$corner.txt]
+set odb_file [setting FIGURES_ODB build/g1125/signoff/release/layout/final.odb]
+set spef_file [setting FIGURES_SPEF build/g1125/signoff/release/parasitics/$corner.spef]
+set report_file [setting FIGURES_OUT build/g1125/figures/clock_figures_$corner.txt]
 if {$corner ni {SS FF}} {
   fail "corner $corner is neither SS nor FF"
 }

@@ -6,7 +6,7 @@ import fnmatch
 import re
 import sys
 
-DEFAULT_VIEWS = ["views/lrc_updater_slow.lib", "views/lrc_updater_fast.lib"]
+DEFAULT_VIEWS = ["views/g1125/lrc_updater_slow.lib", "views/g1125/lrc_updater_fast.lib"]
 
 # interfaces in the order of the integration notes, first match wins
 INTERFACES = [

@@ -14,12 +14,12 @@ proc setting {name default} {
 
 set corner [setting VIEWS_CORNER SS]
 set netlist_file [setting VIEWS_NETLIST $backend_dir/final.v]
-set spef_file [setting VIEWS_SPEF build/signoff/release/parasitics/$corner.spef]
-set handoff_sdc [setting VIEWS_SDC views/${design}_func.sdc]
+set spef_file [setting VIEWS_SPEF build/g1125/signoff/release/parasitics/$corner.spef]
+set handoff_sdc [setting VIEWS_SDC views/g1125/${design}_func.sdc]
 set points [setting VIEWS_POINTS {20 5 80 46.08}]
 set derates [setting VIEWS_DERATES sdc]
 set uncertainty [setting VIEWS_UNCERTAINTY none]
-set report_file [setting VIEWS_OUT build/views_check/timing_${corner}_signoff.txt]
+set report_file [setting VIEWS_OUT build/g1125/views_check/timing_${corner}_signoff.txt]
 # the view writer's timer settings, where this script runs in the writer's timer
 set timer_settings [setting VIEWS_TIMER_SETTINGS none]
 if {$corner ni {SS FF} || $derates ni {sdc none} || $uncertainty ni {sdc none}} {

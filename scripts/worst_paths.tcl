@@ -14,10 +14,10 @@ proc setting {name default} {
 
 set corner [setting FIGURES_CORNER SS]
 set mode [setting FIGURES_MODE func]
-set odb_file [setting FIGURES_ODB build/signoff/release/layout/final.odb]
-set spef_file [setting FIGURES_SPEF build/signoff/release/parasitics/$corner.spef]
+set odb_file [setting FIGURES_ODB build/g1125/signoff/release/layout/final.odb]
+set spef_file [setting FIGURES_SPEF build/g1125/signoff/release/parasitics/$corner.spef]
 set sdc_file [setting FIGURES_SDC constraints/lrc_updater_$mode.sdc]
-set figures_dir [setting FIGURES_DIR build/figures]
+set figures_dir [setting FIGURES_DIR build/g1125/figures]
 if {$corner ni {SS FF} || $mode ni {func shift}} {
   fail "corner $corner or mode $mode is unknown"
 }

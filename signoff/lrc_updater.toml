@@ -1,22 +1,29 @@
-include = "signoff/lrc_updater.limits.toml"
-design = "design.json"
+# one configuration for both speed grades: -D grade=g1250 selects the faster one, whose own
+# file adds its goals, and whose design description gives the benches its period
+include = ["signoff/lrc_updater.limits.toml", "signoff/grade_$grade.toml"]
+name = "lrc_updater-$grade"
+design = "designs/$grade.json"
 patience = 3
 
 [vars]
+grade = "g1125"
 workload = "test=workload"
 
 [files]
-synth = "build/synth/lrc_updater.v"
-def = "build/backend/final.def"
-gds = "build/backend/final.gds"
+synth = "build/$grade/synth/lrc_updater.v"
+def = "build/$grade/backend/final.def"
+gds = "build/$grade/backend/final.gds"
 
+# the constraints take the core clock period from GRADE
 [[mode]]
 name = "func"
 sdc = ["constraints/lrc_updater_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lrc_updater_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 # macros, with the project's own simulation models
 [[macro]]
@@ -111,33 +118,33 @@ sources.VSS = [
 
 # hand-off views committed for integration, held to the ones that make views rebuilds
 [[rebuilt]]
-committed = "views/lrc_updater.lef"
-built = "build/backend/views/lrc_updater.lef"
+committed = "views/$grade/lrc_updater.lef"
+built = "build/$grade/backend/views/lrc_updater.lef"
 
 [[rebuilt]]
-committed = "views/lrc_updater_slow.lib"
-built = "build/backend/views/lrc_updater_slow.lib"
+committed = "views/$grade/lrc_updater_slow.lib"
+built = "build/$grade/backend/views/lrc_updater_slow.lib"
 
 [[rebuilt]]
-committed = "views/lrc_updater_fast.lib"
-built = "build/backend/views/lrc_updater_fast.lib"
+committed = "views/$grade/lrc_updater_fast.lib"
+built = "build/$grade/backend/views/lrc_updater_fast.lib"
 
 [[rebuilt]]
-committed = "views/lrc_updater_pins.txt"
-built = "build/backend/views/lrc_updater_pins.txt"
+committed = "views/$grade/lrc_updater_pins.txt"
+built = "build/$grade/backend/views/lrc_updater_pins.txt"
 
 [[rebuilt]]
-committed = "views/lrc_updater_func.sdc"
-built = "build/backend/views/lrc_updater_func.sdc"
+committed = "views/$grade/lrc_updater_func.sdc"
+built = "build/$grade/backend/views/lrc_updater_func.sdc"
 
 [[rebuilt]]
-committed = "views/lrc_updater_shift.sdc"
-built = "build/backend/views/lrc_updater_shift.sdc"
+committed = "views/$grade/lrc_updater_shift.sdc"
+built = "build/$grade/backend/views/lrc_updater_shift.sdc"
 
 [[rebuilt]]
-committed = "views/lrc_updater_scan_chains.txt"
-built = "build/backend/views/lrc_updater_scan_chains.txt"
+committed = "views/$grade/lrc_updater_scan_chains.txt"
+built = "build/$grade/backend/views/lrc_updater_scan_chains.txt"
 
 [[rebuilt]]
-committed = "views/lrc_updater_scan_order.txt"
-built = "build/backend/views/lrc_updater_scan_order.txt"
+committed = "views/$grade/lrc_updater_scan_order.txt"
+built = "build/$grade/backend/views/lrc_updater_scan_order.txt"

@@ -1,0 +1,13 @@
+# speed grades: the core clock period in ns, which the benches and the power workload run at,
+# and the RTL's grade parameter, given as the define LRC_GRADE; the constraints take the
+# period from GRADE
+GRADE_PERIOD_g1125 := 0.8888
+GRADE_PERIOD_g1250 := 0.8
+GRADE_MHZ_g1125 := 1125
+GRADE_MHZ_g1250 := 1250
+GRADE_PERIOD := $(GRADE_PERIOD_$(GRADE))
+GRADE_MHZ := $(GRADE_MHZ_$(GRADE))
+GRADE_DEFINE := LRC_GRADE=$(GRADE_MHZ)
+
+# committed hand-off views of the grade
+VIEWS := views/$(GRADE)
