@@ -58,3 +58,23 @@ worst-paths-cases:
 	status=$$?; grep -h -e '^error' -e '^Error' $(FIGURES_DIR)/cases/worst_paths.log; \
 	echo "worst_paths_ingress_false_path: exit $$status"; \
 	test $$status -eq 1 && grep -q '^error: ingress inputs: no setup path found' $(FIGURES_DIR)/cases/worst_paths.log
+
+# release 1.2's layout, from g1125's sign-off run, timed under g1250's constraints
+TRIAL_RUN ?= build/g1125/signoff/release
+TRIAL_DIR := build/g1250/trial
+
+.PHONY: grade-trial
+
+grade-trial:
+	@mkdir -p $(TRIAL_DIR)
+	@pids=; \
+	for corner in SS FF; do \
+	  GRADE=g1250 TRIAL_CORNER=$$corner TRIAL_ODB=$(TRIAL_RUN)/layout/final.odb \
+	    TRIAL_SPEF=$(TRIAL_RUN)/parasitics/$$corner.spef TRIAL_OUT=$(TRIAL_DIR)/failing_$$corner.tsv \
+	    openroad -exit scripts/grade_trial.tcl > $(TRIAL_DIR)/trial_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e '^error' -e '^Error' -e '^trial' $(TRIAL_DIR)/trial_SS.log $(TRIAL_DIR)/trial_FF.log; \
+	test $$status -eq 0
+	python3 scripts/grade_trial.py $(TRIAL_DIR)/failing_SS.tsv $(TRIAL_DIR)/failing_FF.tsv | tee $(TRIAL_DIR)/summary.txt

@@ -63,3 +63,22 @@ liberty-ports-case:
 	@if python3 scripts/liberty_ports.py $(VERIFY_DIR)/cases/liberty_pin_cut.lib $(VIEWS)/$(TOP)_fast.lib; then \
 	  echo "missed: liberty_pin_cut"; exit 1; \
 	else echo "caught: liberty_pin_cut"; fi
+
+# every grade has g1125's outline and pins, so that one abstract serves the DPU for both
+LEF_REFERENCE := views/g1125/$(TOP).lef
+
+.PHONY: lef-compare lef-compare-case
+
+lef-compare:
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(BACKEND)/views/$(TOP).lef
+
+# a pin moved by one track must fail it
+lef-compare-case:
+	@mkdir -p $(VERIFY_DIR)/cases
+	sed -f tests/cases/lef_pin_moved.sed $(LEF_REFERENCE) > $(VERIFY_DIR)/cases/lef_pin_moved.lef
+	@if cmp -s $(LEF_REFERENCE) $(VERIFY_DIR)/cases/lef_pin_moved.lef; then \
+	  echo "error: the case changed nothing"; exit 1; fi
+	@if python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VERIFY_DIR)/cases/lef_pin_moved.lef; then \
+	  echo "missed: lef_pin_moved"; exit 1; \
+	else echo "caught: lef_pin_moved"; fi
