@@ -16,7 +16,7 @@ export GRADE
 BUILD    := build/$(GRADE)
 CONFIG   := signoff/$(TOP).toml -D grade=$(GRADE)
 
-.PHONY: all help lint ci ci-signoff own-checks signoff clean
+.PHONY: all help lint ci ci-grade ci-signoff own-checks signoff clean
 
 all: place
 
@@ -46,10 +46,13 @@ lint:
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
-ci: ci-signoff model-test place check-floorplan equiv early
+ci:
+	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
+
+ci-grade: ci-signoff model-test place check-floorplan equiv early
 
 # the whole sign-off at the release bars from a clean checkout, then the project's own checks
-own-checks: check-floorplan scan-shift reset-x vt-mix
+own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
 
 signoff: layout
 	status=0; \
