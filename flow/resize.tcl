@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 # buffers and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+if {$output_buffers_at_pins} {
+  source flow/port_buffers.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -106,6 +106,11 @@ set ir_limit_pct 2.0
 set place_density 0.62
 set setup_margin 0.0
 
+# the faster grade's repairs pull output buffers inland unless they are kept at their pins
+set output_buffers_at_pins [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1250"}]
+set reset_gated_outputs {dsc_ready ing_tready egr_tvalid cfg_ack}
+set reset_output_buffer BUFx6f_ASAP7_75t_SL
+
 # scan
 set scan_master SDFHx1
 set scan_chain_count 16

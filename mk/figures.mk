@@ -61,7 +61,7 @@ worst-paths-cases:
 
 # release 1.2's layout, from g1125's sign-off run, timed under g1250's constraints
 TRIAL_RUN ?= build/g1125/signoff/release
-TRIAL_DIR := build/g1250/trial
+TRIAL_DIR ?= build/g1250/trial
 
 .PHONY: grade-trial
 

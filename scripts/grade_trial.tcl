@@ -81,7 +81,7 @@ set memories [get_cells -quiet -filter "ref_name =~ fake*" *]
 set memory_inputs [get_pins -quiet -of_objects $memories -filter "direction == input"]
 set memory_outputs [get_pins -quiet -of_objects $memories -filter "direction == output"]
 set classes [list \
-  "engine stage 1" [list -from [get_pins gen_lane*.u_lane/stage1_delta*/CLK] -to [get_pins gen_engine*.u_engine/quad_row*/D]] \
+  "engine stage 1" [list -from [get_pins {gen_lane*.u_lane/stage1_delta*/CLK gen_lane*.u_lane/coefficients*/CLK}] -to [get_pins gen_engine*.u_engine/quad_row*/D]] \
   "descriptor input" [list -from [get_ports {dsc_valid dsc_data*}]] \
   "reset to dsc_ready" [list -from [get_ports core_rst_n] -to [get_ports dsc_ready]] \
   "reset to egr_tvalid" [list -from [get_ports core_rst_n] -to [get_ports egr_tvalid]] \
