@@ -142,6 +142,9 @@ dict for {name pins} $memory_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 detailed_placement
+if {$clock_buffers_in_full_rows} {
+  source flow/clock_buffer_rows.tcl
+}
 
 # timing behind the tree, with port budgets taken from the built tree
 set ::clock_tree_built 1

@@ -1,6 +1,7 @@
-# output buffers kept where buffer_ports puts them, at their pins, and at its size
-# repair otherwise pulls them inland, and the timing models then time the long nets on
-# either side of the buffer up to 11 ps faster than the layout does
+# output buffers kept where buffer_ports puts them, at their pins, and at their size
+# repair otherwise pulls them inland, even when told not to touch them, and the timing
+# models then time the long nets on either side of the buffer up to 11 ps faster than
+# the layout does
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
@@ -21,6 +22,10 @@ foreach output $reset_gated_outputs {
       replace_cell [get_cells [[$iterm getInst] getName]] $reset_output_buffer
     }
   }
+}
+detailed_placement
+foreach name $port_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers] output buffers kept at their pins"

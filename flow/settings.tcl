@@ -111,6 +111,10 @@ set output_buffers_at_pins [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq
 set reset_gated_outputs {dsc_ready ing_tready egr_tvalid cfg_ack}
 set reset_output_buffer BUFx6f_ASAP7_75t_SL
 
+# clock tree: the faster grade keeps its core clock leaf buffers in rows of 16 um or more
+set clock_buffers_in_full_rows [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1250"}]
+set short_row_um 16.0
+
 # scan
 set scan_master SDFHx1
 set scan_chain_count 16
