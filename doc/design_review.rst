@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added cases C1
 to C6. Two later changes to the architecture, the capture of register
 requests in the ``cfg_clk`` domain and the clock gates on the memory clocks,
-were reviewed the same way and added L1. Each fault below was shown with a failing case and is fixed in the
+were reviewed the same way and added L1. The plan for the faster speed grade,
+``g1250``, was reviewed against the released design and added S1 to S5. Each fault below was shown with a failing case and is fixed in the
 specification; the last column names the test or run that covers it. Runs are
 the testbench's plusargs (``test=NAME``), model tests are in the reference
 model's test file, and the Murphi models are run by ``make model``.
@@ -138,3 +139,55 @@ model's test file, and the Murphi models are run by ``make model``.
        start of the access.
      - ``test=reset_cfg`` (register-port reset during a store wait under
        profile loads); the memory clock gates showed no fault
+   * - S1
+     - The extra register planned between the quad XOR and the row delta
+       leaves the failing path, the products and quad XOR inside stage 1
+       (``stage1_delta`` to ``quad_row``, -36.1 ps at 800 ps), as it is.
+     - serious
+     - Threshold voltage and sizing first. Once setup repair went on past
+       the reset paths, they took stage 1 to +64.3 ps at SS, so no register
+       was added, the latency stays five cycles and the flush interlock is
+       unchanged. The lane band starts at 46.6% in ``g1250``.
+     - ``g1250`` sign-off of the stage 1 class (``runs/speed_grade_closure.rst``);
+       the locked bench with its latency assertion at 0.8 ns; ``make
+       check-floorplan GRADE=g1250``
+   * - S2
+     - ``core_rst_n`` to ``dsc_ready`` has 143 ps inside the block at
+       800 ps over at least 141 um and used 162 ps; ``egr_tvalid`` missed by
+       11 ps.
+     - serious
+     - The reset trunk's nets keep to M6 and M7, and every output buffer
+       stays at its pin, with ``BUFx6f`` on the reset-gated outputs. The gates
+       stand where the placer puts them, since at the pins they cost the
+       egress and descriptor inputs 25 to 37 ps.
+     - ``g1250`` sign-off: +49.1 ps to ``dsc_ready``, +76.0 ps to
+       ``egr_tvalid``, +67.1 ps to ``ing_tready``; the views check's reset
+       arcs at ``g1250``
+   * - S3
+     - At 1.25 GHz the switching power grows, the block's VSS drop rises
+       towards 1.3% and the DPU's published share no longer holds.
+     - serious
+     - Aim at ``g1125``'s worst drops, otherwise publish ``g1250``'s current
+       and the smaller DPU share. The core clock's leaf buffers are kept out
+       of the short rows beside the memories, which took VSS from 1.42% to
+       1.24% (VDD 0.80%) at 56.4 mW; that is 0.16 mV over ``g1125``, so the
+       DPU's VSS share of 0.76% (4.8 mV) and 89.6 mA are published.
+     - ``g1250`` power and drop at SS on both workloads at 1.25 GHz activity;
+       the power table by grade in the integration notes
+   * - S4
+     - Building ``g1250``'s changes into ``g1125`` loses release 1.2's
+       layout, its hold, DRC windows and committed views.
+     - serious
+     - Each change sits behind the grade, whose ``g1125`` value elaborates to
+       release 1.2's logic.
+     - Equivalence of release 1.2's final netlist with the ``g1125`` RTL;
+       ``g1125``'s synthesized netlist and final DEF equal to release 1.2's
+       byte for byte
+   * - S5
+     - The locked period bound (888.8 ps at most) passes a ``g1250`` run
+       whose constraints or benches still use 888.8 ps.
+     - serious
+     - A goal ``period_ns`` of at most 0.8 in ``g1250``'s configuration, and
+       the grade passed to the constraints, the benches and the workloads.
+     - ``g1250`` sign-off with the goal; a run with the grade left out of the
+       constraints fails the goal and the constraints check

@@ -6,40 +6,66 @@ instance is the same flat hard macro and is taken at the top level as an
 abstract, two timing models and the hand-off constraints. Nothing inside the
 block is seen or changed at the top.
 
-Figures in this document come from the committed views, from the sign-off of
+The block comes in two speed grades, ``g1125`` (1.125 GHz) and ``g1250``
+(1.25 GHz), described under Speed grades. Unless a figure names its grade, it
+is ``g1125``'s. Figures in this document come from the committed views, from the sign-off of
 the released layout (run ``release``, whose layout releases 1.1 and 1.2
 rebuilt byte for byte), from the power and drop runs of that layout at the slow corner
 (runs ``ss_full`` and ``ss_sparse``, equal to those of releases 1.1 and 1.2), from the clock
 figures of the final layout (``make clock-figures``) and from the check of the
 views against the layout (``make views-check``).
 
+Speed grades
+------------
+
+Both grades are built from one RTL source on the same die and are
+interchangeable at the DPU as far as its signals go:
+
+- The same: outline (157.63 x 100.44 um), every pin with its layer and
+  position, the supply mesh and feed points, the port budgets in ns, the
+  register clock (4 ns), scan shift (10 ns, 16 chains), and the behaviour at
+  every port. ``make lef-compare`` holds ``g1250``'s abstract to ``g1125``'s,
+  outline and pins.
+- Different: the core clock (888.8 ps or 800 ps), and so the timing models,
+  the hand-off constraints, the netlist, the SPEF, the GDS, the scan chain
+  order and the supply current. Each grade's views stand in
+  ``views/GRADE/`` and its built files in ``build/GRADE/``.
+
+A DPU whose ``core_clk`` runs at 1.125 GHz or less can take either grade and
+should take ``g1125``, which draws less current and leaves its grid more of
+the drop (see Power). One that runs ``core_clk`` between 1.125 and 1.25 GHz
+needs ``g1250``. A DPU built with one grade changes to the other by taking
+the other grade's models, netlist, SPEF and GDS; its floorplan, routing and
+bumps stay. ``make layout GRADE=g1250`` builds the faster grade and
+``make signoff GRADE=g1250`` signs it off.
+
 Views
 -----
 
-========================================= ========================================= ==================
-File                                      Content                                   Corner, mode
-========================================= ========================================= ==================
-``views/lrc_updater.lef``                 abstract: outline, signal pins, VDD and
-                                          VSS pins, obstructions
-``views/lrc_updater_slow.lib``            timing model                              SS, 0.63 V, 100 C,
-                                                                                    ``func``
-``views/lrc_updater_fast.lib``            timing model                              FF, 0.77 V, 0 C,
-                                                                                    ``func``
-``views/lrc_updater_func.sdc``            hand-off constraints                      ``func``
-``views/lrc_updater_shift.sdc``           hand-off constraints                      ``shift``
-``views/lrc_updater_pins.txt``            pin order: edge, index, port, layer and
-                                          centre of every signal pin
-``views/lrc_updater_scan_chains.txt``     length, inversion, first and last flop
-                                          of every chain
-``views/lrc_updater_scan_order.txt``      chain, position and instance of every
-                                          scan flop
-``build/backend/views/lrc_updater.v``     netlist, not committed
-``build/backend/views/lrc_updater.spef``  parasitics of the hand-off extraction,
-                                          equal to sign-off's; not committed
-``build/backend/final.gds``               layout stream, not committed
-========================================= ========================================= ==================
+============================================== ========================================= ==================
+File                                           Content                                   Corner, mode
+============================================== ========================================= ==================
+``views/GRADE/lrc_updater.lef``                abstract: outline, signal pins, VDD and
+                                               VSS pins, obstructions
+``views/GRADE/lrc_updater_slow.lib``           timing model                              SS, 0.63 V, 100 C,
+                                                                                         ``func``
+``views/GRADE/lrc_updater_fast.lib``           timing model                              FF, 0.77 V, 0 C,
+                                                                                         ``func``
+``views/GRADE/lrc_updater_func.sdc``           hand-off constraints                      ``func``
+``views/GRADE/lrc_updater_shift.sdc``          hand-off constraints                      ``shift``
+``views/GRADE/lrc_updater_pins.txt``           pin order: edge, index, port, layer and
+                                               centre of every signal pin
+``views/GRADE/lrc_updater_scan_chains.txt``    length, inversion, first and last flop
+                                               of every chain
+``views/GRADE/lrc_updater_scan_order.txt``     chain, position and instance of every
+                                               scan flop
+``build/GRADE/backend/views/lrc_updater.v``    netlist, not committed
+``build/GRADE/backend/views/lrc_updater.spef`` parasitics of the hand-off extraction,
+                                               equal to sign-off's; not committed
+``build/GRADE/backend/final.gds``              layout stream, not committed
+============================================== ========================================= ==================
 
-``make views`` writes every view into ``build/backend/views/`` from the final
+``make views`` writes every view into ``build/GRADE/backend/views/`` from the final
 routed database, and ``make layout`` rebuilds that database from synthesis on,
 then the GDS and the views. The first line of each view says that it is
 generated. The sign-off configuration lists the eight committed views as
@@ -212,21 +238,30 @@ supply is 12.6 mV. The drops of the block and of the DPU's grid above it add,
 so at each feed point the DPU's grid may drop no more than what the block's
 worst point leaves of 2%:
 
-=============================== ======= ======== ============== ============== ============== ==============
-Workload, run                   Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
-=============================== ======= ======== ============== ============== ============== ==============
-full encode, ``ss_full``        54.3 mW 86.2 mA  0.90%, 5.7 mV  1.21%, 7.6 mV  1.10%, 6.9 mV  0.79%, 5.0 mV
-sparse partial update,          44.7 mW 70.9 mA  0.73%, 4.6 mV  0.92%, 5.8 mV  1.27%, 8.0 mV  1.08%, 6.8 mV
-``ss_sparse``
-=============================== ======= ======== ============== ============== ============== ==============
+========= =============================== ======= ======== ============== ============== ============== ==============
+Grade     Workload, run                   Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
+========= =============================== ======= ======== ============== ============== ============== ==============
+``g1125`` full encode, ``ss_full``        54.3 mW 86.2 mA  0.90%, 5.7 mV  1.21%, 7.6 mV  1.10%, 6.9 mV  0.79%, 5.0 mV
+``g1125`` sparse partial update,          44.7 mW 70.9 mA  0.73%, 4.6 mV  0.92%, 5.8 mV  1.27%, 8.0 mV  1.08%, 6.8 mV
+          ``ss_sparse``
+``g1250`` full encode, ``release``        56.4 mW 89.6 mA  0.80%, 5.1 mV  1.24%, 7.8 mV  1.20%, 7.5 mV  0.76%, 4.8 mV
+``g1250`` sparse partial update,          46.2 mW 73.3 mA  0.68%, 4.3 mV  0.95%, 6.0 mV  1.32%, 8.3 mV  1.05%, 6.6 mV
+          ``ir_sparse``
+========= =============================== ======= ======== ============== ============== ============== ==============
 
-Power and current are per instance. The full-encode workload binds, so under
-one instance the DPU's grid may drop at most 0.79% (5.0 mV) on VSS and 1.10%
-(6.9 mV) on VDD at every feed point. One instance draws 86.2 mA from each rail
-on that workload, 59.3 mA of it in the memories. Both figures are estimates,
-since the memories' power is their typical Liberty plus the specification's
-estimate at every corner. At the typical corner (0.7 V) the same workload
-drew 58.1 mW and 82.9 mA and dropped 0.80% and 1.01% (run ``release``).
+Power and current are per instance, and the runs are those of each grade's
+released layout. The full-encode workload binds in both grades. Under one
+``g1125`` instance the DPU's grid may drop at most 0.79% (5.0 mV) on VSS and
+1.10% (6.9 mV) on VDD at every feed point; under a ``g1250`` instance, 0.76%
+(4.8 mV) on VSS and 1.20% (7.5 mV) on VDD. The faster grade draws 3.4 mA
+more on that workload, and its VSS share is 0.16 mV smaller, because its
+worst VSS point, the same memory clock buffer at the north-west corner,
+drops 7.79 mV against 7.62 mV, and its VDD share is 0.6 mV larger. In ``g1125``,
+59.3 mA of the full-encode current is in the memories. These figures are
+estimates, since the memories' power is their typical Liberty plus the
+specification's estimate at every corner. At the typical corner (0.7 V) the
+full-encode workload of ``g1125`` drew 58.1 mW and 82.9 mA and dropped 0.80%
+and 1.01% (run ``release``).
 
 Layers and obstructions
 -----------------------
@@ -249,6 +284,9 @@ Clocks
 Clock            Port         Period       Domain
 ================ ============ ============ ============================================
 core clock       ``core_clk`` 888.8 ps     all but the register port front end
+                              (``g1125``),
+                              800 ps
+                              (``g1250``)
 register clock   ``cfg_clk``  4.0 ns       register handshake and its synchronizers
                               (250 MHz)
 scan shift       both ports   10 ns        every scan chain, mode ``shift``
@@ -370,6 +408,31 @@ runs through the output's reset gate, and that of the register port runs from
 port inputs and the ``core_rst_n`` row are the recovery and removal of the
 resets at their synchronizers.
 
+The same port paths of ``g1250``, at 800 ps with the same budgets (run
+``release`` of that grade):
+
+=============================== =========== ===========
+Port paths                      Setup, SS   Hold, FF
+=============================== =========== ===========
+ingress inputs                  +142.4      +14.4
+``ing_tready``                  +78.3       +62.7
+descriptor inputs               +38.2       +19.9
+``dsc_ready``                   +47.4       +42.3
+``egr_tready``                  +50.0       +24.4
+egress outputs                  +80.2       +50.8
+register port inputs            +131.8      +28.6
+register port outputs           +131.8      +88.0
+``core_rst_n`` to its           +388.2      +40.6
+synchronizer
+=============================== =========== ===========
+
+In ``g1250`` the reset trunk from ``core_rst_n`` runs on M6 and M7, every
+output buffer stands at its pin, and the four reset-gated outputs have
+``BUFx6f`` buffers, so each reset-to-output path keeps at least 47 ps.
+
+The figures below are ``g1125``'s. ``scripts/liberty_ports.py`` prints
+those of ``views/g1250/`` as well.
+
 The timing models give the following figures at the clock pin, worst over the
 pins of each group, for 20 ps transitions at the clock and data pins and 5 fF
 on every output. They include the block's insertion delay, which is why most
@@ -477,6 +540,13 @@ that much optimistic, and only towards heavy loads. The same check holds the
 pins of the abstract, both models, the netlist, the pin order and both
 hand-off constraint files to each other (872 ports, their directions and
 buses), and the abstract's outline to the die.
+
+The views of ``g1250`` pass the same check but for eleven reset-to-output
+late arcs at 46.08 fF, from ``core_rst_n`` to ``dsc_ready`` (both edges, SS
+and FF), ``egr_tvalid`` (both edges, SS and FF) and ``ing_tready`` (rising at
+SS, both at FF), which stand up to 2.49 ps optimistic and 0.69 ps beyond the
+allowance. Their hold arcs are at most 0.12 ps optimistic, and their hand-off
+SPEF equals sign-off's extraction on all 41,636 nets.
 
 Scan
 ----

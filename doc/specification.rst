@@ -14,7 +14,8 @@ twice, once per data pipe.
 The block is one flat hard macro on ASAP7 with ten SRAM macros and 34,218
 standard cells after synthesis, closed at 1.125 GHz at the SS corner (0.63 V,
 100 C) with 5% on-chip variation, and checked for hold at the FF corner as
-well. It has no hardened partitions. Everything visible at the ports and
+well. A second speed grade of the same source closes at 1.25 GHz on the same
+die with the same pins (see Speed grades). It has no hardened partitions. Everything visible at the ports and
 registers is defined in the interface document; this document describes how
 the block provides it and derives its main sizes and margins.
 
@@ -50,7 +51,9 @@ Clocks, resets and modes
 Clock        Port          Period                 Uncertainty         Domain
 ============ ============= ====================== =================== =======================
 core clock   ``core_clk``  888.8 ps (1.1251 GHz)  27 ps setup, 8 hold everything but the
-                                                                      register port front end
+             (``g1125``)                                              register port front end
+core clock   ``core_clk``  800 ps (1.25 GHz)      27 ps setup, 8 hold as above
+             (``g1250``)
 register     ``cfg_clk``   4.0 ns (250 MHz)       27 ps, 8 ps         register handshake and
 clock                                                                 its synchronizers
 scan shift   both ports    10 ns in mode          27 ps, 8 ps         every scan chain
@@ -248,6 +251,32 @@ reset to outputs       180 ps outside, gate, wire across the block, 360 ps   320
                        outside
 register port          1.8 ns outside on each side of a 4 ns cycle           2.2 ns
 ====================== ===================================================== ============
+
+Speed grades
+------------
+
+One RTL source gives two speed grades. ``g1125`` is the block of release 1.2
+at 888.8 ps. ``g1250`` runs ``core_clk`` at 800 ps on the same die, with the
+same pins, the same port budgets in ns, the same register and scan clocks
+and the same behaviour at the ports. The grade is the RTL parameter ``GRADE``
+(1125 or 1250, from the define ``LRC_GRADE``), whose value 1125 elaborates to
+release 1.2's logic, and the build's ``GRADE``.
+
+At 800 ps each stage has about 650 ps of logic and wire. Inside the block,
+the path from ``core_rst_n`` to ``dsc_ready`` has 800 - 180 - 450 - 27 =
+143 ps for at least 141 um between the west pin and the south pin.
+
+=========================== ================================= ==========================================
+Item                        ``g1125``                         ``g1250``
+=========================== ================================= ==========================================
+core clock                  888.8 ps                          800 ps
+descriptor ready flag       ``count + push - pop`` against    both outcomes from ``count - pop``, the
+                            the depth                         push selecting
+reset trunk to the outputs  layers chosen by the router       M6 and M7
+output buffers              placed and sized by repair        at their pins; ``BUFx6f`` on the four
+                                                              reset-gated outputs
+latency, forwarding         5 cycles, 1 cycle                 5 cycles, 1 cycle
+=========================== ================================= ==========================================
 
 Rate and latency
 ----------------

@@ -218,3 +218,51 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,043; SIGNOFF PASS, release 1.2; views check lists 5 arcs
+   * - ``grade_trial``, release 1.2's layout at 800 ps (``make grade-trial``)
+     - sign-off parasitics, ``g1250`` constraints
+     - -36.1
+     - -446.1
+     - +8.7
+     - 
+     - 
+     - 6,043; 31 endpoints fail in 4 classes (``speed_grade_trial``)
+   * - ``g1250`` run A, no grade settings
+     - sign-off timing
+     - +23.9
+     - 0
+     - +9.6
+     - none
+     - 
+     - reset to ``dsc_ready`` +50.0 (``speed_grade_closure``)
+   * - ``g1250`` run B, reachable ends, reset trunk on M6-M7
+     - whole sign-off
+     - +35.4
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 6,164; SIGNOFF PASS; views check 28 arcs, VSS 1.24%
+   * - ``g1250`` run F, output buffers at their pins, ``BUFx6f`` on reset outputs
+     - whole sign-off
+     - +21.7
+     - 0
+     - +9.2
+     - none
+     - 0
+     - 6,083; SIGNOFF PASS; views check 4 arcs, VSS 1.42%
+   * - ``g1250`` run H, every clock buffer out of short rows
+     - sign-off timing, power, drop
+     - +13.2
+     - 0
+     - +8.1
+     - none
+     - 
+     - views check 18 arcs, VSS 1.22%
+   * - ``g1250`` run I, leaf buffers out of short rows, commit e3a8360
+     - whole sign-off
+     - +36.0
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 6,100; SIGNOFF PASS; views check 11 arcs, VSS 1.24%

@@ -20,14 +20,14 @@ engines along the south edge.
 
 ## Status
 
-Release 1.2 is commit 3f1883a. One `make signoff` from a fresh clone of it
-with an empty build folder ended
-`SIGNOFF PASS lrc_updater: 30 passed; not applicable: frozen, antenna, levels, faults`
-with `--release`, and exited 2: the views check failed on the five arcs that
-`signoff/pending` lists, while the sparse-workload IR run, the own checks, the
-hand-off SPEF's comparison with sign-off's and the views check's bad inputs
-passed ([runs/release_1_2.rst](runs/release_1_2.rst)). The figures below come
-from that run.
+Two speed grades stand on one source: `g1125`, whose layout is release 1.2's
+byte for byte, and `g1250` at 800 ps on the same die and pins. In the working
+build of commit e3a8360, the whole sign-off of `g1125` with `--release` ended
+`SIGNOFF PASS lrc_updater-g1125: 30 passed`, and that of `g1250` ended
+`SIGNOFF PASS lrc_updater-g1250: 29 passed` (its run recorded the figures).
+The views check of each grade fails on the reset-to-output arcs that
+`signoff/pending` lists, so `make signoff` exits 2 for both. Release 1.3, one
+`make signoff` a grade from a fresh clone, follows this commit.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
@@ -47,29 +47,36 @@ RTL freeze: the RTL of commit 2f1a963. The outline was fixed at freeze
 15,833 um2): core 155.47 x 98.28 um, die 157.63 x 100.44 um, where the lane
 band starts at 46.0% and the block at 47.7%. One change came after freeze,
 with its reason from a review: the register port's hold-off after a
-register-port reset (review row L1, commit a6dd73a).
+register-port reset (review row L1, commit a6dd73a). A second one sits behind
+the grade parameter, so only `g1250` has it: the descriptor queue's ready flag
+for both outcomes, selected by the port's valid, with its reason from the
+trial of release 1.2's layout at 800 ps
+([runs/speed_grade_trial.rst](runs/speed_grade_trial.rst)).
 
-| Target (specification) | Limit | Measured |
-|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps (1.125 GHz) | setup slack +52.7 ps (func, SS); +113.7 ps TT, +138.8 ps FF |
-| hold, every corner, 8 ps uncertainty | 0 ps | +8.7 ps (FF), +12.5 ps (TT), +21.5 ps (SS) |
-| register clock | 4.0 ns (250 MHz), asynchronous | met; 8 crossings to their schemes |
-| scan shift, 16 chains | 10 ns | setup +178 ps (SS); every chain shifts (own check) |
-| port budgets | ingress 360 ps, descriptor 450 ps, egress 400 ps, register port 1.8 ns | constraints check passes; port register skew 11.5 ps |
-| latency, ingress register to accumulator write | 7 cycles | 5 (RTL assertion, bench) |
-| forwarding into the next update of a row | 1 cycle | distances 1 and 2 forwarded, no stall (bench `test=hazard`) |
-| sustained ingress rate | 99% | 99.4% (bench `test=workload`) |
-| SLVT share | 25% of cells | 7.9% (own check) |
-| outline | near 1.6:1, long edge south; die area frozen at 15,833 um2 | die 157.63 x 100.44 um (1.57, 15,832 um2), core 155.47 x 98.28 um |
-| starting utilization of the lane band | 46% | 46.0% (block 47.7%) |
-| signal layers | M1 to M7 | no net above M7 |
-| timing models against the layout (own check, SS and FF) | every arc within its allowance by direction | 13,363 of 13,368 arcs; hold within 0.21 ps optimistic; 5 reset-to-output late arcs at 46.08 fF up to 0.59 ps beyond, optimistic (listed) |
-| hand-off parasitics against sign-off's (own check) | no net beyond 1% in C or R | 0 of 41,254 nets; median and worst 0.000% at SS and FF |
-| static IR drop per rail, full-encode workload, SS | 2% | VDD 0.90%, VSS 1.21% at 54.3 mW |
-| static IR drop per rail, sparse partial update, SS | 2% | VDD 0.73%, VSS 0.92% at 44.7 mW |
-| size | at most 70,000 cells (early estimate about 48,000) | 34,218 synthesized, 39,942 placed (cell area 6,043 um2) |
-| DRC, LVS, router | clean | 0 violations beyond the stock blocks' rules in the windows drawn (77.3% of the die over 12 runs); LVS passes |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 99.4% and 99.4%; 30 of 30 and 19 of 20 |
+The block comes in two speed grades of one source on the same die and pins:
+`g1125` (core clock 888.8 ps, release 1.2's layout byte for byte) and `g1250`
+(800 ps). `make ... GRADE=g1250` builds the faster one in `build/g1250/`, and
+sign-off takes it as `-D grade=g1250`. The figures of `g1250` come from its
+sign-off runs of the layout of commit e3a8360 ([runs/speed_grade_closure.rst](runs/speed_grade_closure.rst)).
+
+| Target (specification) | Limit | `g1125` | `g1250` |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps or 800 ps | setup +52.7 ps | setup +36.0 ps |
+| hold, every corner, 8 ps uncertainty | 0 ps | +8.7 ps (FF) | +8.9 ps (FF) |
+| register clock, scan shift | 4.0 ns; 10 ns, every chain shifting | met; setup +178 ps in `shift` | met; setup +175 ps in `shift` |
+| port budgets | ingress 360 ps, descriptor 450 ps, egress 400 ps, register port 1.8 ns, core reset 180 ps | met; `core_rst_n` to `dsc_ready` +69.6 ps | met; `core_rst_n` to `dsc_ready` +47.4 ps |
+| latency, forwarding | 7 cycles; 1 cycle | 5 cycles; 1 cycle | 5 cycles; 1 cycle |
+| sustained ingress rate | 99% | 99.4% | 99.4% |
+| SLVT share | 25% of cells | 7.9% | 4.81% |
+| size | 70,000 cells | 34,218 synthesized, 39,942 placed | 34,659 synthesized, 40,325 placed |
+| lane band, starting utilization | 46% at freeze | 46.0% | 46.6% |
+| signal layers | M1 to M7 | no net above M7 | no net above M7 |
+| static IR drop, full encode, SS | 2% per rail | VDD 0.90%, VSS 1.21% at 54.3 mW | VDD 0.80%, VSS 1.24% at 56.4 mW |
+| static IR drop, sparse update, SS | 2% per rail | VDD 0.73%, VSS 0.92% at 44.7 mW | VDD 0.68%, VSS 0.95% at 46.2 mW |
+| timing models against the layout (own check) | within the allowance by direction | 5 reset arcs beyond, up to 0.59 ps (listed) | 11 reset arcs beyond, up to 0.69 ps (listed) |
+| hand-off parasitics against sign-off's | no net beyond 1% | 0 of 41,254 nets | 0 of 41,636 nets |
+| DRC, LVS, router | clean | clean | clean |
+| coverage, mutants | 90%; 85% and 70% | 99.4%, 99.4%; 30 of 30, 19 of 20 | the same RTL runs: 99.4%, 99.4%; 30 of 30, 19 of 20 |
 
 Open and known:
 
@@ -97,17 +104,27 @@ Open and known:
   memory clock edge charged, as if the memory clock gates were always open.
   It reads 97.5 mW, VDD 1.73% and VSS 2.97%, and exits 1; sign-off's figures
   with the workload's activity are the ones above.
-- `make views-check` exits 1: five reset-to-output late arcs at 80 ps and
-  46.08 fF (`core_rst_n` to `dsc_ready`, both edges at SS and FF, and to
-  `ing_tready`, falling, at SS) are up to 2.96 ps earlier than the layout,
-  0.59 ps beyond the optimistic allowance. The writer's timer gives the output
-  buffer at that load 2.4 ps less than the sign-off timer, and the model a
-  further 0.4 to 0.7 ps less than the writer's own timer; no setting of the
-  writer changes either. Every other arc of both models, the hand-off SPEF
-  and the pins of all the views agree with the layout within their
-  allowances ([runs/views_timing.rst](runs/views_timing.rst)).
+- `make views-check` exits 1 for both grades. For `g1125`, five
+  reset-to-output late arcs at 80 ps and 46.08 fF (`core_rst_n` to
+  `dsc_ready`, both edges at SS and FF, and to `ing_tready`, falling, at SS)
+  are up to 2.96 ps earlier than the layout, 0.59 ps beyond the optimistic
+  allowance. The writer's timer gives the output buffer at that load 2.4 ps
+  less than the sign-off timer, and the model a further 0.4 to 0.7 ps less
+  than the writer's own timer; no setting of the writer changes either
+  ([runs/views_timing.rst](runs/views_timing.rst)). For `g1250`, eleven such
+  arcs (to `dsc_ready`, `egr_tvalid` and `ing_tready`) are up to 2.49 ps
+  early, 0.69 ps beyond, with the model 2.2 to 2.4 ps below the writer's own
+  timer. Every other arc of both grades' models, the hand-off SPEFs and the
+  pins of all the views agree with the layout within their allowances.
+- `g1250`'s static VSS drop on the full-encode workload is 1.24%, 0.16 mV over
+  `g1125`'s 1.21%, so its DPU share on VSS is 0.76% against 0.79%
+  (integration notes, Power).
+- `g1250` keeps the descriptor ready change of its RTL for 7 ps of margin on
+  the block's tightest port path; without it the grade also closes, at
+  +14.7 ps ([runs/speed_grade_closure.rst](runs/speed_grade_closure.rst)).
 
-The hand-off views for integration are committed in [views/](views/) (abstract
+The hand-off views for integration are committed in [views/](views/), one
+folder a grade (abstract
 LEF, SS and FF timing models, pin order, hand-off constraints of each mode,
 scan chain list and order). Sign-off holds them equal to the ones that
 `make views` rebuilds. [doc/integration.rst](doc/integration.rst) describes
@@ -121,15 +138,19 @@ Yosys, Verilator, KLayout, ImageMagick (for the picture), Python 3 with
 pytest, and the four tools listed in [tools/README.rst](tools/README.rst),
 which also says which tool runs each step. The ASAP7 platform is used in place from `$FLOW_HOME/platforms/asap7`.
 
+Every target takes `GRADE=g1125` (the default) or `GRADE=g1250`, and works in
+`build/GRADE/`.
+
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of every landing: `make ci` |
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants; model tests; synthesis to placement; floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed design |
-| `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator |
+| `make ci` | for each grade: sign-off groups lock, design, bench, coverage and mutants; model tests; synthesis to placement; floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed design |
+| `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator, at the grade's period |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's tests |
 | `make layout` | everything from synthesis to GDS and the hand-off views |
 | `make extract` | the hand-off extraction of the final layout, made as sign-off's is; the views stage writes the SPEF and both timing models from it |
-| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix), the views check and its bad inputs |
+| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix, the abstract against `g1125`'s and its bad input), the views check and its bad inputs |
+| `make grade-trial` | `g1125`'s signed-off layout timed under `g1250`'s constraints, failing endpoints by class |
 | `make picture` | the README picture from the final routed layout |
 | `make clock-figures`, `make worst-paths` | insertion delay and skew at SS and FF, and the worst path of each mode and port budget, from a sign-off run's database and parasitics |
 | `make drc-windows DRC_RUNS=...` | the windows of the die that the deck check drew over several sign-off runs |
