@@ -20,7 +20,7 @@ gds: $(BACKEND)/final.gds
 extract: $(BACKEND)/handoff.spef
 views: $(BACKEND)/views/$(TOP).lef
 eco: $(BACKEND)/7_eco.odb
-picture: runs/layout.png
+picture: $(PICTURE)
 layout: gds views
 
 $(BACKEND)/5_cts.odb: $(LAYOUT_DB) flow/cts.tcl $(BACKEND_SCRIPTS)
@@ -73,7 +73,7 @@ signoff-only-decks:
 	$(SIGNOFF) run $(CONFIG) --only decks --out $(BUILD)/signoff/backend_decks
 
 # picture of the final routed layout for the README, with the memories outlined
-runs/layout.png: $(BACKEND)/final.def flow/picture.tcl flow/settings.tcl
+$(PICTURE): $(BACKEND)/final.def flow/picture.tcl flow/settings.tcl
 	env BACKEND_DIR=$(BACKEND) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BACKEND)/picture.log 2>&1 \
 	  || { tail -20 $(BACKEND)/picture.log; exit 1; }
 	grep '^picture:' $(BACKEND)/picture.log

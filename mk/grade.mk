@@ -11,3 +11,8 @@ GRADE_DEFINE := LRC_GRADE=$(GRADE_MHZ)
 
 # committed hand-off views of the grade
 VIEWS := views/$(GRADE)
+
+# picture of the final layout for the README
+PICTURE_g1125 := runs/layout.png
+PICTURE_g1250 := runs/layout_g1250.png
+PICTURE := $(PICTURE_$(GRADE))
