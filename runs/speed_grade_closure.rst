@@ -36,11 +36,11 @@ Runs
 Each run is a full layout from synthesis (``make finish GRADE=g1250`` with
 ``BUILD`` set to the folder named), timed by sign-off's slack check on its own
 extraction, and measured by ``make worst-paths`` and, where named, by
-``make views-check``. Slack in ps; the reset columns are the worst paths from
+``make views-check``. Slack in ps, setup at SS and hold at FF; the reset columns are the worst paths from
 ``core_rst_n`` to each output at SS.
 
 === ===================================== ======== ====== ========= ========== ========== ==================
-Run Change                                Setup SS Hold FF dsc_ready egr_tvalid ing_tready Views check
+Run Change                                Setup SS Hold   dsc_ready egr_tvalid ing_tready Views check
 === ===================================== ======== ====== ========= ========== ========== ==================
 A   none (``build/g1250_base_backend``)   +23.9    +9.6   +50.0     +72.4      +93.3      not run
 B   setup repair of reachable ends, reset +35.4    +8.2   +48.7     +59.8      +75.8      28 arcs beyond, up

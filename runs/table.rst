@@ -266,3 +266,19 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,100; SIGNOFF PASS; views check 11 arcs, VSS 1.24%
+   * - ``release_1_3``, commit 5c5864d, fresh clone, ``g1125``
+     - ``make signoff``, ``--release``
+     - +52.7
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 6,043; SIGNOFF PASS, release 1.3; views check lists 5 arcs
+   * - ``release_1_3``, commit 5c5864d, fresh clone, ``g1250``
+     - ``make signoff GRADE=g1250``, ``--release``
+     - +36.0
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 6,100; SIGNOFF PASS, release 1.3; views check lists 11 arcs

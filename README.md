@@ -20,20 +20,23 @@ engines along the south edge.
 
 ## Status
 
-Two speed grades stand on one source: `g1125`, whose layout is release 1.2's
-byte for byte, and `g1250` at 800 ps on the same die and pins. In the working
-build of commit e3a8360, the whole sign-off of `g1125` with `--release` ended
-`SIGNOFF PASS lrc_updater-g1125: 30 passed`, and that of `g1250` ended
-`SIGNOFF PASS lrc_updater-g1250: 29 passed` (its run recorded the figures).
-The views check of each grade fails on the reset-to-output arcs that
-`signoff/pending` lists, so `make signoff` exits 2 for both. Release 1.3, one
-`make signoff` a grade from a fresh clone, follows this commit.
+Release 1.3 is commit 5c5864d, in two speed grades. One `make signoff` a grade
+from a fresh clone with an empty build folder ended, with `--release`,
+`SIGNOFF PASS lrc_updater-g1125: 30 passed; not applicable: frozen, antenna, levels, faults`
+and
+`SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults`.
+Both targets exited 2, because the views check failed on the reset-to-output
+arcs that `signoff/pending` lists (5 for `g1125`, 11 for `g1250`); the sparse
+IR runs, the own checks, the SPEF comparisons and the views check's bad inputs
+passed ([runs/release_1_3.rst](runs/release_1_3.rst)). `g1125`'s final DEF is
+release 1.2's byte for byte. The figures below come from these runs.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
 | 1.0 | 55ed395 | first release: signed-off layout, hand-off views, integration notes | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | e937455 | power and static drop judged at SS; timing models held to the layout by an own check, and written with the writer's timer taking gate inputs one at a time; integration notes on which views serve which use | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 3f1883a | hand-off SPEF and timing models from an extraction equal to sign-off's; views check allows model error by direction; same layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 | 5c5864d | speed grade `g1250` at 1.25 GHz on the same die and pins, beside `g1125` (release 1.2's layout byte for byte) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
 The worst paths, clock figures and DRC windows of the layout are in
 [runs/signoff_release.rst](runs/signoff_release.rst), power and drop at SS in
@@ -56,8 +59,9 @@ trial of release 1.2's layout at 800 ps
 The block comes in two speed grades of one source on the same die and pins:
 `g1125` (core clock 888.8 ps, release 1.2's layout byte for byte) and `g1250`
 (800 ps). `make ... GRADE=g1250` builds the faster one in `build/g1250/`, and
-sign-off takes it as `-D grade=g1250`. The figures of `g1250` come from its
-sign-off runs of the layout of commit e3a8360 ([runs/speed_grade_closure.rst](runs/speed_grade_closure.rst)).
+sign-off takes it as `-D grade=g1250`. Its layout is pictured in
+[runs/layout_g1250.png](runs/layout_g1250.png), and its closure in
+[runs/speed_grade_closure.rst](runs/speed_grade_closure.rst).
 
 | Target (specification) | Limit | `g1125` | `g1250` |
 |---|---|---|---|
