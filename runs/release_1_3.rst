@@ -58,11 +58,10 @@ The make program reported::
 
 ``g1125``'s synthesized netlist and final DEF are equal byte for byte to
 those of release 1.2's own run (DEF sha256 ``bca2b2ce9f1db4a3...``), and so
-are its sign-off figures. The equivalence check proved release 1.2's final
-netlist equal to the ``g1125`` RTL of this release (``make equiv
-EQUIV_NETLIST=...`` on that netlist)::
-
-  [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+are its sign-off figures. The equivalence check (``make equiv`` with
+``EQUIV_NETLIST`` set to release 1.2's final netlist) proved that netlist
+equal to the ``g1125`` RTL of this release and exited 0; its log excerpt is in
+``tools/README.rst``.
 
 Figures by grade
 ----------------
