@@ -57,8 +57,8 @@ own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-ca
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D workload=test=sparse --only power,ir \
-	  --out $(BUILD)/signoff/ir_sparse || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D workload=test=sparse -D load=sparse \
+	  --only design,bench,placement,power,ir,goals --out $(BUILD)/signoff/ir_sparse || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-cases || status=1; \

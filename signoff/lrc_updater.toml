@@ -1,6 +1,7 @@
 # one configuration for both speed grades: -D grade=g1250 selects the faster one, whose own
-# file adds its goals, and whose design description gives the benches its period
-include = ["signoff/lrc_updater.limits.toml", "signoff/grade_$grade.toml"]
+# file adds its goals, and whose design description gives the benches its period; the power
+# goal follows the workload, so the sparse run adds -D load=sparse
+include = ["signoff/lrc_updater.limits.toml", "signoff/grade_$grade.toml", "signoff/power_$grade-$load.toml"]
 name = "lrc_updater-$grade"
 design = "designs/$grade.json"
 patience = 3
@@ -8,6 +9,7 @@ patience = 3
 [vars]
 grade = "g1125"
 workload = "test=workload"
+load = "full"
 
 [files]
 synth = "build/$grade/synth/lrc_updater.v"

@@ -1,0 +1,4 @@
+# sparse workload of grade g1250 at SS, at least 8% below release 1.3
+[[goal]]
+figure = "power_mw"
+max = 42.5
