@@ -210,6 +210,92 @@ lack of an update descriptor. The stall is the enable of 16 clock gates, one on
 each lane's stage 0 bank, and the registered ``ing_tready``; the skid absorbs
 the beat that arrives in the cycle after ready falls.
 
+Skipped accumulator reads
+-------------------------
+
+A beat opens the read clock of its half's two accumulator macros in stage 2
+only when the merge will use the read. The read is skipped when a forward will
+supply the row, or when the row is known to hold zero. The decision is made
+in stage 1 from flip-flops and registered with the beat, so the enable of each
+read clock gate still comes from flip-flops and no port reaches it.
+
+========================= ===================================================
+Condition in stage 1      Definition
+========================= ===================================================
+forward ahead             stage 2 or stage 3 holds a valid beat of the same
+                          window and offset; at the merge that beat is in
+                          stage 4 or stage 5
+known clean               the block summary bit of the beat's block
+                          {window, offset[7:3]} is clear, and the current-block
+                          register does not hold the row (it is not valid, its
+                          block address differs, or its row bit offset[2:0] is
+                          clear)
+skip                      a valid beat with forward ahead or known clean
+========================= ===================================================
+
+===================== ===================== =========================================
+Register              Module                Meaning
+===================== ===================== =========================================
+``stage2_skip``       ``lrc_accumulator``   the valid beat in stage 2 keeps its read
+                                            clock shut; reset to 0
+``stage3_skip``       ``lrc_accumulator``   the same flag at the merge
+``block_address``     ``lrc_hazard``        block {window, offset[7:3]} of the
+                                            current-block register
+===================== ===================== =========================================
+
+The macro read enable of a half is ``stage2_valid`` and not ``stage2_skip``
+with the half matching, or the flush engine's read of that half. The merge
+takes as its base the stage 4 row if window and offset match, else the stage 5
+row if they match, else zero if the beat skipped its read, else the read data.
+A gated macro keeps the data of its last clocked read at its output, which can
+be a row of another beat or the last row that a flush read, so the read data of
+a skipped beat is never used. A beat skipped for a forward always finds the
+forward, because stages 1 to 5 never hold. For the same reason the three
+selects of the merge (stage 4, stage 5, read data) are registered at the end
+of stage 2 from the row compares against stages 3 and 4, so that no compare
+lies on the 128-bit merge path; an assertion compares them with the
+compares of stage 3 in every testbench run.
+
+Every valid beat either reads or skips, so the number of read clock edges that
+the pipeline opens drops by exactly the number of cycles in which
+``stage2_skip`` is 1. Each skipped beat saves one read clock edge on each of
+the two macros of its half. On the testbench's full-encode run (``workload``)
+every beat skips, because each row is written once between two flushes of its
+window; on the sparse run (``sparse``) 77% (``g1125``) and 81% (``g1250``) of
+the beats skip. The flush engine still reads every dirty row.
+
+Known clean stays correct under these orderings:
+
+- A beat sets its row in the current-block register at the end of its stage
+  1, and the register reaches the summary on the edge that queues its
+  write-back. Every earlier beat of the row is therefore in the register or
+  the summary by the time a later beat is in stage 1, and the dirty-state
+  macro is never read for the decision.
+- An earlier beat of the row in stage 2 or 3 has not yet written it, and it is
+  the forward of the later beat. An earlier beat in stage 4 writes the row on
+  the edge on which the later beat enters stage 2, before the later beat's
+  read, and its mark makes the later beat read.
+- A flush clears a block's summary bit when its dirty-state read is granted,
+  while the rows of the block are still to be read and zeroed. The flush
+  starts only after every earlier beat of the half has left stage 4 and the
+  current-block register, and later beats of the half wait in stage 0 until
+  the half is cleared. The first of them reaches stage 1 two cycles after the
+  cleared count rises, on the edge that writes zero into the last row.
+- Core reset clears the summary and the register's valid flag, and no beat
+  enters stage 1 before initialization has written zero into every row. The
+  macro outputs are unknown until their first clocked read, and a skipped
+  beat does not use them.
+
+The summary can mark a block whose row is still zero, and the beat then reads
+a row of zero, which is correct and costs only the read.
+
+A check in the accumulator requires that whenever the merge takes the read
+data, the read clock of the beat's half was opened at the end of its stage 2
+with the beat's own address. It runs in every testbench run. The pipeline
+model in the model checking document carries the skip flag and the summary and
+fails if known clean is taken without the summary or if a skipped beat merges
+the read data.
+
 Register port
 -------------
 

@@ -56,3 +56,26 @@ bench4:
 	done; \
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed in the four-state simulator"; \
 	test $$failed -eq 0
+
+# the merge check must stop a run of an accumulator whose read clock misses beats that the merge reads
+BENCH_CASE_DIR := $(BENCH_DIR)/cases/accumulator_read_not_clocked
+
+.PHONY: bench-cases
+
+bench-cases:
+	@mkdir -p $(BENCH_CASE_DIR)
+	@sed -f tests/cases/accumulator_read_not_clocked.sed rtl/lrc_accumulator.sv > $(BENCH_CASE_DIR)/lrc_accumulator.sv
+	@if cmp -s rtl/lrc_accumulator.sv $(BENCH_CASE_DIR)/lrc_accumulator.sv; then echo "variant unchanged"; exit 1; fi
+	@sed 's|^rtl/lrc_accumulator.sv$$|$(BENCH_CASE_DIR)/lrc_accumulator.sv|' rtl/files.f > $(BENCH_CASE_DIR)/files.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_CASE_DIR)/verilator -j 4 +define+$(GRADE_DEFINE) -f $(BENCH_CASE_DIR)/files.f \
+	  $(wildcard tb/models/*.v) $(BENCH_FILES) > $(BENCH_CASE_DIR)/verilator.log 2>&1 \
+	  || { tail -n 40 $(BENCH_CASE_DIR)/verilator.log; exit 1; }
+	@line=$$(grep -n 'take_read && !update_clocked' rtl/lrc_accumulator.sv | cut -d: -f1); \
+	timeout $(BENCH_TIMEOUT) $(BENCH_CASE_DIR)/verilator/V$(BENCH_TOP) +test=hazard +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_CASE_DIR)/hazard.log 2>&1; \
+	if [ -n "$$line" ] && grep -q "lrc_accumulator.sv:$$line: Assertion failed" $(BENCH_CASE_DIR)/hazard.log; then \
+	  echo "caught: accumulator_read_not_clocked"; \
+	else \
+	  echo "missed: accumulator_read_not_clocked, see $(BENCH_CASE_DIR)/hazard.log"; exit 1; \
+	fi

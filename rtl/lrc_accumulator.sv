@@ -14,6 +14,7 @@ module lrc_accumulator #(
   input  wire [3:0]              group_hits,
   input  wire                    stage1_prompt,
   input  wire [2:0]              stage1_age,
+  input  wire                    stage1_clean,
 
   // row delta, registered at the end of stage 2
   input  wire [16*ENGINES-1:0]   engine_deltas,
@@ -49,17 +50,29 @@ module lrc_accumulator #(
 
   // stage 2, read address at the macro pins
   reg       stage2_valid;
+  reg       stage2_skip;
   reg [8:0] stage2_row;
   reg [1:0] stage2_pass;
   reg [7:0] stage2_slots;
   reg       stage2_prompt;
   reg [2:0] stage2_age;
 
+  // reads that the merge will not use
+  reg       stage3_valid;
+  reg [8:0] stage3_row;
+
+  wire [8:0] stage1_row = {stage1_window, stage1_offset};
+  wire       forward_ahead = (stage2_valid & (stage2_row == stage1_row)) | (stage3_valid & (stage3_row == stage1_row));
+
+  // stage2_skip marks a valid beat whose read clock stays shut; the skip counting
+  // bench reads it and stage2_valid by name, so both names must stay
   always @(posedge clock) begin
     if (!reset_n) begin
       stage2_valid <= 1'b0;
+      stage2_skip <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
+      stage2_skip <= stage1_valid & (forward_ahead | stage1_clean);
     end
     stage2_row <= {stage1_window, stage1_offset};
     stage2_pass <= stage1_pass;
@@ -69,8 +82,10 @@ module lrc_accumulator #(
   end
 
   // stage 3
-  reg       stage3_valid;
-  reg [8:0] stage3_row;
+  reg       stage3_skip;
+  reg       stage3_take4;
+  reg       stage3_take5;
+  reg       stage3_take_read;
   reg [1:0] stage3_pass;
   reg [7:0] stage3_slots;
   reg       stage3_prompt;
@@ -82,6 +97,7 @@ module lrc_accumulator #(
     end else begin
       stage3_valid <= stage2_valid;
     end
+    stage3_skip <= stage2_skip;
     stage3_row <= stage2_row;
     stage3_pass <= stage2_pass;
     stage3_slots <= stage2_slots;
@@ -98,6 +114,17 @@ module lrc_accumulator #(
   reg         stage5_valid;
   reg [8:0]   stage5_row;
   reg [127:0] stage5_data;
+
+  // merge selects, registered one stage early because stages 3 to 5 never hold,
+  // so that the row compares stay off the 128-bit merge
+  wire stage2_ahead3 = stage3_valid & (stage3_row == stage2_row);
+  wire stage2_ahead4 = stage4_valid & (stage4_row == stage2_row);
+
+  always @(posedge clock) begin
+    stage3_take4 <= stage2_ahead3;
+    stage3_take5 <= !stage2_ahead3 & stage2_ahead4;
+    stage3_take_read <= !stage2_ahead3 & !stage2_ahead4 & !stage2_skip;
+  end
 
   // macro read data by window half, local half above global
   wire [127:0] half_read [0:3];
@@ -118,9 +145,13 @@ module lrc_accumulator #(
   wire [127:0] row_delta = {group_deltas, global_delta};
 
   // stage 3 merge, whole rows forwarded from stage 4 or stage 5
+  // a skipped read leaves the macro output on whatever it read last (a flushed row,
+  // for instance), so a skipped beat that no forward covers must take zero
   wire         from_stage4 = stage4_valid & (stage4_row == stage3_row);
   wire         from_stage5 = stage5_valid & (stage5_row == stage3_row);
-  wire [127:0] base = from_stage4 ? stage4_data : (from_stage5 ? stage5_data : half_read[{stage3_row[8], stage3_row[7]}]);
+  wire         take_read = stage3_take_read;
+  wire [127:0] read_row = half_read[{stage3_row[8], stage3_row[7]}];
+  wire [127:0] base = ({128{stage3_take4}} & stage4_data) | ({128{stage3_take5}} & stage5_data) | ({128{take_read}} & read_row);
   wire [127:0] slot_bits;
 
   genvar slot;
@@ -160,6 +191,7 @@ module lrc_accumulator #(
   // a flush zeroes each row one cycle after reading it
   wire [6:0] zero_address = init_clear ? init_address : flush_read_address;
   wire [3:0] zero_pending;
+  wire [3:0] update_clocked;
 
   genvar window;
   genvar half;
@@ -169,8 +201,9 @@ module lrc_accumulator #(
       for (half = 0; half < 2; half = half + 1) begin : gen_half
         localparam [1:0] HERE = 2*window + half;
 
-        wire update_read = stage2_valid & (stage2_row[8:7] == HERE);
+        wire update_read = stage2_valid & !stage2_skip & (stage2_row[8:7] == HERE);
         wire flush_reads_here = flush_read & (flush_read_half == HERE);
+        wire read_enable = update_read | flush_reads_here;
         wire [6:0] read_address = flush_reads_here ? flush_read_address : stage2_row[6:0];
         wire update_next = stage3_valid & (stage3_row[8:7] == HERE);
         wire zero_next = init_clear | flush_reads_here;
@@ -200,7 +233,7 @@ module lrc_accumulator #(
           lrc_acc_ram u_ram (
             .clock         (clock),
             .scan_en       (scan_en),
-            .read_enable   (update_read | flush_reads_here),
+            .read_enable   (read_enable),
             .read_address  (read_address),
             .read_data     (half_read[HERE][64*part +: 64]),
             .write_enable  (write_enable),
@@ -211,6 +244,15 @@ module lrc_accumulator #(
         end
 
         assign zero_pending[HERE] = gen_part[0].write_zero;
+
+        // read clock opened for the update's own address, for the merge check
+        reg read_taken;
+
+        always @(posedge clock) begin
+          read_taken <= read_enable & (read_address == stage2_row[6:0]) & stage2_valid & (stage2_row[8:7] == HERE);
+        end
+
+        assign update_clocked[HERE] = read_taken;
       end
     end
   endgenerate
@@ -232,15 +274,18 @@ module lrc_accumulator #(
   reg stage3_collided;
 
   always @(posedge clock) begin
-    stage3_collided <= stage2_valid & stage4_valid & (stage2_row == stage4_row);
+    stage3_collided <= stage2_valid & stage2_ahead4;
   end
 
-  // pipeline checks: an undefined read is never merged, an uncontended beat is written
-  // 5 cycles after its ingress register (bound 7), and a half being flushed is never read
-  // or written by the pipeline
+  // pipeline checks: an undefined read is never merged, a merged read was clocked for
+  // the beat's own row, an uncontended beat is written 5 cycles after its ingress register
+  // (bound 7), and a half being flushed is never read or written by the pipeline
   always @(posedge clock) begin
     if (reset_n) begin
       assert (!(stage3_valid && stage3_collided && !from_stage4 && !from_stage5));
+      assert (!(stage3_valid && ((stage3_take4 != from_stage4) || (stage3_take5 != (from_stage5 && !from_stage4)))));
+      assert (!(stage3_valid && take_read && (from_stage4 || from_stage5 || stage3_skip)));
+      assert (!(stage3_valid && take_read && !update_clocked[stage3_row[8:7]]));
       assert (!(stage4_valid && stage4_prompt && (stage4_age != 3'd4)));
       assert (!(stage4_valid && zero_pending[stage4_row[8:7]]));
       assert (!(stage2_valid && zero_pending[stage2_row[8:7]]));

@@ -50,7 +50,8 @@ module lrc_hazard (
   output reg         flush_read_valid,
   output wire [27:0] dirty_read_data,
   output wire [63:0] block_dirty,
-  output wire [3:0]  writeback_busy
+  output wire [3:0]  writeback_busy,
+  output wire        stage1_clean
 );
 
   // stage 0 skid, two entries that shift together on the gated bank clock
@@ -196,7 +197,9 @@ module lrc_hazard (
   reg [7:0]  block_rows;
   reg [15:0] block_lanes;
   reg [3:0]  block_groups;
-  reg [1:0]  block_half;
+  reg [5:0]  block_address;
+
+  wire [1:0] block_half = block_address[5:4];
 
   wire [7:0]  beat_row = 8'd1 << stage1_offset[2:0];
   wire [27:0] merged;
@@ -216,7 +219,7 @@ module lrc_hazard (
       block_rows <= merged[7:0];
       block_lanes <= merged[23:8];
       block_groups <= merged[27:24];
-      block_half <= {stage1_window, stage1_offset[7]};
+      block_address <= beat_block;
     end
   end
 
@@ -258,6 +261,11 @@ module lrc_hazard (
   end
 
   assign block_dirty = summary;
+
+  // stage 1 row known to hold zero, from flops only
+  wire row_in_block = block_valid & (block_address == beat_block) & block_rows[stage1_offset[2:0]];
+
+  assign stage1_clean = !summary[beat_block] & !row_in_block;
 
   // port arbiter: initialization, then write-back, then flush
   // an entry pushed into an empty queue is read on the same edge, to avoid a third

@@ -211,6 +211,7 @@ module lrc_updater #(
   wire [63:0] block_dirty;
   wire [3:0]  writeback_busy;
   wire [3:0]  stage1_busy;
+  wire        stage1_clean;
 
   assign ing_tready = ready_reg & core_rst_n;
 
@@ -256,7 +257,8 @@ module lrc_updater #(
     .flush_read_valid  (dirty_read_valid),
     .dirty_read_data   (dirty_read_data),
     .block_dirty       (block_dirty),
-    .writeback_busy    (writeback_busy)
+    .writeback_busy    (writeback_busy),
+    .stage1_clean      (stage1_clean)
   );
 
   // lane band
@@ -357,6 +359,7 @@ module lrc_updater #(
     .group_hits          (group_hits),
     .stage1_prompt       (stage1_prompt),
     .stage1_age          (stage1_age),
+    .stage1_clean        (stage1_clean),
     .engine_deltas       (engine_deltas),
     .group_deltas        (group_deltas),
     .flush_read          (flush_read),

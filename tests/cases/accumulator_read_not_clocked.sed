@@ -1,0 +1,1 @@
+s/  wire update_read = stage2_valid \& !stage2_skip \& (stage2_row\[8:7\] == HERE);/  wire update_read = stage2_valid \& !stage2_skip \& !stage3_valid \& (stage2_row[8:7] == HERE);/
