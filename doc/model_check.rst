@@ -19,7 +19,10 @@ pipeline model steps the update pipeline one ``core_clk`` cycle at a time,
 with stages 0 to 5, the merge and its forward paths, the accumulator, the
 current-block dirty register, the write-back queue and the flush engine on
 the shared dirty-state port. A read of a row on the edge that writes it
-returns an undefined value there, and merging it is an error. Stage 0 holds
+returns an undefined value there, and merging it is an error. A beat skips
+its array read when a forward will supply its row or when the block summary
+and the current-block register show the row clean, and its merge then takes
+zero below the forwards. Stage 0 holds
 only for an uncleared half, a full write-back queue or a profile that is not
 loaded. The states and run times in the table are those of ``make model`` on
 the models as committed.
@@ -35,8 +38,8 @@ run                          4 descriptors            3 beats and 2 flushes
 descriptor queue             2                        not modeled
 write-back queue             2                        2
 flush queue                  2                        2
-states explored              5,735,881                5,235,315
-run time on two threads      118 s                    72 s
+states explored              5,735,881                5,369,526
+run time on two threads      118 s                    80 s
 ============================ ======================== ========================
 
 Properties
@@ -55,6 +58,9 @@ zero            A half is zero and clean when its flush releases it, and no
                 clean row holds a nonzero value.
 order           Flushes leave in descriptor order, with rows in offset order
                 and ``tlast`` on the last row or on the single empty beat.
+skipped read    The merge takes the array read only when the read was
+                clocked for that beat, and a beat skipped as clean finds its
+                row zero in the array.
 latency         Every beat is written 5 cycles after the ingress register
                 takes it, not counting hold cycles, within the bound of 7.
 progress        No reachable state other than the finished one stutters. The
@@ -62,8 +68,15 @@ progress        No reachable state other than the finished one stutters. The
 =============== ============================================================
 
 Cover points in the pipeline model confirm that each hold reason, the
-forward from stage 4, the forward from stage 5 over an undefined read, and a
-read of a row written one cycle earlier are reached.
+forward from stage 4, the forward from stage 5 in place of a read during the
+write, a read of a row written one cycle earlier, both reasons to skip a read,
+a read of a block that the summary marks, and a clean skip while the half's
+read output still shows a flushed row are reached.
+
+``make model-cases`` runs two variants of the pipeline model, each with one
+rule broken, and requires each to fail with its own error. Known clean taken
+without the summary merges zero over a row written three cycles earlier, and
+a skipped beat that merges the read data takes a read that was never clocked.
 
 Left out
 --------

@@ -27,3 +27,29 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+# each variant must stop the pipeline model with the error named beside it
+MODEL_CASES := model_clean_without_summary:skipped.read.of.a.row.that.is.not.clean \
+  model_skip_takes_read:a.merge.takes.only.a.read.clocked.for.its.own.beat
+
+.PHONY: model-cases
+
+model-cases:
+	@mkdir -p $(MODEL_DIR)/cases
+	@failed=0; \
+	for case in $(MODEL_CASES); do \
+	  name=$${case%%:*}; error=$${case#*:}; \
+	  sed -f tests/cases/$$name.sed model/murphi/lrc_pipeline.m > $(MODEL_DIR)/cases/$$name.m; \
+	  if cmp -s model/murphi/lrc_pipeline.m $(MODEL_DIR)/cases/$$name.m; then echo "$$name: variant unchanged"; failed=1; continue; fi; \
+	  rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering \
+	    --output $(MODEL_DIR)/cases/$$name.c $(MODEL_DIR)/cases/$$name.m \
+	    && cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/cases/$$name.verifier $(MODEL_DIR)/cases/$$name.c -lpthread \
+	    || { echo "$$name: did not build"; failed=1; continue; }; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/cases/$$name.verifier > $(MODEL_DIR)/cases/$$name.log 2>&1; \
+	  if grep -q "$$error" $(MODEL_DIR)/cases/$$name.log && ! grep -q 'No error found' $(MODEL_DIR)/cases/$$name.log; then \
+	    echo "caught: $$name"; \
+	  else \
+	    echo "missed: $$name, see $(MODEL_DIR)/cases/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0

@@ -14,6 +14,11 @@ const
   WRITE_LATENCY: 5;
   LATENCY_BOUND: 7;
 
+  -- skipped reads: a skipped beat takes zero unless a forward covers it, and
+  -- known-clean needs both the block summary and the current-block register
+  SKIP_TAKES_ZERO: true;
+  CLEAN_CHECKS_SUMMARY: true;
+
 type
   window_t: scalarset(WINDOWS);
   half_t: 0..1;
@@ -43,6 +48,10 @@ type
     data: row_value_t;
     read: row_value_t;
     poison: boolean;
+    reg_dirty: boolean;
+    skip: boolean;
+    clocked: boolean;
+    array_row: row_value_t;
   end;
 
   descriptor_t: record
@@ -95,6 +104,10 @@ var
   acc: array [window_t] of array [row_t] of row_value_t;
   dirty: array [window_t] of array [block_t] of dirty_word_t;
   dirty_reg: dirty_reg_t;
+  summary: array [window_t] of array [block_t] of boolean;
+
+  -- the macro of a half still shows a row that the flush engine read
+  flush_left_read: array [window_t] of array [half_t] of boolean;
   wb_queue: array [0..WB_DEPTH - 1] of wb_entry_t;
   wb_count: 0..WB_DEPTH;
 
@@ -132,6 +145,34 @@ end;
 function same_row(a: beat_t; b: beat_t): boolean;
 begin
   return a.valid & b.valid & a.window = b.window & a.row = b.row;
+end;
+
+function is_zero(value: row_value_t): boolean;
+begin
+  return forall s: slot_t do value[s] = 0 end;
+end;
+
+-- the merge of a stage 3 beat takes the array read
+function takes_read(b3: beat_t; b4: beat_t; b5: beat_t): boolean;
+begin
+  return b3.valid & !same_row(b3, b4) & !same_row(b3, b5) & !(b3.skip & SKIP_TAKES_ZERO);
+end;
+
+-- registered skip decision of a stage 1 beat, from the state before the edge
+function skips_read(b1: beat_t; b2: beat_t; b3: beat_t): boolean;
+var
+  known_clean: boolean;
+begin
+  known_clean := !b1.reg_dirty & (!summary[b1.window][block_of(b1.row)] | !CLEAN_CHECKS_SUMMARY);
+  return same_row(b1, b2) | same_row(b1, b3) | known_clean;
+end;
+
+procedure push_writeback(entry: dirty_reg_t);
+begin
+  wb_queue[wb_count].entry := entry;
+  wb_queue[wb_count].read_done := false;
+  wb_count := wb_count + 1;
+  summary[entry.window][entry.block] := true;
 end;
 
 -- an earlier flush of the window has not cleared the half
@@ -239,6 +280,10 @@ begin
       for i := 0 to BLOCK_ROWS - 1 do
         dirty[w][b][i] := false;
       end;
+      summary[w][b] := false;
+    end;
+    for h: half_t do
+      flush_left_read[w][h] := false;
     end;
   end;
 
@@ -291,9 +336,21 @@ var
   port_busy: boolean;
   incoming: beat_t;
   window_of_flush: window_t;
+  skip_next: boolean;
+  acc_before: array [window_t] of array [row_t] of row_value_t;
 begin
   for s := 0 to 5 do
     old[s] := stage[s];
+  end;
+  acc_before := acc;
+
+  -- skip decision of the beat leaving stage 1, registered on this edge
+  skip_next := false;
+  if old[1].valid then
+    skip_next := skips_read(old[1], old[2], old[3]);
+    cover "skip for a forward" same_row(old[1], old[2]) | same_row(old[1], old[3]);
+    cover "skip of a clean row" !old[1].reg_dirty & !summary[old[1].window][block_of(old[1].row)];
+    cover "read of a row that the summary marks" summary[old[1].window][block_of(old[1].row)] & !same_row(old[1], old[2]) & !same_row(old[1], old[3]);
   end;
 
   -- stage 0 hold
@@ -317,11 +374,18 @@ begin
       cover "forward from stage 4" true;
     elsif same_row(old[3], old[5]) then
       base := old[5].data;
-      cover "forward from stage 5 over an undefined read" old[3].poison;
-    else
+      cover "forward from stage 5 in place of a read during its write" old[3].skip & !same_row(old[3], old[4]);
+    elsif takes_read(old[3], old[4], old[5]) then
       cover "read of a row written one cycle before" same_row(old[3], written_before);
+      assert old[3].clocked "merge used a read that was not clocked for its beat";
       assert !old[3].poison "merge used a read taken during a write of the same row";
       base := old[3].read;
+    else
+      assert is_zero(old[3].array_row) "skipped read of a row that is not clean";
+      cover "skipped clean row after a flush of its half" flush_left_read[old[3].window][half_of(old[3].row)];
+      for s: slot_t do
+        base[s] := 0;
+      end;
     end;
     for s: slot_t do
       if has_slot(old[3].mask, s) then
@@ -332,6 +396,10 @@ begin
     end;
     undefine merged.read;
     undefine merged.poison;
+    undefine merged.reg_dirty;
+    undefine merged.skip;
+    undefine merged.clocked;
+    undefine merged.array_row;
   end;
 
   -- flush engine zero write on this edge
@@ -349,8 +417,9 @@ begin
   -- array read for stage 2, latched on this edge; a write of the same row on the edge leaves it undefined
   undefine read_row;
   read_poison := false;
-  if old[2].valid then
+  if old[2].valid & !old[2].skip then
     read_row := acc[old[2].window][old[2].row];
+    flush_left_read[old[2].window][half_of(old[2].row)] := false;
     if same_row(old[2], old[4]) then
       read_poison := true;
     end;
@@ -407,6 +476,7 @@ begin
       if !port_busy then
         port_busy := true;
         flush_queue[0].word := dirty[window_of_flush][block_of(flush_queue[0].cursor)];
+        summary[window_of_flush][block_of(flush_queue[0].cursor)] := false;
         flush_queue[0].state := ROW_READ;
       end;
     case ROW_READ:
@@ -414,6 +484,7 @@ begin
         assert flush_queue[0].expect_dirty[flush_queue[0].cursor] "flush found a row dirty that the reference left clean";
         assert !(old[4].valid & old[4].window = window_of_flush & old[4].row = flush_queue[0].cursor) "flush read a row during its pipeline write";
         assert acc[window_of_flush][flush_queue[0].cursor] = flush_queue[0].expect[flush_queue[0].cursor] "flushed row differs from the sequential reference";
+        flush_left_read[window_of_flush][half_of(flush_queue[0].cursor)] := true;
         flush_queue[0].state := ROW_ZERO;
       else
         assert !flush_queue[0].expect_dirty[flush_queue[0].cursor] "flush missed a dirty row";
@@ -485,12 +556,20 @@ begin
   end;
   stage[3] := old[2];
   if stage[3].valid then
-    stage[3].read := read_row;
-    stage[3].poison := read_poison;
+    stage[3].array_row := acc_before[old[2].window][old[2].row];
+    stage[3].clocked := !old[2].skip;
+    if old[2].skip then
+      undefine stage[3].read;
+      stage[3].poison := false;
+    else
+      stage[3].read := read_row;
+      stage[3].poison := read_poison;
+    end;
     stage[3].latency := old[2].latency + 1;
   end;
   stage[2] := old[1];
   if stage[2].valid then
+    stage[2].skip := skip_next;
     stage[2].latency := old[1].latency + 1;
   end;
 
@@ -498,10 +577,10 @@ begin
   if old[0].valid & !stall then
     stage[1] := old[0];
     stage[1].latency := old[0].latency + 1;
+    stage[1].reg_dirty := dirty_reg.valid & dirty_reg.window = old[0].window & dirty_reg.block = block_of(old[0].row)
+                          & dirty_reg.rows[old[0].row % BLOCK_ROWS];
     if dirty_reg.valid & (dirty_reg.window != old[0].window | dirty_reg.block != block_of(old[0].row)) then
-      wb_queue[wb_count].entry := dirty_reg;
-      wb_queue[wb_count].read_done := false;
-      wb_count := wb_count + 1;
+      push_writeback(dirty_reg);
       undefine dirty_reg;
       dirty_reg.valid := false;
     end;
@@ -515,9 +594,7 @@ begin
     end;
     dirty_reg.rows[old[0].row % BLOCK_ROWS] := true;
     if old[0].last then
-      wb_queue[wb_count].entry := dirty_reg;
-      wb_queue[wb_count].read_done := false;
-      wb_count := wb_count + 1;
+      push_writeback(dirty_reg);
       undefine dirty_reg;
       dirty_reg.valid := false;
     end;
@@ -543,6 +620,10 @@ begin
     undefine incoming.data;
     undefine incoming.read;
     undefine incoming.poison;
+    undefine incoming.reg_dirty;
+    undefine incoming.skip;
+    undefine incoming.clocked;
+    undefine incoming.array_row;
 
     -- sequential reference, in ingress order
     for s: slot_t do
@@ -626,3 +707,6 @@ rule "rest"
 begin
   resting := !resting;
 end;
+
+invariant "a merge takes only a read clocked for its own beat"
+  takes_read(stage[3], stage[4], stage[5]) -> stage[3].clocked;

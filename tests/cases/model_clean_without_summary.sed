@@ -1,0 +1,1 @@
+s/^  CLEAN_CHECKS_SUMMARY: true;/  CLEAN_CHECKS_SUMMARY: false;/

@@ -1,0 +1,1 @@
+s/^  SKIP_TAKES_ZERO: true;/  SKIP_TAKES_ZERO: false;/
