@@ -1,5 +1,7 @@
 module lrc_engine (
   input  wire          clock,
+  input  wire          scan_en,
+  input  wire          stage1_valid,
   input  wire [255:0]  deltas,
   input  wire [127:0]  coefficients,
   output reg  [15:0]   parity_delta
@@ -34,12 +36,35 @@ module lrc_engine (
     end
   endgenerate
 
+  // each stage loads only behind a valid beat
+  reg  stage2_valid;
+  wire quad_clock;
+  wire root_clock;
+
   always @(posedge clock) begin
+    stage2_valid <= stage1_valid;
+  end
+
+  lrc_icg u_quad_gate (
+    .clock       (clock),
+    .enable      (stage1_valid),
+    .scan_en     (scan_en),
+    .gated_clock (quad_clock)
+  );
+
+  lrc_icg u_root_gate (
+    .clock       (clock),
+    .enable      (stage2_valid),
+    .scan_en     (scan_en),
+    .gated_clock (root_clock)
+  );
+
+  always @(posedge quad_clock) begin
     quad_row <= quad_sum;
   end
 
   // root, stage 2
-  always @(posedge clock) begin
+  always @(posedge root_clock) begin
     parity_delta <= quad_row[15:0] ^ quad_row[31:16] ^ quad_row[47:32] ^ quad_row[63:48];
   end
 

@@ -11,6 +11,7 @@ module lrc_hazard (
   output reg         ready_reg,
   output wire        bank_enable,
   output wire        head_select,
+  output wire        head_valid,
 
   // owned beats
   input  wire        credit_add,
@@ -60,10 +61,12 @@ module lrc_hazard (
   reg last_old;
 
   wire accept = ing_tvalid & ing_tready_port;
-  wire head_valid = valid_new | valid_old;
   wire head_last = valid_old ? last_old : last_new;
 
-  assign bank_enable = !valid_old;
+  // the bank opens only when a beat can arrive or the new entry must move to the old one,
+  // and never on ing_tvalid, which arrives too late for a gate
+  assign head_valid = valid_new | valid_old;
+  assign bank_enable = !valid_old & (ready_reg | valid_new);
   assign head_select = valid_old;
 
   // write-back queue state, needed by the stall check
@@ -232,7 +235,16 @@ module lrc_hazard (
     end
   end
 
-  always @(posedge clock) begin
+  wire entry_clock;
+
+  lrc_icg u_entry_gate (
+    .clock       (clock),
+    .enable      (writeback_pop | queue_push),
+    .scan_en     (scan_en),
+    .gated_clock (entry_clock)
+  );
+
+  always @(posedge entry_clock) begin
     if (writeback_pop) begin
       queue_entry[0] <= queue_entry[1];
     end

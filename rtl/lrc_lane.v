@@ -5,6 +5,7 @@ module lrc_lane #(
   input  wire                   scan_en,
   input  wire                   bank_enable,
   input  wire                   head_select,
+  input  wire                   stage_enable,
   input  wire [31:0]            slice_in,
   input  wire                   mask_in,
   input  wire                   set_in,
@@ -46,15 +47,25 @@ module lrc_lane #(
 
   wire [32:0] head = head_select ? entry_old : entry_new;
 
+  // stage 1 bank, loaded only while a beat waits in stage 0
+  wire stage_clock;
+
+  lrc_icg u_stage_gate (
+    .clock       (clock),
+    .enable      (stage_enable),
+    .scan_en     (scan_en),
+    .gated_clock (stage_clock)
+  );
+
   // stage 1 register, delta with the lane mask applied
-  always @(posedge clock) begin
+  always @(posedge stage_clock) begin
     stage1_delta <= (head[15:0] ^ head[31:16]) & {16{head[32]}};
     stage1_mask <= head[32];
     stage1_pass_zero <= pass_zero_in;
   end
 
   // coefficients of the beat in stage 1, taken from its set as the beat enters
-  always @(posedge clock) begin
+  always @(posedge stage_clock) begin
     coefficients <= set_in ? coefficients_b : coefficients_a;
     if (map_bypass) begin
       group_map <= group_map_bus;

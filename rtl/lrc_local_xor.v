@@ -1,5 +1,7 @@
 module lrc_local_xor (
   input  wire          clock,
+  input  wire          scan_en,
+  input  wire          stage1_valid,
   input  wire [1023:0] local_deltas,
   output reg  [63:0]   group_delta
 );
@@ -15,12 +17,35 @@ module lrc_local_xor (
     end
   endgenerate
 
+  // each stage loads only behind a valid beat
+  reg  stage2_valid;
+  wire quad_clock;
+  wire root_clock;
+
   always @(posedge clock) begin
+    stage2_valid <= stage1_valid;
+  end
+
+  lrc_icg u_quad_gate (
+    .clock       (clock),
+    .enable      (stage1_valid),
+    .scan_en     (scan_en),
+    .gated_clock (quad_clock)
+  );
+
+  lrc_icg u_root_gate (
+    .clock       (clock),
+    .enable      (stage2_valid),
+    .scan_en     (scan_en),
+    .gated_clock (root_clock)
+  );
+
+  always @(posedge quad_clock) begin
     quad_row <= quad_sum;
   end
 
   // root, stage 2
-  always @(posedge clock) begin
+  always @(posedge root_clock) begin
     group_delta <= quad_row[63:0] ^ quad_row[127:64] ^ quad_row[191:128] ^ quad_row[255:192];
   end
 

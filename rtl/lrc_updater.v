@@ -193,6 +193,7 @@ module lrc_updater #(
   wire        ready_reg;
   wire        bank_enable;
   wire        head_select;
+  wire        head_valid;
   wire [11:0] cleared_count;
   wire        stage1_valid;
   wire        stage1_window;
@@ -225,6 +226,7 @@ module lrc_updater #(
     .ready_reg         (ready_reg),
     .bank_enable       (bank_enable),
     .head_select       (head_select),
+    .head_valid        (head_valid),
     .credit_add        (credit_add),
     .credit_count      (credit_count),
     .cur_valid         (cur_valid),
@@ -275,6 +277,7 @@ module lrc_updater #(
         .scan_en        (scan_en),
         .bank_enable    (bank_enable),
         .head_select    (head_select),
+        .stage_enable   (head_valid),
         .slice_in       (ing_tdata[32*lane +: 32]),
         .mask_in        (ing_tuser[lane]),
         .set_in         (cur_set),
@@ -320,6 +323,8 @@ module lrc_updater #(
 
       lrc_engine u_engine (
         .clock        (core_clk),
+        .scan_en      (scan_en),
+        .stage1_valid (stage1_valid),
         .deltas       (deltas),
         .coefficients (column),
         .parity_delta (engine_deltas[16*engine +: 16])
@@ -332,6 +337,8 @@ module lrc_updater #(
 
   lrc_local_xor u_local (
     .clock        (core_clk),
+    .scan_en      (scan_en),
+    .stage1_valid (stage1_valid),
     .local_deltas (local_deltas),
     .group_delta  (group_deltas)
   );
