@@ -144,12 +144,24 @@ module lrc_profile_loader #(
   reg [1:0]   bus_generation;
   reg [127:0] bus_data;
 
+  wire bus_clock;
+
+  lrc_icg u_bus_gate (
+    .clock       (clock),
+    .enable      (read_load),
+    .scan_en     (scan_en),
+    .gated_clock (bus_clock)
+  );
+
   always @(posedge clock) begin
     if (!reset_n) begin
       bus_valid <= 1'b0;
     end else begin
       bus_valid <= read_load;
     end
+  end
+
+  always @(posedge bus_clock) begin
     bus_row <= read_row;
     bus_set <= read_set;
     bus_generation <= read_generation;
@@ -159,8 +171,8 @@ module lrc_profile_loader #(
   wire bus_final = bus_valid & (bus_row == 3'd4);
 
   // coefficient sets, two of them so that the next update loads while the current one streams
-  reg [128*ENGINES-1:0] coefficients_set0;
-  reg [128*ENGINES-1:0] coefficients_set1;
+  wire [128*ENGINES-1:0] coefficients_set0;
+  wire [128*ENGINES-1:0] coefficients_set1;
   reg [47:0]            group_map_set0;
   reg [47:0]            group_map_set1;
   reg [3:0]             engine_mask_set0;
@@ -168,30 +180,77 @@ module lrc_profile_loader #(
   reg [1:0]             generation_set0;
   reg [1:0]             generation_set1;
   reg [1:0]             set_ready;
-  integer               row;
-  integer               lane;
 
-  always @(posedge clock) begin
-    for (row = 0; row < ENGINES; row = row + 1) begin
-      for (lane = 0; lane < 16; lane = lane + 1) begin
-        if (bus_valid && (bus_row == row[2:0]) && !bus_set) begin
-          coefficients_set0[8*(ENGINES*lane+row) +: 8] <= bus_data[8*lane +: 8];
-        end
-        if (bus_valid && (bus_row == row[2:0]) && bus_set) begin
-          coefficients_set1[8*(ENGINES*lane+row) +: 8] <= bus_data[8*lane +: 8];
-        end
+  // one gate a coefficient row of each set, and one a map word, each open only for its word
+  genvar row;
+  genvar lane;
+  generate
+    for (row = 0; row < ENGINES; row = row + 1) begin : gen_row
+      localparam [2:0] ROW = row;
+
+      wire        row_loads = bus_valid & (bus_row == ROW);
+      wire        set0_clock;
+      wire        set1_clock;
+      reg [127:0] set0_row;
+      reg [127:0] set1_row;
+
+      lrc_icg u_set0_gate (
+        .clock       (clock),
+        .enable      (row_loads & !bus_set),
+        .scan_en     (scan_en),
+        .gated_clock (set0_clock)
+      );
+
+      lrc_icg u_set1_gate (
+        .clock       (clock),
+        .enable      (row_loads & bus_set),
+        .scan_en     (scan_en),
+        .gated_clock (set1_clock)
+      );
+
+      always @(posedge set0_clock) begin
+        set0_row <= bus_data;
+      end
+
+      always @(posedge set1_clock) begin
+        set1_row <= bus_data;
+      end
+
+      // lane-major order for the lanes
+      for (lane = 0; lane < 16; lane = lane + 1) begin : gen_lane
+        assign coefficients_set0[8*(ENGINES*lane+row) +: 8] = set0_row[8*lane +: 8];
+        assign coefficients_set1[8*(ENGINES*lane+row) +: 8] = set1_row[8*lane +: 8];
       end
     end
-    if (bus_final && !bus_set) begin
-      group_map_set0 <= bus_data[47:0];
-      engine_mask_set0 <= bus_data[51:48];
-      generation_set0 <= bus_generation;
-    end
-    if (bus_final && bus_set) begin
-      group_map_set1 <= bus_data[47:0];
-      engine_mask_set1 <= bus_data[51:48];
-      generation_set1 <= bus_generation;
-    end
+  endgenerate
+
+  wire map0_clock;
+  wire map1_clock;
+
+  lrc_icg u_map0_gate (
+    .clock       (clock),
+    .enable      (bus_final & !bus_set),
+    .scan_en     (scan_en),
+    .gated_clock (map0_clock)
+  );
+
+  lrc_icg u_map1_gate (
+    .clock       (clock),
+    .enable      (bus_final & bus_set),
+    .scan_en     (scan_en),
+    .gated_clock (map1_clock)
+  );
+
+  always @(posedge map0_clock) begin
+    group_map_set0 <= bus_data[47:0];
+    engine_mask_set0 <= bus_data[51:48];
+    generation_set0 <= bus_generation;
+  end
+
+  always @(posedge map1_clock) begin
+    group_map_set1 <= bus_data[47:0];
+    engine_mask_set1 <= bus_data[51:48];
+    generation_set1 <= bus_generation;
   end
 
   always @(posedge clock) begin
