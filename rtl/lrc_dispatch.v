@@ -4,6 +4,7 @@ module lrc_dispatch #(
 ) (
   input  wire        clock,
   input  wire        reset_n,
+  input  wire        scan_en,
   input  wire        initialized,
 
   input  wire        dsc_valid,
@@ -63,14 +64,14 @@ module lrc_dispatch #(
   localparam F_LOAD_STARTED = 35;
 
   // descriptor queue
-  reg [26:0] descriptor [0:DEPTH-1];
+  wire [27*DEPTH-1:0] descriptors;
   reg [1:0]  write_pointer;
   reg [1:0]  read_pointer;
   reg [2:0]  count;
 
   wire       push = dsc_valid & dsc_ready_port;
   wire       head_valid = (count != 3'd0);
-  wire [26:0] head = descriptor[read_pointer];
+  wire [26:0] head = descriptors[27*read_pointer +: 27];
   wire [1:0]  head_opcode = head[1:0];
   wire        head_window = head[2];
   wire [5:0]  head_profile = head[8:3];
@@ -201,6 +202,27 @@ module lrc_dispatch #(
     end else if (cur_done) begin
       current_valid <= 1'b0;
     end
+  end
+
+  // the update entries can change only while an update is current, pending or queued
+  wire current_clock;
+  wire pending_clock;
+
+  lrc_icg u_current_gate (
+    .clock       (clock),
+    .enable      (current_valid | first_present),
+    .scan_en     (scan_en),
+    .gated_clock (current_clock)
+  );
+
+  lrc_icg u_pending_gate (
+    .clock       (clock),
+    .enable      (first_present | head_valid),
+    .scan_en     (scan_en),
+    .gated_clock (pending_clock)
+  );
+
+  always @(posedge current_clock) begin
     current <= current_next;
   end
 
@@ -216,7 +238,7 @@ module lrc_dispatch #(
     end
   end
 
-  always @(posedge clock) begin
+  always @(posedge pending_clock) begin
     if (move_up) begin
       pending[0] <= second_pending;
       pending[0][F_LOAD_STARTED] <= second_pending[F_LOAD_STARTED] | mark_second;
@@ -268,12 +290,30 @@ module lrc_dispatch #(
   end
 
   // the free slot takes the port's data on every cycle, so that dsc_valid reaches
-  // only the pointer, the count and the ready flop
-  always @(posedge clock) begin
-    if (count != DEPTH) begin
-      descriptor[write_pointer] <= dsc_data[26:0];
+  // only the pointer, the count and the ready flop; each entry has a gate that the
+  // pointer and the count open, and never the port's valid, which comes too late for it
+  genvar slot;
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : gen_entry
+      localparam [1:0] SLOT = slot;
+
+      wire       entry_clock;
+      reg [26:0] entry;
+
+      lrc_icg u_entry_gate (
+        .clock       (clock),
+        .enable      ((count != DEPTH) & (write_pointer == SLOT)),
+        .scan_en     (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        entry <= dsc_data[26:0];
+      end
+
+      assign descriptors[27*slot +: 27] = entry;
     end
-  end
+  endgenerate
 
   // beats owned by each queued update
   always @(posedge clock) begin

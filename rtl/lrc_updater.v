@@ -106,6 +106,7 @@ module lrc_updater #(
   ) u_dispatch (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .initialized       (initialized),
     .dsc_valid         (dsc_valid),
     .dsc_data          (dsc_data),
