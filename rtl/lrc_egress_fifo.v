@@ -1,6 +1,7 @@
 module lrc_egress_fifo (
   input  wire         clock,
   input  wire         reset_n,
+  input  wire         scan_en,
   input  wire         push,
   input  wire [127:0] push_data,
   input  wire [31:0]  push_user,
@@ -18,14 +19,14 @@ module lrc_egress_fifo (
   wire [159:0] port_entry;
   reg          port_last;
   reg          occupied;
-  reg [160:0] store [0:3];
+  wire [643:0] store;
   reg [1:0]   read_pointer;
   reg [1:0]   write_pointer;
   reg [2:0]   stored;
 
   wire [160:0] incoming = {push_last, push_user, push_data};
   wire         store_empty = (stored == 3'd0);
-  wire [160:0] refill = store_empty ? incoming : store[read_pointer];
+  wire [160:0] refill = store_empty ? incoming : store[161*read_pointer +: 161];
   wire         refill_valid = !store_empty | push;
 
   // egr_tready only picks between values formed from flops
@@ -57,6 +58,17 @@ module lrc_egress_fifo (
     end
   end
 
+  // the port slices load only while a beat is on the port or one is ready to refill it;
+  // the data of an idle port therefore stays at the last beat sent
+  wire port_clock;
+
+  lrc_icg u_port_gate (
+    .clock       (clock),
+    .enable      (occupied | refill_valid),
+    .scan_en     (scan_en),
+    .gated_clock (port_clock)
+  );
+
   // the port register is split into eight slices, each with its own copy of the
   // occupied flag, so that egr_tready drives eight gates and not 160 mux selects;
   // an empty refill is loaded too, because egr_tvalid falls with it
@@ -76,7 +88,7 @@ module lrc_egress_fifo (
         end
       end
 
-      always @(posedge clock) begin
+      always @(posedge port_clock) begin
         if (take_here) begin
           data <= refill[20*slice +: 20];
         end
@@ -96,11 +108,28 @@ module lrc_egress_fifo (
   end
 
   // a push always lands in the free slot; it counts only when the port register does not take it
-  always @(posedge clock) begin
-    if (push) begin
-      store[write_pointer] <= incoming;
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : gen_entry
+      localparam [1:0] ENTRY = entry;
+
+      wire        entry_clock;
+      reg [160:0] content;
+
+      lrc_icg u_entry_gate (
+        .clock       (clock),
+        .enable      (push & (write_pointer == ENTRY)),
+        .scan_en     (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        content <= incoming;
+      end
+
+      assign store[161*entry +: 161] = content;
     end
-  end
+  endgenerate
 
   assign egr_tvalid = occupied & port_reset_n;
   assign egr_tdata = port_entry[127:0];

@@ -1,6 +1,7 @@
 module lrc_flush (
   input  wire         clock,
   input  wire         reset_n,
+  input  wire         scan_en,
 
   // flushes from the dispatcher
   input  wire         flush_push,
@@ -180,7 +181,17 @@ module lrc_flush (
     end
   end
 
-  always @(posedge clock) begin
+  // the buffer rests while no half is waiting to be fetched
+  wire fetch_clock;
+
+  lrc_icg u_fetch_gate (
+    .clock       (clock),
+    .enable      ((fetch_state != FETCH_WAIT) | target_valid),
+    .scan_en     (scan_en),
+    .gated_clock (fetch_clock)
+  );
+
+  always @(posedge fetch_clock) begin
     // the buffer follows the target while waiting, so that the start condition
     // does not reach its enable
     if (fetch_state == FETCH_WAIT) begin
@@ -257,7 +268,18 @@ module lrc_flush (
     end
   end
 
-  always @(posedge clock) begin
+  // the buffer can change only with a word in it or a fetch under way; the pop itself
+  // is too deep a signal for a gate
+  wire word_clock;
+
+  lrc_icg u_word_gate (
+    .clock       (clock),
+    .enable      (head_valid | (fetch_state == FETCH_SCAN) | (fetch_state == FETCH_CAPTURE)),
+    .scan_en     (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always @(posedge word_clock) begin
     if (word_pop) begin
       word[0] <= word[1];
     end else if (issue_row) begin
@@ -273,7 +295,16 @@ module lrc_flush (
   wire [1:0] count_after_queue_pop = queue_count - {1'b0, queue_pop};
   wire       queue_slot = count_after_queue_pop[0];
 
-  always @(posedge clock) begin
+  wire queue_clock;
+
+  lrc_icg u_queue_gate (
+    .clock       (clock),
+    .enable      (queue_pop | flush_push),
+    .scan_en     (scan_en),
+    .gated_clock (queue_clock)
+  );
+
+  always @(posedge queue_clock) begin
     if (queue_pop) begin
       queue_window[0] <= queue_window[1];
       queue_set[0] <= queue_set[1];
@@ -334,10 +365,34 @@ module lrc_flush (
       tag0_valid <= issue_row;
       tag1_valid <= tag0_valid;
     end
+  end
+
+  // address and label of each row move only with the row
+  wire tag0_clock;
+  wire tag1_clock;
+
+  lrc_icg u_tag0_gate (
+    .clock       (clock),
+    .enable      (issue_row),
+    .scan_en     (scan_en),
+    .gated_clock (tag0_clock)
+  );
+
+  lrc_icg u_tag1_gate (
+    .clock       (clock),
+    .enable      (tag0_valid),
+    .scan_en     (scan_en),
+    .gated_clock (tag1_clock)
+  );
+
+  always @(posedge tag0_clock) begin
     read_half <= {stream_window, head[W_HALF]};
     read_address <= {head[W_BLOCK +: 4], lowest_row};
     tag0_final <= head[W_LAST_FLUSH] & last_row;
     tag0_user <= {head[W_GROUPS +: 4], head[W_LANES +: 16], 1'b0, stream_set, stream_window, head[W_HALF], head[W_BLOCK +: 4], lowest_row};
+  end
+
+  always @(posedge tag1_clock) begin
     tag1_final <= tag0_final;
     tag1_user <= tag0_user;
   end
@@ -358,11 +413,18 @@ module lrc_flush (
     end
   end
 
-  always @(posedge clock) begin
-    if (tag1_valid) begin
-      held_data <= row_data;
-      held_user <= tag1_user;
-    end
+  wire held_clock;
+
+  lrc_icg u_held_gate (
+    .clock       (clock),
+    .enable      (tag1_valid),
+    .scan_en     (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  always @(posedge held_clock) begin
+    held_data <= row_data;
+    held_user <= tag1_user;
   end
 
   always @* begin

@@ -387,6 +387,7 @@ module lrc_updater #(
   lrc_flush u_flush (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .flush_push        (flush_push),
     .flush_window      (flush_window),
     .flush_parity_set  (flush_parity_set),
@@ -423,6 +424,7 @@ module lrc_updater #(
   lrc_egress_fifo u_egress (
     .clock        (core_clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .push         (egress_push),
     .push_data    (egress_data),
     .push_user    (egress_user),
