@@ -3,6 +3,7 @@ module lrc_cfg_regs #(
 ) (
   input  wire         clock,
   input  wire         reset_n,
+  input  wire         scan_en,
   input  wire         initialized,
 
   // request from the register clock domain, address and data qualified by the request
@@ -154,7 +155,19 @@ module lrc_cfg_regs #(
     end
   end
 
-  always @(posedge clock) begin
+  // the held registers change only in a reset, at the start of an access or with a
+  // profile store read; the held request fields come from the register clock domain and
+  // do not reach the gate
+  wire register_clock;
+
+  lrc_icg u_register_gate (
+    .clock       (clock),
+    .enable      (!reset_n | start | data_done),
+    .scan_en     (scan_en),
+    .gated_clock (register_clock)
+  );
+
+  always @(posedge register_clock) begin
     if (!reset_n) begin
       profile_address <= 8'd0;
       part[0] <= 32'd0;
@@ -193,10 +206,11 @@ module lrc_cfg_regs #(
   wire [2:0] events = {stall_event, row_event, beat_event};
 
   genvar which;
+  genvar byte_index;
   generate
     for (which = 0; which < 3; which = which + 1) begin : gen_counter
-      reg  [31:0] counter;
-      reg  [2:0]  full;
+      wire [31:0] counter;
+      wire [2:0]  full;
       wire [3:0]  carry;
       wire [31:0] counter_next;
 
@@ -209,15 +223,41 @@ module lrc_cfg_regs #(
       assign counter_next[23:16] = counter[23:16] + {7'd0, carry[2]};
       assign counter_next[31:24] = counter[31:24] + {7'd0, carry[3]};
 
-      always @(posedge clock) begin
-        if (!reset_n || clear_counters) begin
-          counter <= 32'd0;
-          full <= 3'd0;
-        end else begin
-          counter <= counter_next;
-          full[0] <= &counter_next[7:0];
-          full[1] <= &counter_next[15:8];
-          full[2] <= &counter_next[23:16];
+      // a gate a byte, open when a carry reaches the byte, in a reset or at the start
+      // of an access, which covers a clear
+      for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : gen_byte
+        wire      byte_clock;
+        reg [7:0] value;
+
+        lrc_icg u_byte_gate (
+          .clock       (clock),
+          .enable      (carry[byte_index] | !reset_n | start),
+          .scan_en     (scan_en),
+          .gated_clock (byte_clock)
+        );
+
+        always @(posedge byte_clock) begin
+          if (!reset_n || clear_counters) begin
+            value <= 8'd0;
+          end else begin
+            value <= counter_next[8*byte_index +: 8];
+          end
+        end
+
+        assign counter[8*byte_index +: 8] = value;
+
+        if (byte_index < 3) begin : gen_full
+          reg all_ones;
+
+          always @(posedge byte_clock) begin
+            if (!reset_n || clear_counters) begin
+              all_ones <= 1'b0;
+            end else begin
+              all_ones <= &counter_next[8*byte_index +: 8];
+            end
+          end
+
+          assign full[byte_index] = all_ones;
         end
       end
     end
@@ -248,7 +288,7 @@ module lrc_cfg_regs #(
     endcase
   end
 
-  always @(posedge clock) begin
+  always @(posedge register_clock) begin
     if (direct && !is_write) begin
       read_data <= register_value;
     end else if (data_done) begin

@@ -452,6 +452,7 @@ module lrc_updater #(
   ) u_cfg_regs (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .initialized       (initialized),
     .cfg_req           (request_held),
     .cfg_write         (write_held),
