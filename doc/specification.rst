@@ -210,6 +210,74 @@ lack of an update descriptor. The stall is the enable of 16 clock gates, one on
 each lane's stage 0 bank, and the registered ``ing_tready``; the skid absorbs
 the beat that arrives in the cycle after ready falls.
 
+Clock gating
+------------
+
+Register banks that hold their value for many cycles are clocked through the
+ICGx1 wrapper, one gate a bank and enable, with ``scan_en`` on the gate's test
+enable so that every gated flip-flop shifts in ``shift`` mode. A gate is placed
+on a bank of about eight flip-flops or more that has no reset, or whose enable
+includes the synchronized reset. Where a bank is written under several enables,
+its gate opens on their OR and the bank keeps its select logic.
+
+The gate latches its enable while the clock is low and is clocked 30 to 60 ps
+ahead of the flip-flops it drives, so every enable is formed from registers.
+No port input reaches an enable. The descriptor entries in particular are
+opened by the write pointer and the count, and never by ``dsc_valid``, which is
+already the tightest input path of both grades. Counts, credits, pointers,
+valid flags and every flip-flop with a reset outside the register block keep
+the ungated clock, because they must follow a reset and every cycle in which
+their unit changes state.
+
+The lanes' stage 0 banks open when ``ing_tready`` is set for the next cycle or
+the new entry holds a beat that must move to the old one, and stay shut in a
+stall with the old entry full. While the port idles, the egress data holds the
+last beat sent, which carries no meaning while ``egr_tvalid`` is low.
+Behaviour, latency, forwarding and rate at the ports are unchanged.
+
+=============================== ===== ===== ============================================ ==========
+Bank                            Flops Gates Enable                                       Gated
+=============================== ===== ===== ============================================ ==========
+lane stage 0 entries (each      1,056 16    old entry empty, and ``ing_tready`` set or   yes
+lane)                                       the new entry valid
+lane stage 1 delta, mask,       848   16    a beat in stage 0                            yes
+coefficients, group map
+engine quad rows and root       320   8     stage 1 valid, stage 2 valid                 yes
+local group quad rows and root  320   2     stage 1 valid, stage 2 valid                 yes
+write-back queue entries        68    1     push or pop of the queue                     yes
+coefficient rows, both sets     1,024 8     the row's word on the bus for its set        yes
+map word, both sets             108   2     the map word on the bus for its set          yes
+profile bus register            134   1     a profile store read for a load              yes
+descriptor entries              108   4     not full, write pointer at the entry         yes
+current update                  36    1     an update current or pending                 yes
+pending updates                 72    1     an update pending or a descriptor queued     yes
+flush held row and label        160   1     a row one cycle from the held register       yes
+flush row tags, read address    75    2     a row issued, a row one cycle on             yes
+flush word buffer               74    1     a word held, or a dirty-state scan or read   yes
+flush fetch buffer              27    1     fetching, or a half waiting to be fetched    yes
+flush queue entries             12    1     push or pop of the flush queue               yes
+egress ring entries             644   4     a push at the entry's write pointer          yes
+egress port slices              160   1     a beat on the port, or one to refill it      yes
+profile address, word parts,    168   1     synchronized reset, start of an access, a    yes
+register read data                          profile store read
+statistics counters (by byte)   105   12    carry into the byte, synchronized reset,     yes
+                                            start of an access
+profile loader pins and read    32    0     a load or access can start on any cycle;     no
+tags, load base                             the start is a deep signal for a gate
+descriptor credit count         9     0     loads from ``dsc_data``, too few flops       no
+stage 1 control of the hazard   16    0     too few flops                                no
+tracker
+current block dirty register    30    0     loads on every valid beat, left ungated      no
+register port held request      41    0     its enable is ``cfg_req``, a port input      no
+register port read data         32    0     register clock, rarely toggled               no
+accumulator stages              422   0     outside this change                          no
+counts, pointers, credits,      n/a   0     must follow a reset and every change of      no
+valid flags, state                          state
+=============================== ===== ===== ============================================ ==========
+
+Gated flip-flops number 5,519 of 6,340 after synthesis, behind 102 gates, of
+which 18 are the memory gates and 16 the stage 0 gates that existed before.
+
 Register port
 -------------
 
