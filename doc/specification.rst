@@ -210,6 +210,160 @@ lack of an update descriptor. The stall is the enable of 16 clock gates, one on
 each lane's stage 0 bank, and the registered ``ing_tready``; the skid absorbs
 the beat that arrives in the cycle after ready falls.
 
+Skipped accumulator reads
+-------------------------
+
+A beat opens the read clock of its half's two accumulator macros in stage 2
+only when the merge will use the read. The read is skipped when a forward will
+supply the row, or when the row is known to hold zero. The decision is made
+in stage 1 from flip-flops and registered with the beat, so the enable of each
+read clock gate still comes from flip-flops and no port reaches it.
+
+========================= ===================================================
+Condition in stage 1      Definition
+========================= ===================================================
+forward ahead             stage 2 or stage 3 holds a valid beat of the same
+                          window and offset; at the merge that beat is in
+                          stage 4 or stage 5
+known clean               the block summary bit of the beat's block
+                          {window, offset[7:3]} is clear, and the current-block
+                          register does not hold the row (it is not valid, its
+                          block address differs, or its row bit offset[2:0] is
+                          clear)
+skip                      a valid beat with forward ahead or known clean
+========================= ===================================================
+
+===================== ===================== =========================================
+Register              Module                Meaning
+===================== ===================== =========================================
+``stage2_skip``       ``lrc_accumulator``   the valid beat in stage 2 keeps its read
+                                            clock shut; reset to 0
+``stage3_skip``       ``lrc_accumulator``   the same flag at the merge
+``block_address``     ``lrc_hazard``        block {window, offset[7:3]} of the
+                                            current-block register
+===================== ===================== =========================================
+
+The macro read enable of a half is ``stage2_valid`` and not ``stage2_skip``
+with the half matching, or the flush engine's read of that half. The merge
+takes as its base the stage 4 row if window and offset match, else the stage 5
+row if they match, else zero if the beat skipped its read, else the read data.
+A gated macro keeps the data of its last clocked read at its output, which can
+be a row of another beat or the last row that a flush read, so the read data of
+a skipped beat is never used. A beat skipped for a forward always finds the
+forward, because stages 1 to 5 never hold. For the same reason the three
+selects of the merge (stage 4, stage 5, read data) are registered at the end
+of stage 2 from the row compares against stages 3 and 4, so that no compare
+lies on the 128-bit merge path; an assertion compares them with the
+compares of stage 3 in every testbench run.
+
+Every valid beat either reads or skips, so the number of read clock edges that
+the pipeline opens drops by exactly the number of cycles in which
+``stage2_skip`` is 1. Each skipped beat saves one read clock edge on each of
+the two macros of its half. On the testbench's full-encode run (``workload``)
+every beat skips, because each row is written once between two flushes of its
+window; on the sparse run (``sparse``) 77% (``g1125``) and 81% (``g1250``) of
+the beats skip. The flush engine still reads every dirty row.
+
+Known clean stays correct under these orderings:
+
+- A beat sets its row in the current-block register at the end of its stage
+  1, and the register reaches the summary on the edge that queues its
+  write-back. Every earlier beat of the row is therefore in the register or
+  the summary by the time a later beat is in stage 1, and the dirty-state
+  macro is never read for the decision.
+- An earlier beat of the row in stage 2 or 3 has not yet written it, and it is
+  the forward of the later beat. An earlier beat in stage 4 writes the row on
+  the edge on which the later beat enters stage 2, before the later beat's
+  read, and its mark makes the later beat read.
+- A flush clears a block's summary bit when its dirty-state read is granted,
+  while the rows of the block are still to be read and zeroed. The flush
+  starts only after every earlier beat of the half has left stage 4 and the
+  current-block register, and later beats of the half wait in stage 0 until
+  the half is cleared. The first of them reaches stage 1 two cycles after the
+  cleared count rises, on the edge that writes zero into the last row.
+- Core reset clears the summary and the register's valid flag, and no beat
+  enters stage 1 before initialization has written zero into every row. The
+  macro outputs are unknown until their first clocked read, and a skipped
+  beat does not use them.
+
+The summary can mark a block whose row is still zero, and the beat then reads
+a row of zero, which is correct and costs only the read.
+
+A check in the accumulator requires that whenever the merge takes the read
+data, the read clock of the beat's half was opened at the end of its stage 2
+with the beat's own address. It runs in every testbench run. The pipeline
+model in the model checking document carries the skip flag and the summary and
+fails if known clean is taken without the summary or if a skipped beat merges
+the read data.
+
+Clock gating
+------------
+
+Register banks that hold their value for many cycles are clocked through the
+ICGx1 wrapper, one gate a bank and enable, with ``scan_en`` on the gate's test
+enable so that every gated flip-flop shifts in ``shift`` mode. A gate is placed
+on a bank of about eight flip-flops or more that has no reset, or whose enable
+includes the synchronized reset. Where a bank is written under several enables,
+its gate opens on their OR and the bank keeps its select logic.
+
+The gate latches its enable while the clock is low and is clocked 30 to 60 ps
+ahead of the flip-flops it drives, so every enable is formed from registers.
+No port input reaches an enable. The descriptor entries in particular are
+opened by the write pointer and the count, and never by ``dsc_valid``, which is
+already the tightest input path of both grades. Counts, credits, pointers,
+valid flags and every flip-flop with a reset outside the register block keep
+the ungated clock, because they must follow a reset and every cycle in which
+their unit changes state.
+
+The lanes' stage 0 banks open when ``ing_tready`` is set for the next cycle or
+the new entry holds a beat that must move to the old one, and stay shut in a
+stall with the old entry full. While the port idles, the egress data holds the
+last beat sent, which carries no meaning while ``egr_tvalid`` is low.
+Behaviour, latency, forwarding and rate at the ports are unchanged.
+
+=============================== ===== ===== ============================================ ==========
+Bank                            Flops Gates Enable                                       Gated
+=============================== ===== ===== ============================================ ==========
+lane stage 0 entries (each      1,056 16    old entry empty, and ``ing_tready`` set or   yes
+lane)                                       the new entry valid
+lane stage 1 delta, mask,       848   16    a beat in stage 0                            yes
+coefficients, group map
+engine quad rows and root       320   8     stage 1 valid, stage 2 valid                 yes
+local group quad rows and root  320   2     stage 1 valid, stage 2 valid                 yes
+write-back queue entries        68    1     push or pop of the queue                     yes
+coefficient rows, both sets     1,024 8     the row's word on the bus for its set        yes
+map word, both sets             108   2     the map word on the bus for its set          yes
+profile bus register            134   1     a profile store read for a load              yes
+descriptor entries              108   4     not full, write pointer at the entry         yes
+current update                  36    1     an update current or pending                 yes
+pending updates                 72    1     an update pending or a descriptor queued     yes
+flush held row and label        160   1     a row one cycle from the held register       yes
+flush row tags, read address    75    2     a row issued, a row one cycle on             yes
+flush word buffer               74    1     a word held, or a dirty-state scan or read   yes
+flush fetch buffer              27    1     fetching, or a half waiting to be fetched    yes
+flush queue entries             12    1     push or pop of the flush queue               yes
+egress ring entries             644   4     a push at the entry's write pointer          yes
+egress port slices              160   1     a beat on the port, or one to refill it      yes
+profile address, word parts,    168   1     synchronized reset, start of an access, a    yes
+register read data                          profile store read
+statistics counters (by byte)   105   12    carry into the byte, synchronized reset,     yes
+                                            start of an access
+profile loader pins and read    32    0     a load or access can start on any cycle;     no
+tags, load base                             the start is a deep signal for a gate
+descriptor credit count         9     0     loads from ``dsc_data``, too few flops       no
+stage 1 control of the hazard   16    0     too few flops                                no
+tracker
+current block dirty register    30    0     loads on every valid beat, left ungated      no
+register port held request      41    0     its enable is ``cfg_req``, a port input      no
+register port read data         32    0     register clock, rarely toggled               no
+accumulator stages              422   0     outside this change                          no
+counts, pointers, credits,      n/a   0     must follow a reset and every change of      no
+valid flags, state                          state
+=============================== ===== ===== ============================================ ==========
+
+Gated flip-flops number 5,519 of 6,340 after synthesis, behind 102 gates, of
+which 18 are the memory gates and 16 the stage 0 gates that existed before.
+
 Register port
 -------------
 

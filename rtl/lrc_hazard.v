@@ -11,6 +11,7 @@ module lrc_hazard (
   output reg         ready_reg,
   output wire        bank_enable,
   output wire        head_select,
+  output wire        head_valid,
 
   // owned beats
   input  wire        credit_add,
@@ -50,7 +51,8 @@ module lrc_hazard (
   output reg         flush_read_valid,
   output wire [27:0] dirty_read_data,
   output wire [63:0] block_dirty,
-  output wire [3:0]  writeback_busy
+  output wire [3:0]  writeback_busy,
+  output wire        stage1_clean
 );
 
   // stage 0 skid, two entries that shift together on the gated bank clock
@@ -60,10 +62,12 @@ module lrc_hazard (
   reg last_old;
 
   wire accept = ing_tvalid & ing_tready_port;
-  wire head_valid = valid_new | valid_old;
   wire head_last = valid_old ? last_old : last_new;
 
-  assign bank_enable = !valid_old;
+  // the bank opens only when a beat can arrive or the new entry must move to the old one,
+  // and never on ing_tvalid, which arrives too late for a gate
+  assign head_valid = valid_new | valid_old;
+  assign bank_enable = !valid_old & (ready_reg | valid_new);
   assign head_select = valid_old;
 
   // write-back queue state, needed by the stall check
@@ -196,7 +200,9 @@ module lrc_hazard (
   reg [7:0]  block_rows;
   reg [15:0] block_lanes;
   reg [3:0]  block_groups;
-  reg [1:0]  block_half;
+  reg [5:0]  block_address;
+
+  wire [1:0] block_half = block_address[5:4];
 
   wire [7:0]  beat_row = 8'd1 << stage1_offset[2:0];
   wire [27:0] merged;
@@ -216,7 +222,7 @@ module lrc_hazard (
       block_rows <= merged[7:0];
       block_lanes <= merged[23:8];
       block_groups <= merged[27:24];
-      block_half <= {stage1_window, stage1_offset[7]};
+      block_address <= beat_block;
     end
   end
 
@@ -232,7 +238,16 @@ module lrc_hazard (
     end
   end
 
-  always @(posedge clock) begin
+  wire entry_clock;
+
+  lrc_icg u_entry_gate (
+    .clock       (clock),
+    .enable      (writeback_pop | queue_push),
+    .scan_en     (scan_en),
+    .gated_clock (entry_clock)
+  );
+
+  always @(posedge entry_clock) begin
     if (writeback_pop) begin
       queue_entry[0] <= queue_entry[1];
     end
@@ -258,6 +273,11 @@ module lrc_hazard (
   end
 
   assign block_dirty = summary;
+
+  // stage 1 row known to hold zero, from flops only
+  wire row_in_block = block_valid & (block_address == beat_block) & block_rows[stage1_offset[2:0]];
+
+  assign stage1_clean = !summary[beat_block] & !row_in_block;
 
   // port arbiter: initialization, then write-back, then flush
   // an entry pushed into an empty queue is read on the same edge, to avoid a third

@@ -106,6 +106,7 @@ module lrc_updater #(
   ) u_dispatch (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .initialized       (initialized),
     .dsc_valid         (dsc_valid),
     .dsc_data          (dsc_data),
@@ -193,6 +194,7 @@ module lrc_updater #(
   wire        ready_reg;
   wire        bank_enable;
   wire        head_select;
+  wire        head_valid;
   wire [11:0] cleared_count;
   wire        stage1_valid;
   wire        stage1_window;
@@ -211,6 +213,7 @@ module lrc_updater #(
   wire [63:0] block_dirty;
   wire [3:0]  writeback_busy;
   wire [3:0]  stage1_busy;
+  wire        stage1_clean;
 
   assign ing_tready = ready_reg & core_rst_n;
 
@@ -225,6 +228,7 @@ module lrc_updater #(
     .ready_reg         (ready_reg),
     .bank_enable       (bank_enable),
     .head_select       (head_select),
+    .head_valid        (head_valid),
     .credit_add        (credit_add),
     .credit_count      (credit_count),
     .cur_valid         (cur_valid),
@@ -256,7 +260,8 @@ module lrc_updater #(
     .flush_read_valid  (dirty_read_valid),
     .dirty_read_data   (dirty_read_data),
     .block_dirty       (block_dirty),
-    .writeback_busy    (writeback_busy)
+    .writeback_busy    (writeback_busy),
+    .stage1_clean      (stage1_clean)
   );
 
   // lane band
@@ -275,6 +280,7 @@ module lrc_updater #(
         .scan_en        (scan_en),
         .bank_enable    (bank_enable),
         .head_select    (head_select),
+        .stage_enable   (head_valid),
         .slice_in       (ing_tdata[32*lane +: 32]),
         .mask_in        (ing_tuser[lane]),
         .set_in         (cur_set),
@@ -320,6 +326,8 @@ module lrc_updater #(
 
       lrc_engine u_engine (
         .clock        (core_clk),
+        .scan_en      (scan_en),
+        .stage1_valid (stage1_valid),
         .deltas       (deltas),
         .coefficients (column),
         .parity_delta (engine_deltas[16*engine +: 16])
@@ -332,6 +340,8 @@ module lrc_updater #(
 
   lrc_local_xor u_local (
     .clock        (core_clk),
+    .scan_en      (scan_en),
+    .stage1_valid (stage1_valid),
     .local_deltas (local_deltas),
     .group_delta  (group_deltas)
   );
@@ -357,6 +367,7 @@ module lrc_updater #(
     .group_hits          (group_hits),
     .stage1_prompt       (stage1_prompt),
     .stage1_age          (stage1_age),
+    .stage1_clean        (stage1_clean),
     .engine_deltas       (engine_deltas),
     .group_deltas        (group_deltas),
     .flush_read          (flush_read),
@@ -379,6 +390,7 @@ module lrc_updater #(
   lrc_flush u_flush (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .flush_push        (flush_push),
     .flush_window      (flush_window),
     .flush_parity_set  (flush_parity_set),
@@ -415,6 +427,7 @@ module lrc_updater #(
   lrc_egress_fifo u_egress (
     .clock        (core_clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .push         (egress_push),
     .push_data    (egress_data),
     .push_user    (egress_user),
@@ -442,6 +455,7 @@ module lrc_updater #(
   ) u_cfg_regs (
     .clock             (core_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .initialized       (initialized),
     .cfg_req           (request_held),
     .cfg_write         (write_held),
