@@ -37,6 +37,7 @@ help:
 -include mk/verify.mk
 -include mk/figures.mk
 -include mk/views_check.mk
+-include mk/power.mk
 -include tools/backend.mk
 
 lint:

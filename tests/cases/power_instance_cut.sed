@@ -1,0 +1,1 @@
+/^u_hazard\/u_dirty_state\/u_macro\t/d
