@@ -22,7 +22,7 @@ by group and by unit::
 
 The four sessions ran side by side, single-threaded, in about 5 minutes each.
 Every instance's power equals the line of sign-off's ``instances.tsv`` within
-1 ppm, and the groups with the fixed estimate add up to ``power_mw`` of
+1 ppm (and 1 pW), and the groups with the fixed estimate add up to ``power_mw`` of
 ``report.json``. The script stops with exit 1 on a pin without activity, an
 activity entry that names no pin, an unparsed line of either file, an
 instance missing from the table or from the layout, or a sum more than 0.5%
