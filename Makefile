@@ -31,6 +31,7 @@ help:
 -include tools/pnr.mk
 -include mk/model.mk
 -include mk/bench.mk
+-include mk/power_tests.mk
 -include mk/synth.mk
 -include mk/layout.mk
 -include mk/backend.mk
@@ -49,7 +50,7 @@ ci-signoff:
 ci:
 	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
 
-ci-grade: ci-signoff model-test place check-floorplan equiv early
+ci-grade: ci-signoff bench-power model-test place check-floorplan equiv early
 
 # the whole sign-off at the release bars from a clean checkout, then the project's own checks
 own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
