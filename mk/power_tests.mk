@@ -12,17 +12,16 @@ power_sources = +define+$(GRADE_DEFINE) $$(sed "s|^rtl/|$(1)/|" rtl/files.f) $(w
 
 # $(1) object folder, $(2) top, $(3) bench files, $(4) RTL folder
 define power_build
-mkdir -p $(1) && \
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(2) -Mdir $(1) -j $(POWER_JOBS) \
-  $(call power_sources,$(4)) $(3) > $(1)/verilator.log 2>&1
+{ mkdir -p $(1) && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(2) -Mdir $(1) -j $(POWER_JOBS) \
+    $(call power_sources,$(4)) $(3) > $(1)/verilator.log 2>&1; }
 endef
 
 # $(1) binary, $(2) log folder, $(3) runs; a run passes when its last line is BENCH PASS
 define power_runs
 failed=0; \
 for run in $(3); do \
-  name=$$(echo $$run | tr '=,' '_-'); \
-  log=$(2)/$$name.log; \
+  log=$(2)/$$(echo $$run | tr '=,' '_-').log; \
   start=$$(date +%s.%N); \
   timeout $(POWER_TIMEOUT) $(1) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(GRADE_PERIOD) > $$log 2>&1; \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -76,7 +75,9 @@ bench-power-cases:
 	  fi; \
 	  $(call power_runs,$$dir/verilator/V$(POWER_TOP),$$dir,$$runs); \
 	  passed=$$(( $$(echo $$runs | wc -w) - failed )); \
-	  if [ $$passed -eq 0 ]; then echo "caught: $$name"; else echo "missed: $$name ($$passed runs passed)"; missed=$$((missed + 1)); fi; \
+	  started=$$(cat $$(for run in $$runs; do echo $$dir/$$(echo $$run | tr '=,' '_-').log; done) | grep -c '^test '); \
+	  if [ $$started -ne $$(echo $$runs | wc -w) ]; then echo "missed: $$name (a run did not start)"; missed=$$((missed + 1)); \
+	  elif [ $$passed -eq 0 ]; then echo "caught: $$name"; else echo "missed: $$name ($$passed runs passed)"; missed=$$((missed + 1)); fi; \
 	done; \
 	echo "$$missed of $(words $(POWER_CASES)) planted faults missed ($(GRADE))"; \
 	test $$missed -eq 0

@@ -81,6 +81,14 @@ what = "unread_input"
 names = ["dsc_data[27]", "dsc_data[28]", "dsc_data[29]", "dsc_data[30]", "dsc_data[31]", "dsc_data[32]", "dsc_data[33]", "dsc_data[34]", "dsc_data[35]", "dsc_data[36]", "dsc_data[37]", "dsc_data[38]", "dsc_data[39]", "dsc_data[40]", "dsc_data[41]", "dsc_data[42]", "dsc_data[43]", "dsc_data[44]", "dsc_data[45]", "dsc_data[46]", "dsc_data[47]", "dsc_data[48]", "dsc_data[49]", "dsc_data[50]", "dsc_data[51]", "dsc_data[52]", "dsc_data[53]", "dsc_data[54]", "dsc_data[55]", "dsc_data[56]", "dsc_data[57]", "dsc_data[58]", "dsc_data[59]", "dsc_data[60]", "dsc_data[61]", "dsc_data[62]", "dsc_data[63]"]
 reason = "reserved field of the descriptor, bits 63 to 27"
 
+# the power-recovery bench of the same top, counted for coverage and mutants
+[[extra_bench]]
+top = "lrc_power_tb"
+files = ["tests/lrc_power_tb.sv"]
+plusargs = ["+test=p1_idle_flush", "+test=p1_one_row", "+test=p1_many_flushes", "+test=p1_many_backpressure",
+            "+test=p2_reset_idle_flush", "+test=p2_reset_credit", "+test=p2_reset_egress_held",
+            "+test=p4_after_flush", "+test=p4_clean_rows", "+test=p4_forwarding", "+test=p4_random"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
