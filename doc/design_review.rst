@@ -6,7 +6,9 @@ working concrete cases through it. A second review of the plan added cases C1
 to C6. Two later changes to the architecture, the capture of register
 requests in the ``cfg_clk`` domain and the clock gates on the memory clocks,
 were reviewed the same way and added L1. The plan for the faster speed grade,
-``g1250``, was reviewed against the released design and added S1 to S5. Each fault below was shown with a failing case and is fixed in the
+``g1250``, was reviewed against the released design and added S1 to S5. The
+power recovery of release 1.4, skipped accumulator reads and clock gates on
+the wide register banks, was reviewed the same way and added P1, P2 and P4. Each fault below was shown with a failing case and is fixed in the
 specification; the last column names the test or run that covers it. Runs are
 the testbench's plusargs (``test=NAME``), model tests are in the reference
 model's test file, and the Murphi models are run by ``make model``.
@@ -191,3 +193,45 @@ model's test file, and the Murphi models are run by ``make model``.
        the grade passed to the constraints, the benches and the workloads.
      - ``g1250`` sign-off with the goal; a run with the grade left out of the
        constraints fails the goal and the constraints check
+   * - P1
+     - Flush engine and egress FIFO gated while no flush runs. A flush from
+       idle lost its row and label, the last egress beat repeated with
+       ``egr_tlast`` while ``egr_tready`` stayed high, and every flush leaked
+       an egress credit, so the sixth flush hung. Benches with five flushes or
+       fewer passed.
+     - serious
+     - Gates on data banks only (specification, Clock gating): the egress
+       port slices open for a beat on the port or one to refill it, and
+       counts, credits, pointers and valid flags keep the ungated clock.
+     - power-recovery bench: ``test=p1_idle_flush``, ``test=p1_one_row``,
+       ``test=p1_many_flushes`` (ten flushes), ``test=p1_many_backpressure``
+       (ten flushes, ``egr_tready`` high 40% of cycles and held low in
+       bursts)
+   * - P2
+     - Gates whose enable is not true in a reset, on banks with a synchronous
+       reset. A core reset while idle after a flush of window 0 left its
+       cleared count set, so every later beat and flush of window 0 waited
+       for ever. The beat credit of the hazard tracker and the egress
+       ``occupied`` flag also survived the reset.
+     - serious
+     - A gate is placed only on a bank without a reset or whose enable
+       includes the synchronized reset, and every other flip-flop with a
+       reset keeps the ungated clock (specification, Clock gating).
+     - power-recovery bench: ``test=p2_reset_idle_flush`` (after flushes),
+       ``test=p2_reset_credit`` (descriptors and beat credit outstanding,
+       beats offered before any descriptor), ``test=p2_reset_egress_held``
+       (egress held off by ``egr_tready`` low), each followed by updates and
+       flushes of the same halves
+   * - P4
+     - Skipped read of a row known clean. After a flush of window 0 had read
+       every dirty row of half 0, an update of window 0 at offset 0 skipped
+       its read and merged the last flushed row into row 0.
+     - serious
+     - A beat that skips its read carries a skip flag that forces the
+       merge's base to zero (specification, Skipped accumulator reads), and
+       an RTL assertion in every bench run holds that no merge uses a read
+       that was not clocked.
+     - power-recovery bench: ``test=p4_after_flush``, ``test=p4_clean_rows``
+       (clean rows in blocks whose summary bit is set),
+       ``test=p4_forwarding`` (beats of one row at distances 1 to 6 among
+       clean rows), ``test=p4_random``
