@@ -35,7 +35,7 @@ endef
 
 POWER_BIN := $(POWER_DIR)/verilator/V$(POWER_TOP)
 
-.PHONY: bench-power bench-power-cases skip-count
+.PHONY: bench-power bench-power-cases bench-power-cases-new skip-count
 
 $(POWER_BIN): $(POWER_FILES) $(wildcard rtl/*.sv rtl/*.v rtl/files.f tb/models/*.v)
 	@$(call power_build,$(POWER_DIR)/verilator,$(POWER_TOP),$(POWER_FILES),rtl) \
@@ -58,29 +58,43 @@ POWER_CASES ?= \
   skip_stale_base:-:test=p4_after_flush+test=p4_clean_rows \
   skip_late_dirty:-:test=p4_forwarding+test=p4_clean_rows
 
+# $(1) the cases to plant
+define power_cases
+@mkdir -p $(POWER_DIR)/cases
+@missed=0; \
+for entry in $(1); do \
+  name=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; runs=$$(echo $${rest#*:} | tr '+' ' '); \
+  dir=$(POWER_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+  if [ -f tests/cases/power_$$name.patch ]; then \
+    patch -s -d $$dir -p1 < tests/cases/power_$$name.patch || { echo "$$name: patch does not apply"; missed=$$((missed + 1)); continue; }; \
+  else \
+    sed -i -f tests/cases/power_$$name.sed $$dir/rtl/$$file; \
+  fi; \
+  if diff -rq rtl $$dir/rtl > /dev/null; then echo "$$name: the fault changed nothing"; missed=$$((missed + 1)); continue; fi; \
+  if ! $(call power_build,$$dir/verilator,$(POWER_TOP),$(POWER_FILES),$$dir/rtl); then \
+    tail -n 20 $$dir/verilator/verilator.log; echo "$$name: does not build"; missed=$$((missed + 1)); continue; \
+  fi; \
+  $(call power_runs,$$dir/verilator/V$(POWER_TOP),$$dir,$$runs); \
+  passed=$$(( $$(echo $$runs | wc -w) - failed )); \
+  started=$$(cat $$(for run in $$runs; do echo $$dir/$$(echo $$run | tr '=,' '_-').log; done) | grep -c '^test '); \
+  if [ $$started -ne $$(echo $$runs | wc -w) ]; then echo "missed: $$name (a run did not start)"; missed=$$((missed + 1)); \
+  elif [ $$passed -eq 0 ]; then echo "caught: $$name"; else echo "missed: $$name ($$passed runs passed)"; missed=$$((missed + 1)); fi; \
+done; \
+echo "$$missed of $(words $(1)) planted faults missed ($(GRADE))"; \
+test $$missed -eq 0
+endef
+
 bench-power-cases:
-	@mkdir -p $(POWER_DIR)/cases
-	@missed=0; \
-	for entry in $(POWER_CASES); do \
-	  name=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; runs=$$(echo $${rest#*:} | tr '+' ' '); \
-	  dir=$(POWER_DIR)/cases/$$name; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
-	  if [ -f tests/cases/power_$$name.patch ]; then \
-	    patch -s -d $$dir -p1 < tests/cases/power_$$name.patch || { echo "$$name: patch does not apply"; missed=$$((missed + 1)); continue; }; \
-	  else \
-	    sed -i -f tests/cases/power_$$name.sed $$dir/rtl/$$file; \
-	  fi; \
-	  if diff -rq rtl $$dir/rtl > /dev/null; then echo "$$name: the fault changed nothing"; missed=$$((missed + 1)); continue; fi; \
-	  if ! $(call power_build,$$dir/verilator,$(POWER_TOP),$(POWER_FILES),$$dir/rtl); then \
-	    tail -n 20 $$dir/verilator/verilator.log; echo "$$name: does not build"; missed=$$((missed + 1)); continue; \
-	  fi; \
-	  $(call power_runs,$$dir/verilator/V$(POWER_TOP),$$dir,$$runs); \
-	  passed=$$(( $$(echo $$runs | wc -w) - failed )); \
-	  started=$$(cat $$(for run in $$runs; do echo $$dir/$$(echo $$run | tr '=,' '_-').log; done) | grep -c '^test '); \
-	  if [ $$started -ne $$(echo $$runs | wc -w) ]; then echo "missed: $$name (a run did not start)"; missed=$$((missed + 1)); \
-	  elif [ $$passed -eq 0 ]; then echo "caught: $$name"; else echo "missed: $$name ($$passed runs passed)"; missed=$$((missed + 1)); fi; \
-	done; \
-	echo "$$missed of $(words $(POWER_CASES)) planted faults missed ($(GRADE))"; \
-	test $$missed -eq 0
+	$(call power_cases,$(POWER_CASES))
+
+# faults planted in release 1.4's gated and read-skipping RTL, which today's RTL does not have
+POWER_NEW_CASES ?= \
+  skip_base_takes_read:lrc_accumulator.sv:test=p4_after_flush+test=p4_random \
+  clean_without_summary:lrc_hazard.v:test=p4_clean_rows+test=p4_forwarding \
+  port_gate_without_refill:lrc_egress_fifo.v:test=p1_idle_flush+test=p1_one_row
+
+bench-power-cases-new:
+	$(call power_cases,$(POWER_NEW_CASES))
 
 # share of stage 2 beats that skip their accumulator read, in the locked bench's workload runs;
 # needs the read-skip RTL, whose stage2_skip the counter names

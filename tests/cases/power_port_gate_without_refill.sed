@@ -1,0 +1,1 @@
+s/^    \.enable      (occupied | refill_valid),$/    .enable      (occupied),/
