@@ -21,7 +21,8 @@ CONFIG   := signoff/$(TOP).toml -D grade=$(GRADE)
 all: place
 
 help:
-	@echo "targets: lint bench bench4 model model-test synth floorplan place picture"
+	@echo "targets: lint bench bench4 bench-power bench-power-cases bench-power-cases-new skip-count"
+	@echo "         model model-test synth floorplan place picture"
 	@echo "         check-floorplan equiv early cts route eco gds views layout"
 	@echo "         own-checks views-check ci signoff clean"
 
