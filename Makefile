@@ -21,7 +21,8 @@ CONFIG   := signoff/$(TOP).toml -D grade=$(GRADE)
 all: place
 
 help:
-	@echo "targets: lint bench bench4 model model-test synth floorplan place picture"
+	@echo "targets: lint bench bench4 bench-power bench-power-cases bench-power-cases-new skip-count"
+	@echo "         model model-test synth floorplan place picture"
 	@echo "         check-floorplan equiv early cts route eco gds views layout"
 	@echo "         own-checks views-check ci signoff clean"
 
@@ -31,6 +32,7 @@ help:
 -include tools/pnr.mk
 -include mk/model.mk
 -include mk/bench.mk
+-include mk/power_tests.mk
 -include mk/synth.mk
 -include mk/layout.mk
 -include mk/backend.mk
@@ -50,7 +52,7 @@ ci-signoff:
 ci:
 	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
 
-ci-grade: ci-signoff model-test place check-floorplan equiv early
+ci-grade: ci-signoff bench-power model-test place check-floorplan equiv early
 
 # the whole sign-off at the release bars from a clean checkout, then the project's own checks
 own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
