@@ -30,12 +30,15 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $memory_clock_pins] memory clock pins taken off the clock ports"
 
 # clock trees
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# the core clock's tree is built of SLVT buffers, so that with the bank gates in its
+# branches it reaches the registers no later than the tree without them did, since the
+# DPU times the ports against that insertion delay
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_sink_slew 60
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 
 # the register clock has ten sinks, and the tree builder leaves so small a clock unbuffered
@@ -53,6 +56,27 @@ foreach port $clock_ports {
     puts "cts: $port had $direct unbuffered sinks, given a root buffer"
   }
 }
+
+# the register clock has no gates, and keeps its tree on LVT buffers and its insertion delay
+set cfg_pending [list [[$block findBTerm $cfg_clock_port] getNet]]
+set cfg_swapped 0
+while {[llength $cfg_pending] > 0} {
+  set net [lindex $cfg_pending 0]
+  set cfg_pending [lrange $cfg_pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || ![string match BUF* $master]} {
+      continue
+    }
+    if {[string match *_75t_SL $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [string map {_75t_SL _75t_L} $master]]
+      incr cfg_swapped
+    }
+    lappend cfg_pending [[$inst findITerm Y] getNet]
+  }
+}
+puts "cts: $cfg_swapped $cfg_clock_port tree buffers on LVT"
 
 # register leaves of a clock, through its buffers but not through clock gates
 proc register_leaves {net} {
@@ -94,7 +118,7 @@ proc driver_of {net} {
 # the nearest leaf buffer, so that it is clocked at about the depth of the registers around
 # it, and the largest clock cell drives it, because a memory's clock pins load it more than
 # a leaf of registers
-set memory_clock_buffer BUFx16f_ASAP7_75t_L
+set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set leaves [dict create]
 foreach port $clock_ports {
   dict set leaves $port [register_leaves [[$block findBTerm $port] getNet]]
@@ -152,7 +176,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.rpt
 
-set cts_setup_margin 10
+set cts_setup_margin [expr {$setup_kept + 10}]
 set cts_hold_margin 8
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin

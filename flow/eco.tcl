@@ -30,7 +30,7 @@ foreach net [$block getNets] {
 }
 
 # repair with fillers out of the way
-set eco_setup_margin 5
+set eco_setup_margin [expr {$setup_kept + 5}]
 set eco_hold_margin 3
 remove_fillers
 global_route -start_incremental
