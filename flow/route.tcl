@@ -21,53 +21,6 @@ repair_timing -hold -hold_margin $route_hold_margin
 # a hold buffer can land in front of a macro bus, so limits and setup are repaired once more
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-
-# power recovery by size and threshold voltage on paths with slack above the margin;
-# cells between a port and its first or last register keep their masters, because
-# their arcs reach the DPU
-if {$power_recovery} {
-  set port_cells [dict create]
-  set pending {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni [list $core_clock_port $cfg_clock_port] && [$bterm getNet] != "NULL"} {
-      lappend pending [list [$bterm getNet] [$bterm getIoType]]
-    }
-  }
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net direction
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
-        continue
-      }
-      if {($direction eq "INPUT") == [$iterm isOutputSignal]} {
-        continue
-      }
-      if {[dict exists $port_cells [$inst getName]]} {
-        continue
-      }
-      dict set port_cells [$inst getName] [$inst isDoNotTouch]
-      foreach other [$inst getITerms] {
-        if {[$other getNet] == "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {($direction eq "INPUT") == [$other isOutputSignal]} {
-          lappend pending [list [$other getNet] $direction]
-        }
-      }
-    }
-  }
-  set kept [get_cells [dict keys [dict filter $port_cells value 0]]]
-  set_dont_touch $kept
-  set before_recovery [format "%.1f" [sta::worst_slack -max]]
-  repair_timing -recover_power 100 -setup_margin $route_setup_margin
-  unset_dont_touch $kept
-  puts [format "route: power recovery, %d port path cells kept, setup wns %s ps before, %.1f ps after" \
-    [dict size $port_cells] $before_recovery [sta::worst_slack -max]]
-  repair_timing -hold -hold_margin $route_hold_margin
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing

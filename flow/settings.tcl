@@ -109,7 +109,6 @@ set setup_margin 0.0
 # setup slack that the layout keeps at SS for a later ECO, in ps by grade; the repairs after
 # the tree aim a little above it, since the flow's extraction reads close to sign-off's
 set setup_kept [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1250" ? 18 : 25}]
-set power_recovery 1
 
 # the faster grade's repairs pull output buffers inland unless they are kept at their pins
 set output_buffers_at_pins [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1250"}]
