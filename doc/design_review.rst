@@ -8,8 +8,8 @@ requests in the ``cfg_clk`` domain and the clock gates on the memory clocks,
 were reviewed the same way and added L1. The plan for the faster speed grade,
 ``g1250``, was reviewed against the released design and added S1 to S5. The
 power recovery of release 1.4, skipped accumulator reads and clock gates on
-the wide register banks, was reviewed the same way and added P1, P2 and P4. Each fault below was shown with a failing case and is fixed in the
-specification; the last column names the test or run that covers it. Runs are
+the wide register banks, was reviewed the same way and added P1 to P4. Each
+fault below was shown with a failing case and is fixed in the specification; the last column names the test or run that covers it. Runs are
 the testbench's plusargs (``test=NAME``), model tests are in the reference
 model's test file, and the Murphi models are run by ``make model``.
 
@@ -222,6 +222,19 @@ model's test file, and the Murphi models are run by ``make model``.
        beats offered before any descriptor), ``test=p2_reset_egress_held``
        (egress held off by ``egr_tready`` low), each followed by updates and
        flushes of the same halves
+   * - P3
+     - ``dsc_valid`` as a gate enable. The gates are clocked 30 to 60 ps
+       before their flip-flops at SS, so the descriptor input, already the
+       tightest port path, would fall to about -23 to +8 ps at ``g1250``, and
+       the models' descriptor setup arcs would change.
+     - serious
+     - Gate enables come from registers only, no port input reaches one, and
+       the descriptor entries open on the write pointer and the count
+       (specification, Clock gating).
+     - setup slack of the descriptor input class at SS in the worst-path
+       summary of each grade (``runs/figures``), and the models' descriptor
+       arcs against release 1.3's (``make views-compare``), both in the
+       power-recovery record
    * - P4
      - Skipped read of a row known clean. After a flush of window 0 had read
        every dirty row of half 0, an update of window 0 at offset 0 skipped
@@ -234,4 +247,5 @@ model's test file, and the Murphi models are run by ``make model``.
      - power-recovery bench: ``test=p4_after_flush``, ``test=p4_clean_rows``
        (clean rows in blocks whose summary bit is set),
        ``test=p4_forwarding`` (beats of one row at distances 1 to 6 among
-       clean rows), ``test=p4_random``
+       clean rows), ``test=p4_random``, and the pipeline's Murphi model with its two broken variants
+       (``make model``, ``make model-cases``)

@@ -82,10 +82,11 @@ There are two modes. ``func`` runs both clocks at speed with ``scan_en`` held
 at 0. ``shift`` runs both clock ports at 10 ns with ``scan_en`` held at 1.
 Scan is full scan in 16 chains; chain 15 holds the ``cfg_clk`` flip-flops alone,
 and the reset synchronizers' flip-flops are on no chain. Clock gating uses the
-kit's ICGx1 cell behind a wrapper, with ``scan_en`` on its test enable. Sixteen
-gates hold the lanes' stage 0 banks in a stall, and one gate on every memory
-clock pin opens only in the cycles in which that memory is read or written,
-because the memories' Liberty charges energy on every clock edge.
+kit's ICGx1 cell behind a wrapper, with ``scan_en`` on its test enable. One
+gate on every memory clock pin opens only in the cycles in which that memory is
+read or written, because the memories' Liberty charges energy on every clock
+edge, and the wide register banks that hold their value are gated as described
+under Clock gating.
 
 Memories
 --------
@@ -206,9 +207,9 @@ read the written row. Row hazards never stall.
 
 The ingress stalls only for initialization, a beat whose half an earlier flush
 has not cleared, a full write-back queue, a profile that is not loaded, or the
-lack of an update descriptor. The stall is the enable of 16 clock gates, one on
-each lane's stage 0 bank, and the registered ``ing_tready``; the skid absorbs
-the beat that arrives in the cycle after ready falls.
+lack of an update descriptor. The stall closes the 16 clock gates of the lanes'
+stage 0 banks and lowers the registered ``ing_tready``; the skid absorbs the
+beat that arrives in the cycle after ready falls.
 
 Skipped accumulator reads
 -------------------------

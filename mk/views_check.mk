@@ -131,3 +131,28 @@ views-check-cases:
 	status=$$?; echo "spef_compare_cap_raised: exit $$status"; \
 	grep -e '^error: capacitance: 1 nets' $(VIEWS_CHECK_DIR)/cases/cap_raised.log && [ $$status -eq 1 ] || failed=1; \
 	test $$failed -eq 0
+
+# port arcs and clock tree paths of the built views against those of a release
+VIEWS_BASE ?= 5c5864d
+VIEWS_COMPARE_DIR := $(BUILD)/views_compare
+
+.PHONY: views-compare
+
+views-compare:
+	@mkdir -p $(VIEWS_COMPARE_DIR)
+	@for corner in slow fast; do \
+	  git show $(VIEWS_BASE):views/$(GRADE)/$(TOP)_$$corner.lib > $(VIEWS_COMPARE_DIR)/base_$$corner.lib || exit 1; \
+	  python3 scripts/views_compare.py $(VIEWS_COMPARE_DIR)/base_$$corner.lib $(BACKEND)/views/$(TOP)_$$corner.lib \
+	    > $(VIEWS_COMPARE_DIR)/$$corner.txt || exit 1; \
+	  echo "wrote $(VIEWS_COMPARE_DIR)/$$corner.txt"; \
+	done
+
+# a view that lost a pin's arcs must stop the comparison
+.PHONY: views-compare-case
+
+views-compare-case:
+	@mkdir -p $(VIEWS_COMPARE_DIR)/cases
+	sed -f tests/cases/liberty_pin_cut.sed $(VIEWS)/$(TOP)_slow.lib > $(VIEWS_COMPARE_DIR)/cases/pin_cut.lib
+	@if python3 scripts/views_compare.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS_COMPARE_DIR)/cases/pin_cut.lib; then \
+	  echo "missed: liberty_pin_cut"; exit 1; \
+	else echo "caught: liberty_pin_cut"; fi
