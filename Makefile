@@ -22,6 +22,7 @@ all: place
 
 help:
 	@echo "targets: lint bench bench4 bench-power bench-power-cases bench-power-cases-new skip-count"
+	@echo "         power-check power-check-case power-mutants"
 	@echo "         model model-test synth floorplan place picture"
 	@echo "         check-floorplan equiv early cts route eco gds views layout"
 	@echo "         own-checks views-check ci signoff clean"
@@ -33,6 +34,7 @@ help:
 -include mk/model.mk
 -include mk/bench.mk
 -include mk/power_tests.mk
+-include mk/power_check.mk
 -include mk/synth.mk
 -include mk/layout.mk
 -include mk/backend.mk
@@ -52,7 +54,7 @@ ci-signoff:
 ci:
 	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
 
-ci-grade: ci-signoff bench-power model-test place check-floorplan equiv early
+ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early
 
 # the whole sign-off at the release bars from a clean checkout, then the project's own checks
 own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
