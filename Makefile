@@ -63,7 +63,7 @@ signoff: layout
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D workload=test=sparse -D load=sparse \
-	  --only design,bench,placement,power,ir,goals --out $(BUILD)/signoff/ir_sparse || status=1; \
+	  --only design,bench,placement,power,ir,slack,goals --out $(BUILD)/signoff/ir_sparse || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-cases || status=1; \
