@@ -94,8 +94,8 @@ Worst paths
 -----------
 
 From ``make worst-paths`` on the database and parasitics of run ``release``,
-one session a corner and mode. The full list is in
-``runs/figures/worst_paths_summary.txt``. Slacks equal sign-off's to 0.1 ps.
+one session a corner and mode. The full list was
+``runs/figures/worst_paths_summary.txt`` at commit 55cbe32. Slacks equal sign-off's to 0.1 ps.
 Clock arrivals are those of the launching and capturing flop, in ps.
 
 ``func`` at SS, setup, +52.7 ps::
@@ -174,7 +174,7 @@ Clock figures
 -------------
 
 From ``make clock-figures`` on the same database, ``func`` mode; the full
-tables are ``runs/figures/clock_figures_SS.txt`` and ``_FF.txt``. Arrivals
+tables were ``runs/figures/clock_figures_SS.txt`` and ``_FF.txt`` at commit 55cbe32. Arrivals
 are the mean of early and late, port drive included, in ps:
 
 =========================== =============== ======= =============== =======
