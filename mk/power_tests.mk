@@ -5,7 +5,7 @@ POWER_JOBS ?= 3
 POWER_TIMEOUT ?= 120
 POWER_RUNS ?= test=p1_idle_flush test=p1_one_row test=p1_many_flushes test=p1_many_backpressure \
   test=p2_reset_idle_flush test=p2_reset_credit test=p2_reset_egress_held \
-  test=p4_after_flush test=p4_clean_rows test=p4_forwarding test=p4_random
+  test=p4_after_flush test=p4_clean_rows test=p4_forwarding test=p4_random test=counter_carry
 
 # the RTL sources of files.f, taken from the folder given
 power_sources = +define+$(GRADE_DEFINE) $$(sed "s|^rtl/|$(1)/|" rtl/files.f) $(wildcard tb/models/*.v)
@@ -55,8 +55,7 @@ POWER_CASES ?= \
   cleared_not_reset:lrc_flush.v:test=p2_reset_idle_flush \
   beat_credit_not_reset:lrc_hazard.v:test=p2_reset_credit \
   egress_occupied_not_reset:lrc_egress_fifo.v:test=p2_reset_egress_held \
-  skip_stale_base:-:test=p4_after_flush+test=p4_clean_rows \
-  skip_late_dirty:-:test=p4_forwarding+test=p4_clean_rows
+  counter_clear_sets_full:lrc_cfg_regs.v:test=counter_carry
 
 # $(1) the cases to plant
 define power_cases

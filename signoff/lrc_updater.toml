@@ -89,7 +89,8 @@ top = "lrc_power_tb"
 files = ["tests/lrc_power_tb.sv"]
 plusargs = ["+test=p1_idle_flush", "+test=p1_one_row", "+test=p1_many_flushes", "+test=p1_many_backpressure",
             "+test=p2_reset_idle_flush", "+test=p2_reset_credit", "+test=p2_reset_egress_held",
-            "+test=p4_after_flush", "+test=p4_clean_rows", "+test=p4_forwarding", "+test=p4_random"]
+            "+test=p4_after_flush", "+test=p4_clean_rows", "+test=p4_forwarding", "+test=p4_random",
+            "+test=counter_carry"]
 
 [[inserted]]
 hold = { scan_en = 0 }

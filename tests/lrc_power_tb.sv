@@ -2,6 +2,9 @@ module lrc_power_tb;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_ERROR = 8'h02;
+  localparam logic [7:0] REG_BEATS = 8'h04;
+  localparam logic [7:0] REG_ROWS = 8'h05;
+  localparam logic [7:0] REG_CONTROL = 8'h07;
   localparam logic [7:0] REG_PROF_ADDR = 8'h08;
   localparam logic [7:0] REG_PROF_PART0 = 8'h09;
   localparam logic [7:0] REG_PROF_COMMIT = 8'h0D;
@@ -971,6 +974,32 @@ module lrc_power_tb;
 
   // main
 
+  // counters on gated bytes
+
+  // after a clear, the beat and row counters count through the carry into their second byte
+  task automatic test_counter_carry();
+    logic [31:0] value;
+    int rows_before;
+
+    cfg_access(1'b1, REG_CONTROL, 32'h1, value);
+    rows_before = rows_checked;
+    op_update(0, 0, any_pass(0), 0, 256);
+    op_update(1, 1, any_pass(1), 0, 100);
+    wait_idle("updates after a counter clear", 40);
+    cfg_access(1'b0, REG_BEATS, '0, value);
+    if (value !== 32'd356)
+      fail($sformatf("BEATS reads %0d after 356 beats since the clear", value));
+
+    op_flush(0);
+    op_flush(1);
+    wait_idle("flushes after a counter clear");
+    cfg_access(1'b0, REG_ROWS, '0, value);
+    if (rows_checked - rows_before != 356)
+      fail($sformatf("%0d egress rows after the clear, expected 356", rows_checked - rows_before));
+    if (value !== 32'(rows_checked - rows_before))
+      fail($sformatf("ROWS reads %0d after %0d egress rows since the clear", value, rows_checked - rows_before));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "p1_idle_flush";
@@ -994,6 +1023,7 @@ module lrc_power_tb;
       "p4_clean_rows": test_p4_clean_rows();
       "p4_forwarding": test_p4_forwarding();
       "p4_random": test_p4_random();
+      "counter_carry": test_counter_carry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
