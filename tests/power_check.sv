@@ -197,14 +197,17 @@ module power_check;
       block = stage1_row[8:3];
       held = bench.dut.u_hazard.block_valid && bench.dut.u_hazard.block_address == block
           && bench.dut.u_hazard.block_rows[stage1_row[2:0]];
+      // the flush zeroes its last row on the edge that ends the first later beat's stage 1,
+      // a cycle ahead of that beat's read, so the zero counts before the beat is judged
+      // (Specification, Skipped accumulator reads)
+      for (int half = 0; half < 4; half++)
+        if (zero_write[half])
+          written_row[{half[1:0], zero_address[half]}] = 1'b0;
+
       carried_valid = stage1_valid;
       carried_row = stage1_row;
       carried_clean = !bench.dut.u_hazard.summary[block] && !held;
       carried_written = written_row[stage1_row];
-
-      for (int half = 0; half < 4; half++)
-        if (zero_write[half])
-          written_row[{half[1:0], zero_address[half]}] = 1'b0;
       if (stage1_valid)
         written_row[stage1_row] = 1'b1;
 
