@@ -8,12 +8,15 @@ block is seen or changed at the top.
 
 The block comes in two speed grades, ``g1125`` (1.125 GHz) and ``g1250``
 (1.25 GHz), described under Speed grades. Unless a figure names its grade, it
-is ``g1125``'s. Figures in this document come from the committed views, from the sign-off of
-the released layout (run ``release``, whose layout releases 1.1 and 1.2
-rebuilt byte for byte), from the power and drop runs of that layout at the slow corner
-(runs ``ss_full`` and ``ss_sparse``, equal to those of releases 1.1 and 1.2), from the clock
-figures of the final layout (``make clock-figures``) and from the check of the
-views against the layout (``make views-check``).
+is ``g1125``'s. Figures are those of release 1.4, whose layouts are those of
+commit dea1fe1, unless they name release 1.3 (commit 5c5864d). They come from
+the committed views, from the sign-off of each grade's layout with the
+full-encode workload (run ``build/GRADE/signoff/release``, with ``--release``),
+from its power and drop run with the sparse workload (run
+``build/GRADE/signoff/ir_sparse``), from the clock figures and worst port paths
+of the release run's layout (``make clock-figures`` and ``make worst-paths``)
+and from the check of the views against that layout (``make views-check``,
+report ``build/GRADE/views_check/report.txt``).
 
 Speed grades
 ------------
@@ -33,11 +36,11 @@ interchangeable at the DPU as far as its signals go:
 
 A DPU whose ``core_clk`` runs at 1.125 GHz or less can take either grade and
 should take ``g1125``, which draws less current and leaves its grid more of
-the drop (see Power). One that runs ``core_clk`` between 1.125 and 1.25 GHz
-needs ``g1250``. A DPU built with one grade changes to the other by taking
-the other grade's models, netlist, SPEF and GDS; its floorplan, routing and
-bumps stay. ``make layout GRADE=g1250`` builds the faster grade and
-``make signoff GRADE=g1250`` signs it off.
+the VSS drop, the rail that binds (see Power). One that runs ``core_clk``
+between 1.125 and 1.25 GHz needs ``g1250``. A DPU built with one grade
+changes to the other by taking the other grade's models, netlist, SPEF and
+GDS; its floorplan, routing and bumps stay. ``make layout GRADE=g1250``
+builds the faster grade and ``make signoff GRADE=g1250`` signs it off.
 
 Views
 -----
@@ -70,8 +73,9 @@ routed database, and ``make layout`` rebuilds that database from synthesis on,
 then the GDS and the views. The first line of each view says that it is
 generated. The sign-off configuration lists the eight committed views as
 rebuilt views, so sign-off fails when a committed view differs from the one
-that ``make views`` writes. In run ``release 1.2`` all eight are equal. The netlist
-and parasitics are not committed and are taken from the build.
+that ``make views`` writes. In run ``build/GRADE/signoff/release`` all eight
+are equal in both grades. The netlist and parasitics are not committed and are
+taken from the build.
 
 The timing models are extracted from the routed design in mode ``func``, one
 corner a session. Mode ``shift`` has constraints but no model. The parasitics
@@ -111,8 +115,8 @@ scan test                       scan chain list and scan order
 The hand-off constraints are the sign-off constraints as written out after
 routing. Their input and output delays refer to register clock pins inside
 the block with ``-reference_pin`` (for example
-``u_cfg_port/data_held[2]$_DFFE_PP_/CLK``), so they can be read only where
-the block's netlist is linked and its parasitics are annotated. With the
+``u_cfg_port/data_held[6]$_DFFE_PP_/CLK`` in ``g1125``), so they can be read
+only where the block's netlist is linked and its parasitics are annotated. With the
 abstract and the timing models those pins do not exist, and the DPU
 constrains the block's ports with its own constraints instead. The timing
 models in turn are extracted from the same netlist and parasitics, and are
@@ -236,32 +240,59 @@ Sign-off solves the static drop inside the block with ideal supplies at these
 points, at the specification's corner (SS, 0.63 V, 100 C), where 2% of the
 supply is 12.6 mV. The drops of the block and of the DPU's grid above it add,
 so at each feed point the DPU's grid may drop no more than what the block's
-worst point leaves of 2%:
+worst point leaves of 2%. Power is sign-off's over the workload at SS, per
+instance, and the current is that power at 0.63 V:
 
-========= =============================== ======= ======== ============== ============== ============== ==============
-Grade     Workload, run                   Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
-========= =============================== ======= ======== ============== ============== ============== ==============
-``g1125`` full encode, ``ss_full``        54.3 mW 86.2 mA  0.90%, 5.7 mV  1.21%, 7.6 mV  1.10%, 6.9 mV  0.79%, 5.0 mV
-``g1125`` sparse partial update,          44.7 mW 70.9 mA  0.73%, 4.6 mV  0.92%, 5.8 mV  1.27%, 8.0 mV  1.08%, 6.8 mV
-          ``ss_sparse``
-``g1250`` full encode, ``release``        56.4 mW 89.6 mA  0.80%, 5.1 mV  1.24%, 7.8 mV  1.20%, 7.5 mV  0.76%, 4.8 mV
-``g1250`` sparse partial update,          46.2 mW 73.3 mA  0.68%, 4.3 mV  0.95%, 6.0 mV  1.32%, 8.3 mV  1.05%, 6.6 mV
-          ``ir_sparse``
-========= =============================== ======= ======== ============== ============== ============== ==============
+========= ================= ============== ======= ======== ============== ============== ============== ==============
+Grade     Workload          Release, run   Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
+========= ================= ============== ======= ======== ============== ============== ============== ==============
+``g1125`` full encode       1.3,           54.3 mW 86.2 mA  0.90%, 5.7 mV  1.21%, 7.6 mV  1.10%, 6.9 mV  0.79%, 5.0 mV
+                            ``release``
+``g1125`` full encode       1.4,           44.1 mW 70.0 mA  0.91%, 5.7 mV  1.08%, 6.8 mV  1.09%, 6.9 mV  0.92%, 5.8 mV
+                            ``release``
+``g1125`` sparse partial    1.3,           44.7 mW 70.9 mA  0.73%, 4.6 mV  0.92%, 5.8 mV  1.27%, 8.0 mV  1.08%, 6.8 mV
+          update            ``ir_sparse``
+``g1125`` sparse partial    1.4,           35.3 mW 56.0 mA  0.81%, 5.1 mV  0.89%, 5.6 mV  1.19%, 7.5 mV  1.11%, 7.0 mV
+          update            ``ir_sparse``
+``g1250`` full encode       1.3,           56.4 mW 89.6 mA  0.80%, 5.1 mV  1.24%, 7.8 mV  1.20%, 7.5 mV  0.76%, 4.8 mV
+                            ``release``
+``g1250`` full encode       1.4,           45.6 mW 72.4 mA  0.72%, 4.5 mV  1.09%, 6.9 mV  1.28%, 8.1 mV  0.91%, 5.7 mV
+                            ``release``
+``g1250`` sparse partial    1.3,           46.2 mW 73.3 mA  0.68%, 4.3 mV  0.95%, 6.0 mV  1.32%, 8.3 mV  1.05%, 6.6 mV
+          update            ``ir_sparse``
+``g1250`` sparse partial    1.4,           36.0 mW 57.1 mA  0.61%, 3.8 mV  0.92%, 5.8 mV  1.39%, 8.8 mV  1.08%, 6.8 mV
+          update            ``ir_sparse``
+========= ================= ============== ======= ======== ============== ============== ============== ==============
 
-Power and current are per instance, and the runs are those of each grade's
-released layout. The full-encode workload binds in both grades. Under one
-``g1125`` instance the DPU's grid may drop at most 0.79% (5.0 mV) on VSS and
-1.10% (6.9 mV) on VDD at every feed point; under a ``g1250`` instance, 0.76%
-(4.8 mV) on VSS and 1.20% (7.5 mV) on VDD. The faster grade draws 3.4 mA
-more on that workload, and its VSS share is 0.16 mV smaller, because its
-worst VSS point, the same memory clock buffer at the north-west corner,
-drops 7.79 mV against 7.62 mV, and its VDD share is 0.6 mV larger. In ``g1125``,
-59.3 mA of the full-encode current is in the memories. These figures are
-estimates, since the memories' power is their typical Liberty plus the
+Release 1.3's figures are those of its runs ``release`` and ``ir_sparse`` of
+each grade (run record "Release 1.3", section "Figures by grade"). Release
+1.4's come from the runs ``build/GRADE/signoff/release`` and
+``build/GRADE/signoff/ir_sparse`` of the grade in the same row. The runs
+``ir_sparse`` check power and drop, and both pass. They do not time the
+layout, so their goal on the period has no figure, and each ends with the
+verdict FAIL on that goal alone.
+
+The full-encode workload binds in both grades and both releases. Under one
+``g1125`` instance of release 1.4 the DPU's grid may drop at most 0.92%
+(5.8 mV) on VSS and 1.09% (6.9 mV) on VDD at every feed point. Under a
+``g1250`` instance it may drop 0.91% (5.7 mV) on VSS and 1.28% (8.1 mV) on
+VDD. Release 1.4 draws 19% less than release 1.3 on the full-encode workload
+of either grade and 21 to 22% less on the sparse one, and leaves the DPU 0.8
+to 0.9 mV more of the VSS drop. The VDD share of ``g1125`` does not grow,
+because its worst VDD point, the core clock leaf buffer
+``clkbuf_leaf_46_core_clk`` at (79.06, 85.05) um, drops 5.75 mV (0.91%)
+against release 1.3's 0.90%.
+
+In release 1.4 the faster grade draws 2.5 mA more on the full-encode
+workload. Its VSS share is 0.11 mV smaller, because its worst VSS point, the
+same memory clock buffer at the north-west corner, drops 6.89 mV against
+6.78 mV, and its VDD share is 1.2 mV larger. In ``g1125``, 55.5 mA of the
+full-encode current is in the memories (release 1.3: 59.3 mA). These figures
+are estimates, since the memories' power is their typical Liberty plus the
 specification's estimate at every corner. At the typical corner (0.7 V) the
-full-encode workload of ``g1125`` drew 58.1 mW and 82.9 mA and dropped 0.80%
-and 1.01% (run ``release``).
+full-encode workload of release 1.3's ``g1125`` drew 58.1 mW and 82.9 mA and
+dropped 0.80% and 1.01% (run ``release``). Release 1.4 has no run at that
+corner.
 
 Layers and obstructions
 -----------------------
@@ -270,8 +301,8 @@ The abstract obstructs M1 to M9 and the six threshold-voltage layers over the
 whole die. The top level routes nothing over the block on any layer and
 reaches it only at the signal pins on the south and west edges and at the VDD
 and VSS pins on M9. Inside, signals route on M2 to M7 (clocks on M4 to M7),
-cell pins are on M1, and M8 and M9 carry only the mesh. Run ``release`` finds
-no net above M7.
+cell pins are on M1, and M8 and M9 carry only the mesh. Run
+``build/GRADE/signoff/release`` finds no wire on M8 or M9 in either grade.
 
 No cell of the block stands in the 1.08 um margin between the die edge and
 the core, and every row ends in a tap cell, so the block asks for no halo of
@@ -298,41 +329,43 @@ needs no relation between the two clocks. The constraints assume 27 ps of
 setup and 8 ps of hold uncertainty on both clocks in both modes.
 
 Insertion delay from the clock port to the registers, from the clock figures
-of the final layout (``make clock-figures``), with the port's driving cell
-included:
+of run ``build/g1125/signoff/release`` (``make clock-figures``), with the
+port's driving cell included:
 
-============== ============== ==================== ======== ==================== ========
-Clock          Sinks          SS (ps)              SS skew  FF (ps)              FF skew
-============== ============== ==================== ======== ==================== ========
-``core_clk``   6,250 flops    166.8 to 185.8       18.9     98.4 to 115.3        16.9
-``core_clk``   34 clock gates 124.8 to 136.4       11.7     73.9 to 85.6         11.8
-``core_clk``   18 memory      182.0 to 187.5                109.1 to 115.7
+============== =============== ==================== ======== ==================== ========
+Clock          Sinks           SS (ps)              SS skew  FF (ps)              FF skew
+============== =============== ==================== ======== ==================== ========
+``core_clk``   6,253 flops     164.3 to 180.7       16.3     103.4 to 119.1       15.8
+``core_clk``   102 clock gates 85.1 to 150.7        65.6     53.7 to 98.6         44.9
+``core_clk``   18 memory       171.4 to 178.1                106.2 to 112.5
                clock pins
-``cfg_clk``    85 flops       124.4 to 129.5       5.1      81.8 to 85.4         3.7
-============== ============== ==================== ======== ==================== ========
+``cfg_clk``    85 flops        117.1 to 118.5       1.4      71.9 to 74.1         2.3
+============== =============== ==================== ======== ==================== ========
 
-The memory clock pins arrive 8 to 13 ps after the mean of the ``core_clk``
-flops at SS (174.3 ps in run ``release``) and 4 to 11 ps after it at FF
-(105.0 ps). The registers of each port group arrive within these spreads:
+The memory clock pins arrive 0.3 to 7.0 ps after the mean ``core_clk``
+arrival of that run at SS (171.1 ps), and from 2.8 ps before to 3.5 ps after
+it at FF (109.0 ps). The registers of each port group arrive within these
+spreads:
 
 ============== ========= ========= ========== ========== ==========
 Interface      Side      Clock     Registers  SS skew    FF skew
                                               (ps)       (ps)
 ============== ========= ========= ========== ========== ==========
-ingress        inputs    core_clk  534        8.1        11.6
+ingress        inputs    core_clk  534        10.2       5.9
 ingress        outputs   core_clk  1          0          0
-descriptor     inputs    core_clk  124        3.9        4.4
+descriptor     inputs    core_clk  124        10.4       6.2
 descriptor     outputs   core_clk  1          0          0
-egress         inputs    core_clk  181        16.4       14.8
-egress         outputs   core_clk  162        16.4       14.8
-register port  inputs    cfg_clk   45         4.9        3.6
-register port  outputs   cfg_clk   33         0.8        0.9
-core reset     inputs    core_clk  18         7.8        7.8
+egress         inputs    core_clk  181        7.6        5.9
+egress         outputs   core_clk  162        6.3        5.6
+register port  inputs    cfg_clk   45         0.9        1.3
+register port  outputs   cfg_clk   33         1.4        2.3
+core reset     inputs    core_clk  18         10.2       5.5
 ============== ========= ========= ========== ========== ==========
 
-Sign-off holds every ``core_clk`` port register within 44.4 ps (5% of the
-period) of the mean, and the farthest lies 11.5 ps from it at SS in run
-``release``.
+Sign-off holds every ``core_clk`` port register within 5% of the period of
+the mean. The farthest lies 6.8 ps from it at SS and 7.8 ps at FF in run
+``build/g1125/signoff/release`` (limit 44.4 ps), and 24.0 and 27.5 ps in run
+``build/g1250/signoff/release`` (limit 40 ps).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. The DPU therefore balances its own
@@ -384,61 +417,62 @@ register port (``cfg_*``, with       cfg_clk    1.8 ns        1.8 ns
 every port, mode ``shift``           both       3 ns (30%)    3 ns (30%)
 ==================================== ========== ============= ==============
 
-Inside the block the worst port paths of the final layout
+Inside the block the worst port paths of run ``build/g1125/signoff/release``
 (``make worst-paths``) keep this slack against those budgets, in ps:
 
 =============================== =========== ===========
 Port paths                      Setup, SS   Hold, FF
 =============================== =========== ===========
-ingress inputs                  +219.8      +13.8
-``ing_tready``                  +90.6       +77.7
-descriptor inputs               +53.1       +13.4
-``dsc_ready``                   +69.6       +70.6
-``egr_tready``                  +82.2       +27.0
-egress outputs                  +77.8       +60.9
-register port inputs            +311.2      +13.5
-register port outputs           +311.2      +21.5
-``core_rst_n`` to its           +478.6      +46.8
+ingress inputs                  +191.2      +11.6
+``ing_tready``                  +155.8      +71.5
+descriptor inputs               +62.3       +11.3
+``dsc_ready``                   +118.2      +50.5
+``egr_tready``                  +86.4       +16.1
+egress outputs                  +156.1      +54.8
+register port inputs            +266.9      +34.8
+register port outputs           +266.9      +34.8
+``core_rst_n`` to its           +536.1      +19.9
 synchronizer
 =============================== =========== ===========
 
 The worst setup path of each handshake output starts at ``core_rst_n`` and
 runs through the output's reset gate, and that of the register port runs from
-``cfg_rst_n`` through its gate to ``cfg_ack``. The hold figure of the register
-port inputs and the ``core_rst_n`` row are the recovery and removal of the
-resets at their synchronizers.
+``cfg_rst_n`` through its gate to ``cfg_ack``. The register port's hold
+figures are those of the same path from ``cfg_rst_n`` to ``cfg_ack``, and the
+``core_rst_n`` row gives the recovery and removal of that reset at its
+synchronizer.
 
 The same port paths of ``g1250``, at 800 ps with the same budgets (run
-``release`` of that grade):
+``build/g1250/signoff/release``):
 
 =============================== =========== ===========
 Port paths                      Setup, SS   Hold, FF
 =============================== =========== ===========
-ingress inputs                  +142.4      +14.4
-``ing_tready``                  +78.3       +62.7
-descriptor inputs               +38.2       +19.9
-``dsc_ready``                   +47.4       +42.3
-``egr_tready``                  +50.0       +24.4
-egress outputs                  +80.2       +50.8
-register port inputs            +131.8      +28.6
-register port outputs           +131.8      +88.0
-``core_rst_n`` to its           +388.2      +40.6
+ingress inputs                  +188.5      +9.6
+``ing_tready``                  +91.2       +61.8
+descriptor inputs               +29.4       +14.8
+``dsc_ready``                   +50.6       +39.9
+``egr_tready``                  +54.5       +19.6
+egress outputs                  +69.7       +51.7
+register port inputs            +278.7      +31.8
+register port outputs           +278.7      +31.8
+``core_rst_n`` to its           +454.0      +20.8
 synchronizer
 =============================== =========== ===========
 
 In ``g1250`` the reset trunk from ``core_rst_n`` runs on M6 and M7, every
 output buffer stands at its pin, and the four reset-gated outputs have
-``BUFx6f`` buffers, so each reset-to-output path keeps at least 47 ps.
+``BUFx6f`` buffers, so each reset-to-output path keeps at least 50.6 ps.
 
 The figures below are ``g1125``'s. ``scripts/liberty_ports.py`` prints
 those of ``views/g1250/`` as well.
 
-The timing models give the following figures at the clock pin, worst over the
-pins of each group, for 20 ps transitions at the clock and data pins and 5 fF
-on every output. They include the block's insertion delay, which is why most
-hold figures are positive. The models are written without the constraints'
-driving cells, so the DPU's own drivers and wires set the transitions at the
-pins.
+The timing models of release 1.4 (``views/g1125/``) give the following
+figures at the clock pin, worst over the pins of each group, for 20 ps
+transitions at the clock and data pins and 5 fF on every output. They include
+the block's insertion delay, which is why most hold figures are positive. The
+models are written without the constraints' driving cells, so the DPU's own
+drivers and wires set the transitions at the pins.
 ``python3 scripts/liberty_ports.py`` prints these figures from the two views,
 and takes other transitions and loads as options.
 
@@ -446,13 +480,13 @@ and takes other transitions and loads as options.
 Inputs                         Timed  Setup SS  Hold SS   Setup FF  Hold FF
                                pins   (ps)      (ps)      (ps)      (ps)
 ============================== ====== ========= ========= ========= =========
-ingress                        530    109       89        36        65
-descriptor                     28     186       86        90        65
-egress (``egr_tready``)        1      206       70        99        54
-``core_rst_n``                 1      323       43        168       37
-register port                  43     442       60        185       52
-``scan_in[0:14]``              15     131       74        38        62
-``scan_in[15]``                1      142       -62       45        -3
+ingress                        530    145       80        45        70
+descriptor                     28     183       92        84        70
+egress (``egr_tready``)        1      209       80        90        68
+``core_rst_n``                 1      244       91        123       70
+register port                  43     414       -7        185       1
+``scan_in[0:14]``              15     125       90        30        67
+``scan_in[15]``                1      148       -66       52        -11
 ============================== ====== ========= ========= ========= =========
 
 The descriptor's reserved bits 63:27 and ``scan_en`` have no arc in the
@@ -464,12 +498,12 @@ Outputs                        Timed  Clock to     Clock to     Reset to     Res
                                pins   output SS    output FF    output SS    output FF
                                       (ps)         (ps)         (ps)         (ps)
 ============================== ====== ============ ============ ============ ============
-ingress (``ing_tready``)       1      327 to 357   186 to 197   200 to 214   113 to 119
-descriptor (``dsc_ready``)     1      315 to 335   178 to 189   141 to 149   83 to 88
-egress                         162    295 to 444   168 to 240   174 to 189   99 to 109
-register port                  33     307 to 551   180 to 290   53 to 60     33 to 35
-``scan_out[0:14]``             15     259 to 581   152 to 316
-``scan_out[15]``               1      552 to 576   299 to 311
+ingress (``ing_tready``)       1      312 to 340   186 to 198   133 to 146   79 to 85
+descriptor (``dsc_ready``)     1      313 to 331   182 to 191   91 to 98     57 to 61
+egress                         162    295 to 374   170 to 206   101 to 109   62 to 67
+register port                  33     348 to 507   190 to 255   94 to 103    49 to 51
+``scan_out[0:14]``             15     320 to 522   181 to 275
+``scan_out[15]``               1      362 to 394   211 to 223
 ============================== ====== ============ ============ ============ ============
 
 Each range runs from the fastest early arc to the slowest late arc of the
@@ -482,71 +516,63 @@ must therefore apply its own derates to the block's cell, as it does to its
 other cells. Clock uncertainty is in neither.
 
 ``make views-check`` times the final netlist at SS and at FF, each corner in
-a session of its own, with sign-off's parasitics of run ``release`` under the
-hand-off constraints of mode ``func``, and holds both models to it pin by
-pin, at 20 ps and 5 fF and at 80 ps and 46.08 fF (run record "Timing models
-and abstract against the final layout"). An arc is optimistic where a setup
-or hold figure, or a late delay, is below the layout's, or an early delay
-above it. Optimism is allowed up to the agreement of the writer's timer with
-OpenSTA, measured on the same port arcs and parasitics in the same run (at
-most 0.28 ps on hold, 1.91 ps on setup and 2.66 ps on delay arcs), plus the
-table's interpolation error and rounding. Pessimism is allowed up to 5 ps on
-``core_clk`` arcs and 50 ps on ``cfg_clk`` arcs, half the step of 10 ps and
-0.1 ns in which the specification states the port budgets, so that no plan of
-the DPU's side of a port changes. The worst optimistic / worst pessimistic
-model-against-layout figure of each pin group, in ps ("-": no arc on that
-side; a reset-to-output arc belongs to its reset's group):
+a session of its own, with sign-off's parasitics of run
+``build/GRADE/signoff/release`` under the hand-off constraints of mode
+``func``, and holds both models to it pin by pin, at 20 ps and 5 fF and at
+80 ps and 46.08 fF (run record "Timing models and abstract against the final
+layout"). An arc is optimistic where a setup or hold figure, or a late delay,
+is below the layout's, or an early delay above it. Optimism is allowed up to
+the agreement of the writer's timer with OpenSTA, measured on the same port
+arcs and parasitics in the same run (in ``g1125`` at most 0.29 ps on hold,
+2.93 ps on setup and 2.45 ps on delay arcs), plus the table's interpolation
+error and rounding. Pessimism is allowed up to 5 ps on ``core_clk`` arcs and
+50 ps on ``cfg_clk`` arcs, half the step of 10 ps and 0.1 ns in which the
+specification states the port budgets, so that no plan of the DPU's side of a
+port changes. The worst optimistic / worst pessimistic model-against-layout
+figure of each pin group of ``g1125``, in ps ("-": no arc on that side; a
+reset-to-output arc belongs to its reset's group):
 
 ============== ====================== ============= ============= ============= =============
 Pin group      Check                  SS 20/5       SS 80/46.08   FF 20/5       FF 80/46.08
 ============== ====================== ============= ============= ============= =============
-ingress        setup                  0.01 / 0.10   - / 0.11      0.04 / 0.07   0.03 / 0.07
-ingress        hold                   0.11 / 0.09   0.12 / 0.08   - / 0.11      - / 0.09
-ingress        clock to output, late  0.21 / 0.01   2.14 / -      0.10 / 0.04   2.11 / -
-ingress        clock to output, early - / 0.75      - / 2.41      - / 0.46      - / 2.15
-descriptor     setup                  - / 0.11      - / 0.12      0.06 / 0.02   0.05 / 0.02
-descriptor     hold                   0.02 / 0.06   0.03 / 0.05   0.01 / 0.08   0.01 / 0.07
-descriptor     clock to output, late  0.23 / -      2.58 / -      0.08 / -      2.64 / -
-descriptor     clock to output, early - / 0.75      - / 2.90      - / 0.30      - / 2.65
-egress         setup                  - / 0.06      0.03 / 0.03   0.05 / -      0.02 / -
-egress         hold                   0.10 / -      0.12 / -      0.01 / 0.02   - / 0.04
-egress         clock to output, late  0.45 / 0.51   2.22 / 0.38   0.18 / 0.20   2.06 / 0.40
-egress         clock to output, early - / 0.78      - / 2.41      - / 0.53      - / 2.18
-core reset     setup                  - / 0.04      - / 0.06      0.04 / -      0.04 / 0.00
-core reset     hold                   0.01 / 0.08   0.01 / 0.08   - / 0.06      - / 0.05
-core reset     reset to output, late  0.44 / -      2.96 / -      0.24 / -      2.85 / -
-core reset     reset to output, early - / 0.57      - / 2.85      - / 0.37      - / 2.67
-register port  setup                  0.30 / 0.31   0.29 / 0.23   0.14 / 0.15   0.17 / 0.10
-register port  hold                   0.21 / 0.27   0.16 / 0.28   0.12 / 0.18   0.09 / 0.20
-register port  clock to output, late  0.06 / 0.49   1.64 / 0.59   - / 0.30      1.38 / 0.31
-register port  clock to output, early 0.10 / 0.89   0.05 / 1.73   - / 0.26      0.06 / 1.56
-register port  reset to output, late  0.12 / -      1.66 / -      0.05 / -      1.57 / -
-register port  reset to output, early - / 0.14      - / 1.52      - / 0.07      - / 1.48
-scan           setup                  0.18 / 0.18   0.16 / 0.16   0.12 / 0.11   0.13 / 0.11
-scan           hold                   0.21 / 0.17   0.21 / 0.15   0.04 / 0.11   0.02 / 0.13
-scan           clock to output, late  0.04 / 0.53   1.30 / 0.90   0.08 / 0.56   1.47 / 0.65
-scan           clock to output, early - / 0.62      - / 1.72      0.05 / 0.43   0.13 / 1.57
+ingress        setup                  0.02 / 0.08   0.02 / 0.07   0.03 / 0.03   0.03 / 0.03
+ingress        hold                   0.17 / 0.00   0.17 / 0.00   0.01 / 0.07   - / 0.09
+ingress        clock to output, late  0.21 / -      2.14 / -      0.09 / -      2.07 / -
+ingress        clock to output, early - / 0.52      - / 2.20      - / 0.28      - / 2.09
+descriptor     setup                  - / 0.21      - / 0.18      - / 0.08      - / 0.06
+descriptor     hold                   0.11 / -      0.11 / -      0.03 / 0.04   0.02 / 0.05
+descriptor     clock to output, late  0.03 / 0.24   1.85 / -      - / 0.13      1.97 / -
+descriptor     clock to output, early - / 0.37      - / 2.02      - / 0.26      - / 2.02
+egress         setup                  - / 0.05      - / 0.06      - / 0.06      - / 0.06
+egress         hold                   0.09 / -      0.09 / -      - / 0.03      - / 0.03
+egress         clock to output, late  0.82 / 0.15   2.62 / -      0.29 / 0.09   2.44 / 0.01
+egress         clock to output, early - / 1.03      - / 2.72      - / 0.51      - / 2.42
+core reset     setup                  - / 0.05      - / 0.06      - / 0.07      - / 0.06
+core reset     hold                   0.08 / -      0.08 / -      0.01 / 0.02   0.01 / 0.02
+core reset     reset to output, late  0.33 / -      2.26 / -      0.09 / 0.10   2.17 / -
+core reset     reset to output, early - / 0.45      - / 2.21      - / 0.28      - / 2.08
+register port  setup                  0.33 / 0.20   0.30 / 0.19   0.17 / 0.18   0.16 / 0.21
+register port  hold                   0.19 / 0.29   0.18 / 0.25   0.18 / 0.13   0.20 / 0.14
+register port  clock to output, late  0.19 / 0.40   1.63 / 0.27   0.05 / 0.31   1.55 / 0.29
+register port  clock to output, early - / 0.63      - / 1.88      - / 0.46      - / 1.60
+register port  reset to output, late  0.24 / -      1.83 / -      0.03 / -      1.64 / -
+register port  reset to output, early - / 0.28      - / 1.69      - / 0.13      - / 1.57
+scan           setup                  0.17 / 0.13   0.13 / 0.23   0.05 / 0.10   0.09 / 0.14
+scan           hold                   0.17 / 0.14   0.20 / 0.11   0.09 / 0.10   0.12 / 0.10
+scan           clock to output, late  0.22 / 0.55   1.62 / 0.40   0.15 / 0.43   1.62 / 0.46
+scan           clock to output, early - / 0.66      - / 1.80      - / 0.32      0.02 / 1.66
 ============== ====================== ============= ============= ============= =============
 
 A hold check at the DPU timed with the models is optimistic by at most
-0.21 ps at the block's inputs and 0.13 ps at a DPU register that an output
-feeds, at these two points. Every arc lies within its allowance except five
-reset-to-output late arcs at 46.08 fF, ``core_rst_n`` to ``dsc_ready`` (both
-edges, SS and FF) and to ``ing_tready`` (falling, SS), which stand up to
-2.96 ps optimistic, 0.59 ps beyond the allowance: the writer's timer gives
-the output buffer at that load 2.4 ps less than OpenSTA, and the models a
-further 0.4 to 0.7 ps less. A setup check at the DPU through these arcs is
-that much optimistic, and only towards heavy loads. The same check holds the
-pins of the abstract, both models, the netlist, the pin order and both
-hand-off constraint files to each other (872 ports, their directions and
-buses), and the abstract's outline to the die.
-
-The views of ``g1250`` pass the same check but for eleven reset-to-output
-late arcs at 46.08 fF, from ``core_rst_n`` to ``dsc_ready`` (both edges, SS
-and FF), ``egr_tvalid`` (both edges, SS and FF) and ``ing_tready`` (rising at
-SS, both at FF), which stand up to 2.49 ps optimistic and 0.69 ps beyond the
-allowance. Their hold arcs are at most 0.12 ps optimistic, and their hand-off
-SPEF equals sign-off's extraction on all 41,636 nets.
+0.20 ps at the block's inputs and 0.02 ps at a DPU register that an output
+feeds, at these two points (``g1250``: 0.23 and 0.05 ps). Every arc of
+``g1125`` lies within its allowance but for 30 arcs at 80 ps and 46.08 fF,
+and every arc of ``g1250`` but for 16 arcs, which are the open items listed
+under Changes in release 1.4. The same check holds the pins of the abstract, both
+models, the netlist, the pin order and both hand-off constraint files to each
+other (872 ports, their directions and buses), and the abstract's outline to
+the die. The hand-off SPEF equals sign-off's extraction on all 39,241 nets of
+``g1125`` and all 39,549 nets of ``g1250``.
 
 Scan
 ----
@@ -560,13 +586,140 @@ clock ports run at 10 ns.
 ========= ============ ======================= ==========
 Chains    Clock        Flip-flops a chain      Inverting
 ========= ============ ======================= ==========
-0 to 14   ``core_clk`` 416 in chains 0, 2, 4,  chains of
-                       6, 8, 10 and 12, 417 in 417 flops
-                       the other eight
+0 to 14   ``core_clk`` 416 in chains 0, 3, 7   chains of
+                       and 11, 417 in the      417 flops
+                       other eleven
 15        ``cfg_clk``  83                      yes
 ========= ============ ======================= ==========
 
 The scan flip-flop of the kit has only an inverted output, so a chain of odd
 length inverts its data from ``scan_in`` to ``scan_out``. The four flip-flops
-of the two reset synchronizers are on no chain. Run ``release`` signs off
-shift at SS with +178 ps of setup slack.
+of the two reset synchronizers are on no chain. Run
+``build/g1125/signoff/release`` signs off shift at SS with +200.7 ps of setup
+slack, and run ``build/g1250/signoff/release`` with +117.7 ps.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 lowers the block's power. The accumulator skips the stage 2 read
+of a beat that a forward covers or whose row is known to be clean, and the
+wide register banks that hold their value are clocked through gates
+(Specification, section Clock gating). The die, the pins and the abstract
+are those of release 1.3, so the DPU keeps its floorplan, routing, bumps and
+pin order, and takes the other views anew:
+
+=========================== ==========================================================
+View                        Release 1.4 against release 1.3 (commit 5c5864d)
+=========================== ==========================================================
+abstract, pin order         equal byte for byte in both grades (``cmp`` with the
+                            files of commit 5c5864d)
+SS and FF timing models     rebuilt, port arcs and insertion delay below
+hand-off constraints        equal but for the ``-reference_pin`` of each delay,
+                            which names another register clock pin
+scan chain list and order   rebuilt, with the chain lengths of Scan
+netlist, SPEF, GDS          rebuilt
+=========================== ==========================================================
+
+The port budgets, the latency, the rate and the behaviour at every port are
+those of release 1.3, with one difference that the egress port shows. While
+``egr_tvalid`` is low, ``egr_tdata`` and ``egr_tuser`` hold the last beat
+sent, because the egress port register is now clocked only while a beat is on
+the port or one is ready to refill it. Release 1.3 reloaded them on every idle
+cycle. These outputs carry no meaning while ``egr_tvalid`` is low, and
+``egr_tlast`` stays low (Interface, sections Ports and Egress rows), so a
+receiver that takes them only on a transfer sees no change. A DPU testbench
+that compares the idle values must expect the held beat.
+
+``make views-compare`` sets the built models of a grade against those of
+release 1.3, group by group, at 20 ps transitions and 5 fF. Each entry below
+is the change of the group's worst arc, release 1.4 minus release 1.3, in ps.
+The worst arc is the largest setup and hold figure and the latest and
+earliest clock-to-output arc, and for a reset the latest reset-to-output arc.
+A positive change of a setup, hold or late figure, or a negative change of an
+early one, asks more of the DPU.
+
+``g1125``:
+
+=================== ========= ========= ================= ========= ========= =================
+Group               Setup SS  Hold SS   Output SS,        Setup FF  Hold FF   Output FF,
+                                        late / early                          late / early
+=================== ========= ========= ================= ========= ========= =================
+ingress             +36.0     -9.0      -16.6 / -15.4     +9.1      +5.4      +1.0 / +0.2
+descriptor          -3.0      +6.2      -4.0 / -1.9       -6.4      +5.2      +2.2 / +3.2
+egress              +2.7      +10.2     -69.8 / -0.2      -8.7      +14.1     -34.1 / +1.8
+register port       -28.0     -66.8     -43.3 / +40.9     +0.0      -51.0     -34.7 / +10.2
+scan, ``core_clk``  -5.7      +16.2     -58.9 / +61.0     -7.2      +4.4      -40.8 / +29.3
+scan, ``cfg_clk``   +5.8      -4.3      -181.6 / -190.0   +6.8      -7.7      -88.0 / -87.9
+``core_rst_n``      -79.6     +47.8     -51.3             -44.5     +32.7     -26.4
+``cfg_rst_n``                           +43.0                                 +15.7
+=================== ========= ========= ================= ========= ========= =================
+
+``g1250``:
+
+=================== ========= ========= ================= ========= ========= =================
+Group               Setup SS  Hold SS   Output SS,        Setup FF  Hold FF   Output FF,
+                                        late / early                          late / early
+=================== ========= ========= ================= ========= ========= =================
+ingress             -38.7     +0.1      +4.8 / -0.9       -23.1     +7.2      +7.1 / +6.0
+descriptor          +20.0     -0.1      +4.9 / +1.4       +3.1      +7.1      +11.4 / +10.3
+egress              +2.6      -0.7      -33.5 / -13.6     -7.3      +6.7      -17.7 / -3.3
+register port       +108.4    -43.1     -32.0 / -48.4     +80.1     -37.8     -37.6 / -27.7
+scan, ``core_clk``  +0.2      -1.3      -42.5 / +1.5      -5.2      +4.1      -4.1 / +6.4
+scan, ``cfg_clk``   -1.9      -11.8     -16.1 / -10.3     +8.7      -13.7     -30.7 / -26.1
+``core_rst_n``      +3.6      +36.9     +15.1             +1.1      +20.4     +10.4
+``cfg_rst_n``                           -140.5                                -64.0
+=================== ========= ========= ================= ========= ========= =================
+
+The ``core_rst_n`` rows give the latest of its arcs to ``ing_tready``,
+``dsc_ready`` and ``egr_tvalid``, and the ``cfg_rst_n`` rows its arc to
+``cfg_ack``. The setup and hold of ``cfg_rst_n`` belong to the register port.
+The models' clock tree paths of the port registers, in ps, least to
+greatest:
+
+========= ============ ================ ================ ================ ================
+Grade     Clock        SS, 1.3          SS, 1.4          FF, 1.3          FF, 1.4
+========= ============ ================ ================ ================ ================
+``g1125`` ``core_clk`` 142.9 to 183.4   138.6 to 176.8   88.4 to 119.9    93.6 to 121.1
+``g1125`` ``cfg_clk``  117.3 to 135.7   95.4 to 109.3    79.2 to 92.3     63.9 to 73.6
+``g1250`` ``core_clk`` 144.9 to 186.4   134.6 to 197.8   88.1 to 122.1    90.7 to 147.6
+``g1250`` ``cfg_clk``  135.6 to 156.7   99.7 to 114.2    90.1 to 101.8    66.3 to 74.9
+========= ============ ================ ================ ================ ================
+
+The changes that ask most of the DPU are the register port's setup in
+``g1250`` (+108.4 ps at SS), the ingress setup in ``g1125`` (+36.0 ps at SS),
+the descriptor setup in ``g1250`` (+20.0 ps at SS) and the hold of
+``core_rst_n`` (+47.8 ps in ``g1125`` and +36.9 ps in ``g1250``, at SS).
+Every port path of both layouts still meets the budgets of Port timing. On
+the hold side, every hold figure of both grades stays at least 19.7 ps below
+the least clock tree path of its clock (``g1250``, ingress at FF), and every
+earliest clock-to-output arc at least 13.2 ps after the greatest (``g1250``,
+egress at FF), so a DPU register balanced with the block's registers meets
+them with that margin less its own skew. This holds for the largest early
+change too, ``scan_out[15]`` of ``g1125`` at 190.0 ps earlier (361.5 ps at
+SS). The ``cfg_clk`` paths are 15.3 to 42.5 ps shorter in both grades, and
+the latest ``core_clk`` path of ``g1250`` grows by 11.3 ps at SS and 25.5 ps
+at FF.
+
+The views check of release 1.4 (``make views-check``, Port timing) leaves
+these open items. A setup check at the DPU through one of these arcs is
+optimistic by the model's error:
+
+- At ``g1250`` the models' setup arc of ``dsc_valid`` for a falling input is
+  11.9 ps below the layout's timing at SS (5.6 ps at FF), because the model
+  writer's fall table is offset at both transitions that the check measures
+  while the writer's own timer agrees with the layout within 0.1 ps.
+- The late reset-to-output arcs at 80 ps and 46.08 fF, from ``core_rst_n`` to
+  ``ing_tready``, ``dsc_ready`` and ``egr_tvalid`` and from ``cfg_rst_n`` to
+  ``cfg_ack``, are 1.6 to 2.3 ps earlier than the layout in ``g1125`` (12
+  arcs, up to 0.63 ps beyond the allowance) and those from ``core_rst_n`` 2.0
+  to 2.6 ps earlier in ``g1250`` (12 arcs, up to 1.04 ps beyond). The
+  writer's timer gives these paths 0.9 to 1.6 ps less than OpenSTA, and the
+  models up to 1.1 ps less again.
+- At ``g1125``, 18 late clock-to-output arcs of ``egr_tdata`` and
+  ``egr_tuser`` (falling, 80 ps and 46.08 fF, 10 at SS and 8 at FF) are 2.39
+  to 2.62 ps earlier than the layout, up to 0.16 ps beyond the allowance of
+  2.46 ps at SS (2.39 ps at FF). The writer's timer alone stands 2.34 to
+  2.45 ps below OpenSTA on them.
+
+``make views-compare-case``, whose planted view is cut short inside the pin
+``cfg_req``, stops the comparison with an error, as it must.
