@@ -152,7 +152,11 @@ views-compare:
 
 views-compare-case:
 	@mkdir -p $(VIEWS_COMPARE_DIR)/cases
-	sed -f tests/cases/liberty_pin_cut.sed $(VIEWS)/$(TOP)_slow.lib > $(VIEWS_COMPARE_DIR)/cases/pin_cut.lib
-	@if python3 scripts/views_compare.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS_COMPARE_DIR)/cases/pin_cut.lib; then \
-	  echo "missed: liberty_pin_cut"; exit 1; \
-	else echo "caught: liberty_pin_cut"; fi
+	sed -f tests/cases/liberty_pin_removed.sed $(VIEWS)/$(TOP)_slow.lib > $(VIEWS_COMPARE_DIR)/cases/pin_removed.lib
+	@if cmp -s $(VIEWS)/$(TOP)_slow.lib $(VIEWS_COMPARE_DIR)/cases/pin_removed.lib; then \
+	  echo "views-compare-case: the sed changes nothing"; exit 1; fi
+	@python3 scripts/views_compare.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS_COMPARE_DIR)/cases/pin_removed.lib \
+	  > $(VIEWS_COMPARE_DIR)/cases/pin_removed.log 2>&1; \
+	status=$$?; tail -n 2 $(VIEWS_COMPARE_DIR)/cases/pin_removed.log; \
+	if [ $$status -eq 1 ] && grep -q 'do not time the same pins' $(VIEWS_COMPARE_DIR)/cases/pin_removed.log; then \
+	  echo "caught: liberty_pin_removed"; else echo "missed: liberty_pin_removed (exit $$status)"; exit 1; fi
