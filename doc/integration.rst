@@ -721,5 +721,6 @@ optimistic by the model's error:
   2.46 ps at SS (2.39 ps at FF). The writer's timer alone stands 2.34 to
   2.45 ps below OpenSTA on them.
 
-``make views-compare-case``, whose planted view is cut short inside the pin
-``cfg_req``, stops the comparison with an error, as it must.
+``make views-compare-case`` removes the pin ``cfg_req`` from the slow model,
+and the comparison refuses the pair because the two views do not time the
+same pins.
