@@ -631,12 +631,12 @@ Failed or not checked
   register clock power and of clock buffers by gated and ungated, and the
   split of leakage by threshold. The activity comes from a run without cell
   delays, so glitches are left out, as sign-off notes.
-- The specification gives 5,519 gated flip-flops of 6,340. Synthesis
+- The specification gave 5,519 gated flip-flops of 6,340. Synthesis
   (``summary.txt``) and both ``report.json`` count 6,338 (5,519 gated and 819
-  ungated). The 6,340 was not reproduced.
+  ungated), and the specification now gives 6,338.
 - ``make bench-power`` passed all 11 runs on both grades (P1, P2 and P4
-  cases), and the four skip-count runs ended ``BENCH PASS``. ``make
-  power-check``, ``make model`` and the planted-fault targets were not run
-  for this record.
+  cases), and the four skip-count runs ended ``BENCH PASS``. The power check
+  and the own mutants on the skip flag and the gate enables are recorded in
+  the power mutants record. ``make model`` was not run for this record.
 - As for release 1.3, only the SS corner was read, and the 24.5 mW memory
   estimate cannot be broken down.
