@@ -20,16 +20,18 @@ engines along the south edge.
 
 ## Status
 
-Release 1.3 is commit 5c5864d, in two speed grades. One `make signoff` a grade
-from a fresh clone with an empty build folder ended, with `--release`,
-`SIGNOFF PASS lrc_updater-g1125: 30 passed; not applicable: frozen, antenna, levels, faults`
-and
-`SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults`.
-Both targets exited 2, because the views check failed on the reset-to-output
-arcs that `signoff/pending` lists (5 for `g1125`, 11 for `g1250`); the sparse
-IR runs, the own checks, the SPEF comparisons and the views check's bad inputs
-passed ([runs/release_1_3.rst](runs/release_1_3.rst)). `g1125`'s final DEF is
-release 1.2's byte for byte. The figures below come from these runs.
+Release 1.4 lowers the block's power on both speed grades by skipping the
+accumulator reads of rows known clean and by clock gates on the wide register
+banks that hold their value (102 gates, 5,519 of 6,338 flip-flops behind
+them), with the die, pins and abstract of release 1.3. In the working build of
+commit 1e81f14, whose design sources equal this commit's, the whole sign-off
+with `--release` ended `SIGNOFF PASS lrc_updater-g1125: 30 passed` and
+`SIGNOFF PASS lrc_updater-g1250: 30 passed`; these runs recorded the figures
+below (`runs/signoff.csv`). The sparse-workload runs and the function groups
+were run again on this commit's bench, which adds the run `counter_carry`.
+The views check of each grade fails on the arcs that `signoff/pending`
+lists, so `make signoff` exits 2 for both. Release 1.4, one `make signoff` a
+grade from a fresh clone, follows this commit.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
@@ -38,102 +40,99 @@ release 1.2's byte for byte. The figures below come from these runs.
 | 1.2 | 3f1883a | hand-off SPEF and timing models from an extraction equal to sign-off's; views check allows model error by direction; same layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 5c5864d | speed grade `g1250` at 1.25 GHz on the same die and pins, beside `g1125` (release 1.2's layout byte for byte) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
-The worst paths, clock figures and DRC windows of the layout are in
-[runs/signoff_release.rst](runs/signoff_release.rst), power and drop at SS in
-[runs/power_ss.rst](runs/power_ss.rst), the hand-off extraction in
-[runs/handoff_extraction.rst](runs/handoff_extraction.rst), the views check in
-[runs/views_timing.rst](runs/views_timing.rst), and `runs/signoff.csv` holds
-the recorded figures.
+Release 1.3 stays buildable from its commit: `git checkout 5c5864d`, then
+`make signoff` and `make signoff GRADE=g1250` with an empty build folder.
+
+The power recovery, its breakdown by group and unit before and after, and its
+causes are in [runs/power_recovery.rst](runs/power_recovery.rst), the own
+mutants on the skip flag and the gate enables in
+[runs/power_mutants.rst](runs/power_mutants.rst), each grade's worst paths and
+clock figures in `runs/figures/GRADE/`, the power, drop and model changes seen
+by the DPU in [doc/integration.rst](doc/integration.rst), the hand-off
+extraction in [runs/handoff_extraction.rst](runs/handoff_extraction.rst), and
+the views check in [runs/views_timing.rst](runs/views_timing.rst).
 
 RTL freeze: the RTL of commit 2f1a963. The outline was fixed at freeze
 (`runs/floorplan_freeze.rst`) and is a goal of the sign-off (die area at most
-15,833 um2): core 155.47 x 98.28 um, die 157.63 x 100.44 um, where the lane
-band starts at 46.0% and the block at 47.7%. One change came after freeze,
-with its reason from a review: the register port's hold-off after a
-register-port reset (review row L1, commit a6dd73a). A second one sits behind
-the grade parameter, so only `g1250` has it: the descriptor queue's ready flag
-for both outcomes, selected by the port's valid, with its reason from the
-trial of release 1.2's layout at 800 ps
-([runs/speed_grade_trial.rst](runs/speed_grade_trial.rst)).
+15,833 um2): core 155.47 x 98.28 um, die 157.63 x 100.44 um. Changes after
+freeze, each with its reason: the register port's hold-off after a
+register-port reset (review row L1, commit a6dd73a); behind the grade
+parameter, `g1250`'s descriptor ready flag for both outcomes
+([runs/speed_grade_trial.rst](runs/speed_grade_trial.rst)); and in release
+1.4 the skipped reads and the register clock gates, whose reasons come from
+the breakdown of release 1.3 and whose rules are review rows P1 to P4.
 
 The block comes in two speed grades of one source on the same die and pins:
-`g1125` (core clock 888.8 ps, release 1.2's layout byte for byte) and `g1250`
-(800 ps). `make ... GRADE=g1250` builds the faster one in `build/g1250/`, and
-sign-off takes it as `-D grade=g1250`. Its layout is pictured in
-[runs/layout_g1250.png](runs/layout_g1250.png), and its closure in
-[runs/speed_grade_closure.rst](runs/speed_grade_closure.rst).
+`g1125` (core clock 888.8 ps) and `g1250` (800 ps). `make ... GRADE=g1250`
+builds the faster one in `build/g1250/`, and sign-off takes it as
+`-D grade=g1250`. Its layout is pictured in
+[runs/layout_g1250.png](runs/layout_g1250.png).
 
 | Target (specification) | Limit | `g1125` | `g1250` |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps or 800 ps | setup +52.7 ps | setup +36.0 ps |
-| hold, every corner, 8 ps uncertainty | 0 ps | +8.7 ps (FF) | +8.9 ps (FF) |
-| register clock, scan shift | 4.0 ns; 10 ns, every chain shifting | met; setup +178 ps in `shift` | met; setup +175 ps in `shift` |
-| port budgets | ingress 360 ps, descriptor 450 ps, egress 400 ps, register port 1.8 ns, core reset 180 ps | met; `core_rst_n` to `dsc_ready` +69.6 ps | met; `core_rst_n` to `dsc_ready` +47.4 ps |
+| power, full-encode workload, SS (goal `power_mw`) | 49.9 mW; 51.9 mW | 44.08 mW (release 1.3: 54.32) | 45.64 mW (release 1.3: 56.42) |
+| power, sparse workload, SS (goal of the sparse run) | 41.1 mW; 42.5 mW | 35.30 mW (release 1.3: 44.70) | 35.97 mW (release 1.3: 46.17) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps or 800 ps, setup slack kept 25 ps or 18 ps | setup +62.3 ps | setup +29.4 ps |
+| hold, every corner, 8 ps uncertainty | 0 ps | +9.9 ps (FF) | +9.1 ps (FF) |
+| register clock, scan shift | 4.0 ns; 10 ns, every chain shifting | met; setup +201 ps in `shift` | met; setup +118 ps in `shift` |
+| port budgets | ingress 360 ps, descriptor 450 ps, egress 400 ps, register port 1.8 ns, core reset 180 ps | met; descriptor input +62.3 ps, `core_rst_n` to `dsc_ready` +118.2 ps | met; descriptor input +29.4 ps, `core_rst_n` to `dsc_ready` +50.6 ps |
 | latency, forwarding | 7 cycles; 1 cycle | 5 cycles; 1 cycle | 5 cycles; 1 cycle |
 | sustained ingress rate | 99% | 99.4% | 99.4% |
-| SLVT share | 25% of cells | 7.9% | 4.81% |
-| size | 70,000 cells | 34,218 synthesized, 39,942 placed | 34,659 synthesized, 40,325 placed |
-| lane band, starting utilization | 46% at freeze | 46.0% | 46.6% |
+| SLVT share | 25% of cells | 3.56% | 6.13% |
+| size | 70,000 cells | 32,059 synthesized, 37,928 placed | 32,579 synthesized, 38,239 placed |
 | signal layers | M1 to M7 | no net above M7 | no net above M7 |
-| static IR drop, full encode, SS | 2% per rail | VDD 0.90%, VSS 1.21% at 54.3 mW | VDD 0.80%, VSS 1.24% at 56.4 mW |
-| static IR drop, sparse update, SS | 2% per rail | VDD 0.73%, VSS 0.92% at 44.7 mW | VDD 0.68%, VSS 0.95% at 46.2 mW |
-| timing models against the layout (own check) | within the allowance by direction | 5 reset arcs beyond, up to 0.59 ps (listed) | 11 reset arcs beyond, up to 0.69 ps (listed) |
-| hand-off parasitics against sign-off's | no net beyond 1% | 0 of 41,254 nets | 0 of 41,636 nets |
+| static IR drop, full encode, SS | 2% per rail | VDD 0.91%, VSS 1.08% | VDD 0.72%, VSS 1.09% |
+| static IR drop, sparse update, SS | 2% per rail | VDD 0.81%, VSS 0.89% | VDD 0.61%, VSS 0.92% |
+| abstract | release 1.3's outline and pins | equal byte for byte | equal byte for byte |
+| timing models against the layout (own check) | within the allowance by direction | 30 arcs beyond, up to 0.63 ps (listed) | 16 arcs beyond, up to 10.5 ps (listed) |
+| hand-off parasitics against sign-off's | no net beyond 1% | 0 of 39,241 nets | 0 of 39,549 nets |
 | DRC, LVS, router | clean | clean | clean |
-| coverage, mutants | 90%; 85% and 70% | 99.4%, 99.4%; 30 of 30, 19 of 20 | the same RTL runs: 99.4%, 99.4%; 30 of 30, 19 of 20 |
+| equivalence, routed netlist against RTL | proved | equivalent | equivalent |
+| coverage, mutants | 90%; 85% and 70% | 99.4%, 99.4%; 29 of 30, 18 of 20 | 99.4%, 99.4%; 29 of 30, 18 of 20 |
 
 Open and known:
 
 - The DPU top-level owner has not yet accepted the abstract.
-- Control mutant 103 survives: `store_word` in `rtl/lrc_cfg_regs.v` is taken
-  at the start of an access, and while the register port holds a new request
-  off until the core is idle, the held address cannot change, so taking it on
-  other cycles gives the same value. No port sequence distinguishes the
-  mutant; the capture stays as a safeguard.
-- The netlist matches the RTL by proof except 242 of 20,564 compare points in
-  the engines' quad rows, which rest on 64 random runs of 20,000 cycles, as
-  the sign-off notes.
+- `make views-check` exits 1 for both grades, on the arcs that
+  `signoff/pending` lists. At 80 ps and 46.08 fF the reset-to-output arcs of
+  both grades (12 each) and 18 egress clock-to-output arcs of `g1125` are up
+  to 2.6 ps earlier than the layout, up to 1.04 ps beyond the optimistic
+  allowance, because the writer's timer gives the output buffers at that load
+  less delay than the sign-off timer. In `g1250` the model's setup arc of
+  `dsc_valid` falling is 11.9 ps (SS) and 5.6 ps (FF) below the layout,
+  though the writer's own timer agrees with the layout within 0.1 ps; the
+  block still meets the descriptor budget by +29.4 ps in the layout. The
+  models' port arcs and clock tree paths against release 1.3's are tabled in
+  the integration notes; in `g1250` the core clock's latest tree path is
+  11.3 ps (SS) later than in release 1.3.
+- Sign-off's mutants 21 and 92 survive its benches, since each changes only
+  a gate enable or the skip flag and no port behaviour. The power check
+  (`make power-check`) catches both on both grades. Control mutant 107
+  survives as release 1.3's 103 did: `store_word` in `rtl/lrc_cfg_regs.v` is
+  taken at the start of an access, and the held address cannot change while
+  the register port holds a new request off, so no port sequence tells the
+  mutant apart.
 - Figures that involve the memories rest on their typical-only timing and
-  power views and are estimates. The memories' Liberty charges energy on every
-  clock edge, which sign-off counts on top of the specification's macro
-  powers; the memory clock gates keep both workloads under 2%.
+  power views and are estimates; the memories' Liberty charges energy on
+  every clock edge, which sign-off counts on top of the specification's
+  macro powers.
 - Flat timing across a hierarchy has nothing to judge, since the block has one
   level.
-- The deck check draws windows of 10 um. Twelve runs with different seeds
-  drew 136 of the 176 windows (77.3% of the die) and found no violation; the
-  other 40, mostly over the profile store and the accumulator row, were not
-  checked by the deck.
-- `make ir-estimate`, the grid stage's bound, solves the placed design at the
-  slow corner (its libraries, 0.63 V) at a uniform activity of 0.2 with every
-  memory clock edge charged, as if the memory clock gates were always open.
-  It reads 97.5 mW, VDD 1.73% and VSS 2.97%, and exits 1; sign-off's figures
-  with the workload's activity are the ones above.
-- `make views-check` exits 1 for both grades. For `g1125`, five
-  reset-to-output late arcs at 80 ps and 46.08 fF (`core_rst_n` to
-  `dsc_ready`, both edges at SS and FF, and to `ing_tready`, falling, at SS)
-  are up to 2.96 ps earlier than the layout, 0.59 ps beyond the optimistic
-  allowance. The writer's timer gives the output buffer at that load 2.4 ps
-  less than the sign-off timer, and the model a further 0.4 to 0.7 ps less
-  than the writer's own timer; no setting of the writer changes either
-  ([runs/views_timing.rst](runs/views_timing.rst)). For `g1250`, eleven such
-  arcs (to `dsc_ready`, `egr_tvalid` and `ing_tready`) are up to 2.49 ps
-  early, 0.69 ps beyond, with the model 2.2 to 2.4 ps below the writer's own
-  timer. Every other arc of both grades' models, the hand-off SPEFs and the
-  pins of all the views agree with the layout within their allowances.
-- `g1250`'s static VSS drop on the full-encode workload is 1.24%, 0.16 mV over
-  `g1125`'s 1.21%, so its DPU share on VSS is 0.76% against 0.79%
-  (integration notes, Power).
-- `g1250` keeps the descriptor ready change of its RTL for 7 ps of margin on
-  the block's tightest port path; without it the grade also closes, at
-  +14.7 ps ([runs/speed_grade_closure.rst](runs/speed_grade_closure.rst)).
+- The deck check draws windows of 10 um; the windows that further seeds drew
+  on each grade's layout are recorded with the release.
+- `make ir-estimate`, the grid stage's bound at a uniform activity of 0.2 with
+  every memory clock edge charged, was not run on the layouts of release 1.4.
+- `g1125`'s static VDD drop did not fall with its power (0.91% against 0.90%
+  in release 1.3); its worst point is a core clock leaf buffer.
 
 The hand-off views for integration are committed in [views/](views/), one
-folder a grade (abstract
-LEF, SS and FF timing models, pin order, hand-off constraints of each mode,
-scan chain list and order). Sign-off holds them equal to the ones that
-`make views` rebuilds. [doc/integration.rst](doc/integration.rst) describes
-them for the DPU top level. The netlist, parasitics and GDS are built by
-make and never committed.
+folder a grade (abstract LEF, SS and FF timing models, pin order, hand-off
+constraints of each mode, scan chain list and order). Sign-off holds them
+equal to the ones that `make views` rebuilds.
+[doc/integration.rst](doc/integration.rst) describes them for the DPU top
+level and says what changes in release 1.4 (models, SPEF, netlist, GDS and
+scan chains; not the abstract or the pins). The netlist, parasitics and GDS
+are built by make and never committed.
 
 ## Building and testing
 
@@ -148,9 +147,14 @@ Every target takes `GRADE=g1125` (the default) or `GRADE=g1250`, and works in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of every landing: `make ci` |
-| `make ci` | for each grade: sign-off groups lock, design, bench, coverage and mutants; model tests; synthesis to placement; floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed design |
+| `make ci` | for each grade: sign-off groups lock, design, bench, coverage and mutants; the power-recovery bench and the power check; model tests; synthesis to placement; floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed design |
 | `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator, at the grade's period |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's tests |
+| `make bench-power`, `make bench-power-cases` | the power-recovery bench (review rows P1, P2 and P4, and the gated counters), and its planted faults |
+| `make power-check`, `make power-check-case`, `make power-mutants` | both benches under a checker of the read-skip rule and of every kind of clock gate; its planted fault; the own mutants on the skip flag and the gate enables |
+| `make skip-count` | the share of beats that skip their accumulator read on the full-encode and sparse workloads |
+| `make power-breakdown RUN=...` | a sign-off run's power by group and unit |
+| `make views-compare`, `make views-compare-case` | the built models' port arcs and clock tree paths against release 1.3's, and its bad input |
 | `make layout` | everything from synthesis to GDS and the hand-off views |
 | `make extract` | the hand-off extraction of the final layout, made as sign-off's is; the views stage writes the SPEF and both timing models from it |
 | `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix, the abstract against `g1125`'s and its bad input), the views check and its bad inputs |
