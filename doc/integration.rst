@@ -268,9 +268,8 @@ Release 1.3's figures are those of its runs ``release`` and ``ir_sparse`` of
 each grade (run record "Release 1.3", section "Figures by grade"). Release
 1.4's come from the runs ``build/GRADE/signoff/release`` and
 ``build/GRADE/signoff/ir_sparse`` of the grade in the same row. The runs
-``ir_sparse`` check power and drop, and both pass. They do not time the
-layout, so their goal on the period has no figure, and each ends with the
-verdict FAIL on that goal alone.
+``ir_sparse`` check power and drop, time the layout for the grade's period
+goal, and pass every goal.
 
 The full-encode workload binds in both grades and both releases. Under one
 ``g1125`` instance of release 1.4 the DPU's grid may drop at most 0.92%

@@ -304,9 +304,11 @@ g1250 sparse    46.170   35.966   -10.204, -22.1%  42.5    21.670 to 11.466,
 
 Both ``release`` runs end ``SIGNOFF PASS`` with the power goal among their
 four goals. In both ``ir_sparse`` runs the power goal passes (35.298 of at most
-41.1, 35.966 of at most 42.5). Their ``goals`` step still ends in error,
-because these runs did not time the layout and so measured no ``period_ns``.
-Their report's verdict is therefore ``FAIL`` (see the list at the end).
+41.1, 35.966 of at most 42.5). The first sparse runs did not time the layout,
+so the grade's period goal had no figure and their verdict was ``FAIL``. The
+sparse run of ``make signoff`` now includes ``slack``. Run again that way on
+the same layouts, at commit d20c91c, each ended ``SIGNOFF PARTIAL`` with all
+four goals passing and the same power to the last digit.
 
 Power by group, ``g1125`` (mW, SS):
 
@@ -588,11 +590,6 @@ run (1.4) and from the README (1.3).
 Failed or not checked
 ~~~~~~~~~~~~~~~~~~~~~
 
-- The ``ir_sparse`` runs of both grades have the verdict ``FAIL``. They were
-  made with ``--only design,bench,placement,power,ir,goals``, so the
-  ``period_ns`` goal had no figure. Their power goal passes.
-  ``make signoff`` at dea1fe1 also runs ``slack`` in the sparse run, but no
-  such run of the 1.4 layouts was made for this record.
 - ``flow/cts.tcl`` aims to have the SLVT core tree reach the registers no
   later than release 1.3's tree. The models say this holds only for
   ``g1125`` at SS. ``make views-compare`` was run for each grade, setting the
