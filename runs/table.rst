@@ -282,3 +282,19 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 6,100; SIGNOFF PASS, release 1.3; views check lists 11 arcs
+   * - gated layouts, working build of commit 1e81f14, ``g1125``
+     - whole sign-off, ``--release``
+     - +62.3
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 5,820; SIGNOFF PASS; 44.08 mW full, 35.30 mW sparse (``power_recovery``); views check 30 arcs
+   * - gated layouts, working build of commit 1e81f14, ``g1250``
+     - whole sign-off, ``--release``
+     - +29.4
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 5,881; SIGNOFF PASS; 45.64 mW full, 35.97 mW sparse (``power_recovery``); views check 16 arcs
