@@ -230,7 +230,7 @@ tuser 31:28  groups     local groups that contributed to that block
 On the empty beat, offset, lanes, groups and set are zero; a window with an
 empty parity-set latch has no dirty row. ``egr_tlast`` is low whenever
 ``egr_tvalid`` is low. ``egr_tdata`` and ``egr_tuser`` have no meaning while
-``egr_tvalid`` is low, and hold the last beat sent.
+``egr_tvalid`` is low. Once a beat has been sent they hold the last one.
 
 A lane contributes to a block when an accepted update beat in that block has the lane's mask bit set.
 A group contributes on pass 0 when an enabled member lane of it is in such a
