@@ -298,3 +298,19 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 5,881; SIGNOFF PASS; 45.64 mW full, 35.97 mW sparse (``power_recovery``); views check 16 arcs
+   * - ``release_1_4``, commit 7635d0c, fresh clone, ``g1125``
+     - ``make signoff``, ``--release``
+     - +62.3
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 5,820; SIGNOFF PASS, release 1.4; 44.08 mW; views check lists 30 arcs
+   * - ``release_1_4``, commit 7635d0c, fresh clone, ``g1250``
+     - ``make signoff GRADE=g1250``, ``--release``
+     - +29.4
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 5,881; SIGNOFF PASS, release 1.4; 45.64 mW; views check lists 16 arcs

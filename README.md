@@ -20,18 +20,20 @@ engines along the south edge.
 
 ## Status
 
-Release 1.4 lowers the block's power on both speed grades by skipping the
-accumulator reads of rows known clean and by clock gates on the wide register
-banks that hold their value (102 gates, 5,519 of 6,338 flip-flops behind
-them), with the die, pins and abstract of release 1.3. In the working build of
-commit 1e81f14, whose design sources equal this commit's, the whole sign-off
-with `--release` ended `SIGNOFF PASS lrc_updater-g1125: 30 passed` and
-`SIGNOFF PASS lrc_updater-g1250: 30 passed`; these runs recorded the figures
-below (`runs/signoff.csv`). The sparse-workload runs and the function groups
-were run again on this commit's bench, which adds the run `counter_carry`.
-The views check of each grade fails on the arcs that `signoff/pending`
-lists, so `make signoff` exits 2 for both. Release 1.4, one `make signoff` a
-grade from a fresh clone, follows this commit.
+Release 1.4 is commit 7635d0c, in two speed grades. It lowers the block's
+power by skipping the accumulator reads of rows known clean and by clock gates
+on the wide register banks that hold their value (102 gates, 5,519 of 6,338
+flip-flops behind them), with the die, pins and abstract of release 1.3. One
+`make signoff` a grade from a fresh clone with an empty build folder ended,
+with `--release`,
+`SIGNOFF PASS lrc_updater-g1125: 30 passed; not applicable: frozen, antenna, levels, faults`
+and
+`SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults`.
+Both targets exited 2, because the views check failed on the arcs that
+`signoff/pending` lists (30 for `g1125`, 16 for `g1250`); the sparse-workload
+runs, with their power goals, the own checks, the SPEF comparisons and the
+views check's bad inputs passed ([runs/release_1_4.rst](runs/release_1_4.rst)).
+The figures below come from these runs.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
@@ -39,6 +41,7 @@ grade from a fresh clone, follows this commit.
 | 1.1 | e937455 | power and static drop judged at SS; timing models held to the layout by an own check, and written with the writer's timer taking gate inputs one at a time; integration notes on which views serve which use | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 3f1883a | hand-off SPEF and timing models from an extraction equal to sign-off's; views check allows model error by direction; same layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 5c5864d | speed grade `g1250` at 1.25 GHz on the same die and pins, beside `g1125` (release 1.2's layout byte for byte) | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.4 | 7635d0c | power recovery on both grades: skipped accumulator reads and clock gates on the wide register banks, 44.1 and 45.6 mW on the full-encode workload against 54.3 and 56.4; same die, pins and abstract | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
 Release 1.3 stays buildable from its commit: `git checkout 5c5864d`, then
 `make signoff` and `make signoff GRADE=g1250` with an empty build folder.
@@ -88,7 +91,7 @@ builds the faster one in `build/g1250/`, and sign-off takes it as
 | hand-off parasitics against sign-off's | no net beyond 1% | 0 of 39,241 nets | 0 of 39,549 nets |
 | DRC, LVS, router | clean | clean | clean |
 | equivalence, routed netlist against RTL | proved | equivalent | equivalent |
-| coverage, mutants | 90%; 85% and 70% | 99.4%, 99.4%; 29 of 30, 18 of 20 | 99.4%, 99.4%; 29 of 30, 18 of 20 |
+| coverage, mutants | 90%; 85% and 70% | 99.4%, 99.4%; 29 of 30, 17 of 20 (18 with the power-recovery bench) | 99.4%, 99.4%; 29 of 30, 17 of 20 |
 
 Open and known:
 
@@ -111,15 +114,21 @@ Open and known:
   survives as release 1.3's 103 did: `store_word` in `rtl/lrc_cfg_regs.v` is
   taken at the start of an access, and the held address cannot change while
   the register port holds a new request off, so no port sequence tells the
-  mutant apart.
+  mutant apart. Control mutant 90 (the all-ones flag of a gated counter byte
+  set by a clear) survives the design's own testbench, which is what sign-off
+  counts at a release, and the power-recovery bench's run `counter_carry`
+  catches it.
 - Figures that involve the memories rest on their typical-only timing and
   power views and are estimates; the memories' Liberty charges energy on
   every clock edge, which sign-off counts on top of the specification's
   macro powers.
 - Flat timing across a hierarchy has nothing to judge, since the block has one
   level.
-- The deck check draws windows of 10 um; the windows that further seeds drew
-  on each grade's layout are recorded with the release.
+- The deck check draws windows of 10 um. The release run and 29 further seeds
+  drew 145 (`g1125`) and 147 (`g1250`) of the 176 windows and found no
+  violation; seeds 21 to 23 were the first three in a row to add none, but
+  seeds 27 to 29 each added one, and the other 31 and 29 windows were not
+  checked by the deck (maps in the release record).
 - `make ir-estimate`, the grid stage's bound at a uniform activity of 0.2 with
   every memory clock edge charged, was not run on the layouts of release 1.4.
 - `g1125`'s static VDD drop did not fall with its power (0.91% against 0.90%
