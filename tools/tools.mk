@@ -1,8 +1,8 @@
-# synthesis
+# synthesis; a third argument names another file list (the patched copy of revision 1)
 SYNTH_THREADS ?= 4
 SYNTH_VT ?= LVT SLVT
 synth_run = gatesyn tools/synth.tcl out=$(1) engines=$(2) grade=$(GRADE_MHZ) threads=$(SYNTH_THREADS) \
-  vt="$(SYNTH_VT)" files=rtl/files.f sdc=constraints/$(TOP)_func.sdc
+  vt="$(SYNTH_VT)" files=$(or $(3),rtl/files.f) sdc=constraints/$(TOP)_func.sdc
 
 # equivalence
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
