@@ -42,6 +42,7 @@ help:
 -include mk/figures.mk
 -include mk/views_check.mk
 -include mk/power.mk
+-include mk/eco_r1.mk
 -include tools/backend.mk
 
 lint:

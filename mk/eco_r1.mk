@@ -1,0 +1,74 @@
+# Revision 1: a functional change made by an ECO on release 1.4's final layout of the grade.
+# rtl/ stays release 1.4's; the change is the patch eco/r1/revision1.patch, applied to a copy
+# of rtl/ in the build folder, whose file list names the copy.
+R1_DIR := $(BUILD)/r1
+R1_RTL := $(R1_DIR)/rtl
+R1_PATCH := eco/r1/revision1.patch
+R1_MODELS := $(wildcard eco/r1/models/*.v)
+R1_SYNTH_OUT := $(R1_DIR)/synth
+R1_SOURCES = +define+$(GRADE_DEFINE) -f $(R1_RTL)/files.f $(wildcard tb/models/*.v) $(R1_MODELS)
+
+.PHONY: r1-rtl r1-synth r1-lint
+
+r1-rtl: $(R1_RTL)/files.f
+
+$(R1_RTL)/files.f: rtl/files.f $(RTL_FILES) $(R1_PATCH)
+	rm -rf $(R1_RTL) && mkdir -p $(R1_DIR)
+	cp -r rtl $(R1_RTL)
+	patch -d $(R1_DIR) -p1 --no-backup-if-mismatch --quiet < $(R1_PATCH)
+	sed -i 's#^rtl/#$(R1_RTL)/#' $@
+	@echo "r1-rtl: $(R1_PATCH) applied to $(R1_RTL)"
+
+r1-lint: $(R1_RTL)/files.f
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL $(R1_SOURCES) --top-module $(TOP)
+
+# the patched RTL synthesized by release 1.4's synthesis script
+r1-synth: $(R1_SYNTH_OUT)/$(TOP).v
+
+$(R1_SYNTH_OUT)/$(TOP).v: $(R1_RTL)/files.f $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(R1_SYNTH_OUT)
+	$(call synth_run,$(R1_SYNTH_OUT),$(ENGINES),$(R1_RTL)/files.f) > $(R1_SYNTH_OUT)/synth.log 2>&1 \
+	  || { tail -40 $(R1_SYNTH_OUT)/synth.log; exit 1; }
+	cat $(R1_SYNTH_OUT)/reports/summary.txt
+
+# the ECO on release 1.4's final database of the grade, then the GDS, the hand-off extraction
+# and the views of the changed layout, in a folder of their own
+R1_ECO := $(BUILD)/eco_r1
+r1_stage = /usr/bin/time -f "$(1)$(2) %e s %M KB" -o $(R1_ECO)/$(1)$(2).time \
+  env ECO_DIR=$(R1_ECO) BACKEND_DIR=$(3) LAYOUT_DIR=$(BUILD)/layout $(PNR) -exit flow/$(1).tcl \
+  > $(R1_ECO)/$(1)$(2).log 2>&1 || { grep -i -e error -e '^$(1):' $(R1_ECO)/$(1)$(2).log | tail -20; exit 1; }
+
+.PHONY: r1-eco r1-gds r1-extract r1-views r1-layout r1-picture
+
+r1-eco: $(R1_ECO)/final.def
+r1-gds: $(R1_ECO)/final.gds
+r1-extract: $(R1_ECO)/handoff.spef
+r1-views: $(R1_ECO)/views/$(TOP).lef
+r1-layout: r1-synth r1-gds r1-views
+
+$(R1_ECO)/final.def: $(BACKEND)/final.def flow/eco_r1.tcl $(BACKEND_SCRIPTS)
+	mkdir -p $(R1_ECO)
+	$(call r1_stage,eco_r1,,$(BACKEND))
+	grep -h '^eco_r1:' $(R1_ECO)/eco_r1.log
+
+$(R1_ECO)/final.gds: $(R1_ECO)/final.def flow/gds.py
+	/usr/bin/time -f "gds %e s %M KB" -o $(R1_ECO)/gds.time \
+	  klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd technology=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd gds="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' > $(R1_ECO)/gds.log 2>&1 \
+	  || { tail -20 $(R1_ECO)/gds.log; exit 1; }
+	tail -1 $(R1_ECO)/gds.log
+
+$(R1_ECO)/handoff.spef: $(R1_ECO)/final.def flow/extract.tcl flow/settings.tcl
+	/usr/bin/time -f "extract %e s %M KB" -o $(R1_ECO)/extract.time \
+	  env BACKEND_DIR=$(R1_ECO) openroad -no_splash -exit flow/extract.tcl > $(R1_ECO)/extract.log 2>&1 \
+	  || { tail -20 $(R1_ECO)/extract.log; exit 1; }
+	grep '^extract:' $(R1_ECO)/extract.log
+
+# the views stage of release 1.4 on the changed layout, with the view writer's settings of
+# revision 1
+R1_VIEW_TIMER_SETTINGS ?= $(VIEW_TIMER_SETTINGS)
+$(R1_ECO)/views/$(TOP).lef: $(R1_ECO)/final.def $(R1_ECO)/handoff.spef flow/views.tcl $(R1_VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
+	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_slow_func,$(R1_ECO))
+	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_fast_func,$(R1_ECO))
+	VIEW_CORNER=slow VIEW_MODE=shift VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_slow_shift,$(R1_ECO))
