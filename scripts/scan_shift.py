@@ -155,6 +155,8 @@ def main():
                         help="four-state simulator command that compiles and runs")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--exclude-prefix", action="append", default=[], metavar="PREFIX",
+                        help="leave out scan flops on no chain whose instance name starts with PREFIX")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -188,6 +190,14 @@ def main():
             inverting += pin == "QN"
         expected_inversion[chain] = inverting % 2
     unchained = [name for name, master in masters.items() if master.startswith("SDF") and name not in listed]
+
+    # spare flops stay off the chains until a metal change uses them
+    left_out = {}
+    for prefix in args.exclude_prefix:
+        left_out[prefix] = [name for name in unchained if name.startswith(prefix)]
+        if not left_out[prefix]:
+            errors.append(f"prefix {prefix} matches no scan flop on no chain")
+    unchained = [name for name in unchained if not any(name.startswith(prefix) for prefix in left_out)]
     for name in unchained[:10]:
         errors.append(f"scan flop {name} ({masters[name]}) is on no chain")
     if len(unchained) > 10:
@@ -273,6 +283,8 @@ def main():
                          f"{known:11}  {status}\n")
         report.write(f"\n{sum(len(members) for members in chains.values())} flops listed, "
                      f"{sum(1 for master in masters.values() if master.startswith('SDF'))} scan flops in the netlist\n")
+        for prefix, names in left_out.items():
+            report.write(f"{len(names)} scan flops on no chain left out by prefix {prefix}\n")
         for error in errors:
             report.write(f"error: {error}\n")
         report.write("SCAN SHIFT FAIL\n" if errors else "SCAN SHIFT PASS\n")
