@@ -8,8 +8,12 @@ requests in the ``cfg_clk`` domain and the clock gates on the memory clocks,
 were reviewed the same way and added L1. The plan for the faster speed grade,
 ``g1250``, was reviewed against the released design and added S1 to S5. The
 power recovery of release 1.4, skipped accumulator reads and clock gates on
-the wide register banks, was reviewed the same way and added P1 to P4. Each
-fault below was shown with a failing case and is fixed in the specification; the last column names the test or run that covers it. Runs are
+the wide register banks, was reviewed the same way and added P1 to P4.
+Revision 1, the saturating stall counter and the ``REVISION`` register made by
+an ECO on release 1.4's layouts, was reviewed the same way and added E1 to E5. Each
+fault below was shown with a failing case and is fixed in the specification; the last column names the test or run that covers it.
+E2 to E4 are fixed in revision 1's sign-off configuration and the scan-shift
+check instead, and rows E1 to E5 stay open until their runs are done. Runs are
 the testbench's plusargs (``test=NAME``), model tests are in the reference
 model's test file, and the Murphi models are run by ``make model``.
 
@@ -249,3 +253,50 @@ model's test file, and the Murphi models are run by ``make model``.
        ``test=p4_forwarding`` (beats of one row at distances 1 to 6 among
        clean rows), ``test=p4_random``, and the pipeline's Murphi model with its two broken variants
        (``make model``, ``make model-cases``)
+   * - E1
+     - The stall counter saturated by masking only the carry into byte 0. The
+       carries into bytes 1 to 3 are formed from the event and the byte flags,
+       so at 0xFFFFFFFF a stall opens bytes 1 to 3 and ``STALLS`` reads
+       0x000000FF. Saturation is 2^32 - 1 stall cycles away, 3.8 s of core
+       clock at ``g1125``, so no bench reaches it, and a proof against the
+       patched RTL passes with the same mistake on both sides.
+     - serious
+     - The stall event is masked before all four carries when byte 3 is all
+       ones and the three lower flags are set (specification, Register port).
+     - deposit tests on the RTL and the netlist (``tests/r1``, ``make
+       r1-tests``, ``make r1-tests-netlist``). Status: open
+   * - E2
+     - Spare flip-flops are added cells with a clock pin, which the sign-off's
+       frozen clock-tree comparison counts as added sinks.
+     - moderate
+     - The spare prefix ``spare_`` in ``frozen.except`` of revision 1's
+       sign-off configuration, with its reason.
+     - revision 1's sign-off of both grades (``signoff/eco_r1.toml``).
+       Status: open
+   * - E3
+     - Allow entries for the spares' tied inputs and open outputs match no
+       finding, since the structure check judges tied inputs and open outputs
+       at the block's ports only, and an entry that matches nothing fails.
+     - moderate
+     - No allow entry for the spares.
+     - the structure item of revision 1's sign-off. Status: open
+   * - E4
+     - The scan-shift check fails on every scan flip-flop on no chain, so it
+       fails on revision 1's netlist for the spare flip-flops alone.
+     - moderate
+     - An option of the check, off by default, leaves out scan flip-flops on
+       no chain whose instance names start with a prefix, reports how many it
+       left out and fails when the prefix leaves none out.
+     - ``make r1-scan-shift`` with the option; ``make r1-scan-shift-cases``,
+       release 1.4's final netlist with two spare flip-flops added, failing
+       without the option and passing with it; release 1.4's ``make
+       scan-shift`` unchanged. Status: open
+   * - E5
+     - A revision field in ``ID`` bits 7:4 would make ``ID`` read 0x4C524314,
+       whose low byte the locked testbench decodes as the engine count (20),
+       as integrators do.
+     - serious
+     - ``ID`` unchanged, and a new register ``REVISION`` at 0x15 driven by
+       tie-cell pairs (specification, Revisions).
+     - the locked testbench unchanged on the patched RTL, and the
+       ``REVISION`` test. Status: open

@@ -269,7 +269,8 @@ from a register that is loaded in the cycle before ``cfg_ack`` rises, for
 writes as well, and does not change while ``cfg_ack`` is high. After
 ``cfg_rst_n`` rises it reads zero until the first acknowledged access.
 
-After a core reset every core-domain register reads zero until written, and a
+After a core reset every core-domain register other than the constants ``ID``
+and ``REVISION`` reads zero until written, and a
 commit leaves the part registers as they are. Addresses not in the table read as zero and ignore writes. The counters
 take an event one cycle after it happens. Bits not named read
 as zero. W1C bits clear when written with 1.
@@ -289,7 +290,8 @@ Address Name            Access Content
                                included, wrapping
 0x05    ``ROWS``        RO     egress beats sent, wrapping
 0x06    ``STALLS``      RO     cycles with ``ing_tvalid`` high and ``ing_tready`` low
-                               after initialization, wrapping
+                               after initialization, saturating at 0xFFFFFFFF and held
+                               there until ``CONTROL`` bit 0 or a core reset clears it
 0x07    ``CONTROL``     WO     bit 0 clears ``BEATS``, ``ROWS`` and ``STALLS``
 0x08    ``PROF_ADDR``   RW     bits 7:0, profile store word address
 0x09    ``PROF_PART0``  RW     bits 31:0 of the word to commit
@@ -302,7 +304,12 @@ Address Name            Access Content
 0x11    ``PROF_DATA1``  RO     bits 63:32
 0x12    ``PROF_DATA2``  RO     bits 95:64
 0x13    ``PROF_DATA3``  RO     bits 127:96
+0x15    ``REVISION``    RO     bits 3:0, the layout revision (1 in revision 1)
 ======= =============== ====== =========================================================
+
+The table is that of revision 1. In release 1.4 ``STALLS`` wraps like
+``BEATS`` and ``ROWS``, and 0x15 is an unused address that reads zero. ``ID``
+is the same in both.
 
 A commit writes the four parts to the word at ``PROF_ADDR`` only if
 ``PROF_ADDR`` and all four parts have been written since the last commit or

@@ -15,7 +15,8 @@ The block is one flat hard macro on ASAP7 with ten SRAM macros and 32,041
 standard cells after synthesis, closed at 1.125 GHz at the SS corner (0.63 V,
 100 C) with 5% on-chip variation, and checked for hold at the FF corner as
 well. A second speed grade of the same source closes at 1.25 GHz on the same
-die with the same pins (see Speed grades). It has no hardened partitions. Everything visible at the ports and
+die with the same pins (see Speed grades). Revision 1 of both grades is made by
+a functional ECO on release 1.4's routed layouts (see Revisions). It has no hardened partitions. Everything visible at the ports and
 registers is defined in the interface document; this document describes how
 the block provides it and derives its main sizes and margins.
 
@@ -388,6 +389,25 @@ the commit therefore fails the commit rather than writing the parts into word
 0. The ``RESET_SEEN`` register in the ``cfg_clk`` domain tells software that
 such a reset took place.
 
+The statistics counters ``BEATS``, ``ROWS`` and ``STALLS`` are 32 bits in
+four bytes, and each byte has its own clock gate that opens on the carry into
+the byte (see Clock gating). A flag on each of the three lower bytes records that the
+byte is all ones, so the carry into a byte is a short AND of the event and the
+flags below it. ``BEATS`` and ``ROWS`` wrap. In revision 1 ``STALLS``
+saturates at 0xFFFFFFFF and holds there until ``CONTROL`` bit 0 or a core
+reset clears it. Its event is masked when byte 3 is all ones and the three
+lower flags are set, ahead of all four carries, so no byte gate of the counter
+opens at saturation. Masking only the carry into byte 0 is not enough, because
+the carries into bytes 1 to 3 are formed from the event and the flags and
+would wrap the upper bytes to zero.
+
+In revision 1 the read data multiplexer also returns ``REVISION`` (0x15),
+whose bits 3:0 come from the revision cells described under Revisions and
+whose other bits are zero. ``ID`` keeps its value, 0x4C524300 plus
+``ENGINES``, because integrators and the testbench decode the engine count
+from its low byte, and a revision field in that register would change the
+count they read.
+
 Timing budget
 -------------
 
@@ -436,6 +456,60 @@ output buffers              placed and sized by repair        at their pins; ``B
                                                               reset-gated outputs
 latency, forwarding         5 cycles, 1 cycle                 5 cycles, 1 cycle
 =========================== ================================= ==========================================
+
+Revisions
+---------
+
+Release 1.4's layouts of both grades are treated as taped out. Revision 1 is
+made by a functional ECO on each grade's routed release 1.4 database, in which
+no cell of that database moves or is removed. The new logic, the stall event
+mask ahead of the four byte carries of ``STALLS`` and the read path of
+``REVISION``, is placed in free sites next to its loads, and only the nets it
+touches are routed again. On release 1.4's layouts address 0x15 is unused and
+reads zero, so software that reads ``REVISION`` sees revision 0 there.
+
+The same ECO places spare cell clusters and the revision cells. The clusters
+make up about 1% of the cells. They stand on a grid of about 20 um over the
+core rows outside the memories and their halos, with a denser grid over the
+control logic (register port, dispatch, hazard tracker, flush engine and
+egress). The lane band has clusters as well. Every cluster contains the cells
+below. The inputs of its gates and the flip-flop's clock, data, scan input and
+scan enable are held by the cluster's own tie-low cell, and its outputs are
+left open. The spare flip-flop is on no scan chain. Spare instances are named
+with the prefix ``spare_`` (for example ``spare_c07_flop``).
+
+====================== ===== ===================================================
+Cell                   Count Connection
+====================== ===== ===================================================
+inverter               2     input on the tie-low, output open
+NAND2                  2     inputs on the tie-low, output open
+NOR2                   2     inputs on the tie-low, output open
+AOI22                  1     inputs on the tie-low, output open
+OAI22                  1     inputs on the tie-low, output open
+XOR2                   1     inputs on the tie-low, output open
+buffer, drive 4        1     input on the tie-low, output open
+scan flip-flop         1     ``SDFHx1``; clock, data, scan input and scan enable
+                             on the tie-low, output open, on no chain
+tie-low                1     holds the cluster's inputs
+====================== ===== ===================================================
+
+The revision cells are a tie-high and a tie-low cell for each ``REVISION``
+bit, placed side by side near the read path in the wrapper
+``u_cfg_regs/u_revision``. One cell of each pair drives the bit and the other
+drives nothing. In revision 1 bit 0 is driven by its tie-high cell and bits
+3:1 by their tie-low cells.
+
+The ECO places see the revision 1 record spare clusters in ``g1125`` and see
+the revision 1 record in ``g1250``, and adds see the revision 1 record and see
+the revision 1 record cells in all.
+
+A later change in metal alone can use these cells. It sets another revision by
+moving the connection of each bit that changes to the other cell of its pair,
+and it can make a small logic fix from the spare gates of the nearest
+clusters. A spare flip-flop used in such a fix joins a leaf net of the core
+clock tree and a scan chain by metal. It adds a clock sink to its leaf and
+changes that leaf's skew, so the insertion delay of the port registers must be
+compared again before the change is released.
 
 Rate and latency
 ----------------
