@@ -39,6 +39,7 @@ help:
 -include mk/layout.mk
 -include mk/backend.mk
 -include mk/verify.mk
+-include mk/r1_scan.mk
 -include mk/figures.mk
 -include mk/views_check.mk
 -include mk/power.mk
@@ -57,7 +58,8 @@ ci:
 
 ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early
 
-# the whole sign-off at the release bars from a clean checkout, then the project's own checks
+# the whole sign-off at the release bars from a clean checkout, then the project's own checks;
+# then revision 1, whatever the base's exit status, which gathers both
 own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
 
 signoff: layout
@@ -68,6 +70,7 @@ signoff: layout
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-cases || status=1; \
+	$(MAKE) r1-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -72,3 +72,34 @@ $(R1_ECO)/views/$(TOP).lef: $(R1_ECO)/final.def $(R1_ECO)/handoff.spef flow/view
 	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_slow_func,$(R1_ECO))
 	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_fast_func,$(R1_ECO))
 	VIEW_CORNER=slow VIEW_MODE=shift VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_slow_shift,$(R1_ECO))
+
+# static drop of the changed layout at a uniform activity, on the placement's feed points
+r1-ir-estimate: $(R1_ECO)/final.def
+	cp $(LAYOUT_OUT)/power_sources.txt $(R1_ECO)/power_sources.txt
+	LAYOUT_DIR=$(R1_ECO) IR_STAGE=final $(PNR) -exit flow/ir_estimate.tcl > $(R1_ECO)/ir_estimate.log 2>&1 \
+	  || { tail -20 $(R1_ECO)/ir_estimate.log; exit 1; }
+	grep -h -E 'Net  |Total power|Percentage drop|^ir_estimate' $(R1_ECO)/ir_estimate.log
+
+# sign-off of revision 1 at the release bars, its sparse workload, and the project's own checks
+R1_CONFIG := signoff/eco_r1.toml -D grade=$(GRADE)
+
+.PHONY: r1-signoff r1-own-checks r1-vt-mix r1-lef-compare r1-ir-estimate
+
+r1-signoff: r1-layout
+	status=0; \
+	$(SIGNOFF) run $(R1_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/r1_release || status=1; \
+	$(SIGNOFF) run $(R1_CONFIG) -j $(THREADS) -D workload=test=sparse -D load=sparse \
+	  --only design,bench,placement,power,ir,slack,goals --out $(BUILD)/signoff/r1_ir_sparse || status=1; \
+	$(MAKE) r1-own-checks || status=1; \
+	exit $$status
+
+r1-own-checks: r1-scan-shift r1-scan-shift-cases r1-tests r1-tests-netlist r1-vt-mix r1-lef-compare
+
+r1-vt-mix:
+	@mkdir -p $(R1_ECO)/verify
+	python3 scripts/vt_mix.py $(R1_ECO)/final.def --limit $(VT_LIMIT_PCT) --report $(R1_ECO)/verify/vt_mix.rpt
+
+# the abstract of revision 1 equals release 1.4's committed abstract of the grade, byte for byte
+r1-lef-compare:
+	cmp $(VIEWS)/$(TOP).lef $(R1_ECO)/views/$(TOP).lef
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(R1_ECO)/views/$(TOP).lef

@@ -10,12 +10,14 @@ patience = 3
 grade = "g1125"
 workload = "test=workload"
 load = "full"
+layout = "eco_r1"
 
-# the patched RTL synthesized by release 1.4's synthesis script, and the ECO's layout
+# the patched RTL synthesized by release 1.4's synthesis script, and the ECO's layout;
+# -D layout=backend puts release 1.4's final layout against the patched RTL, where equiv must fail
 [files]
 synth = "build/$grade/r1/synth/lrc_updater.v"
-def = "build/$grade/eco_r1/final.def"
-gds = "build/$grade/eco_r1/final.gds"
+def = "build/$grade/$layout/final.def"
+gds = "build/$grade/$layout/final.gds"
 
 # no cell of release 1.4's final layout moves or goes; the spare clusters are new cells, and
 # their flip-flops, with the clock pin tied low, count as added clock sinks
