@@ -77,6 +77,32 @@ foreach net [$block getNets] {
   }
 }
 
+# wire shapes of every net, to find all that the router changed
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  $::shape_iterator begin $wire
+  set shapes {}
+  while {[$::shape_iterator next $::shape]} {
+    set layer via
+    if {![$::shape isVia]} {
+      set layer [[$::shape getTechLayer] getName]
+    }
+    lappend shapes [list $layer [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+  }
+  return $shapes
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set wires_before [$net getName] [wire_shapes $net]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -515,6 +541,30 @@ foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc_f
 close $drc_file
 set antennas [check_antennas -report_file $reports/eco_r1_antenna.rpt]
 
+# cells and wires that the change added or moved, for the deck check's windows
+set shapes_file [open $eco_dir/eco_r1_shapes.txt w]
+set wires_changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set shapes [wire_shapes $net]
+  if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $shapes} continue
+  incr wires_changed
+  foreach item $shapes {
+    lassign $item layer x0 y0 x1 y1
+    puts $shapes_file [format "wire %s %s %.3f %.3f %.3f %.3f" [string map {" " _} $name] $layer \
+      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] || [is_fill $inst]} continue
+  set box [$inst getBBox]
+  puts $shapes_file [format "cell %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $shapes_file
+puts "eco_r1: $wires_changed nets with changed wires"
+
 set fill_cells {}
 foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -574,6 +624,7 @@ puts $report "cells_resized $resized"
 puts $report "cells_moved $moved"
 puts $report "cells_removed $removed"
 puts $report "nets_rerouted [llength $touched]"
+puts $report "nets_with_changed_wires $wires_changed"
 puts $report "logic_cells [llength $new_logic]"
 puts $report "revision_cells [llength $revision_cells]"
 puts $report "spare_clusters $cluster"

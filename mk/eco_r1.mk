@@ -103,3 +103,32 @@ r1-vt-mix:
 r1-lef-compare:
 	cmp $(VIEWS)/$(TOP).lef $(R1_ECO)/views/$(TOP).lef
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(R1_ECO)/views/$(TOP).lef
+
+# picture of the changed layout, memories outlined in white and spare clusters ringed in yellow
+R1_PICTURE_g1125 := runs/layout_r1.png
+R1_PICTURE_g1250 := runs/layout_g1250_r1.png
+R1_PICTURE := $(R1_PICTURE_$(GRADE))
+
+r1-picture: $(R1_PICTURE)
+
+$(R1_PICTURE): $(R1_ECO)/final.def flow/picture.tcl flow/settings.tcl scripts/spare_marks.py
+	env BACKEND_DIR=$(R1_ECO) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(R1_ECO)/picture.log 2>&1 \
+	  || { tail -20 $(R1_ECO)/picture.log; exit 1; }
+	grep '^picture:' $(R1_ECO)/picture.log
+	python3 scripts/spare_marks.py --def $(R1_ECO)/final.def --report $(R1_ECO)/eco_r1.rpt > $(R1_ECO)/layout_spares.mvg
+	magick $(R1_ECO)/layout.png -fill none -stroke white -strokewidth 2 -draw "$$(cat $(R1_ECO)/layout_macros.mvg)" \
+	  -stroke yellow -strokewidth 2 -draw "$$(cat $(R1_ECO)/layout_spares.mvg)" -colors 32 $@
+
+# deck check windows that hold the ECO's cells and changed wires, over revision 1's runs
+R1_DRC_RUNS ?= $(BUILD)/signoff/r1_release $(sort $(wildcard $(BUILD)/signoff/r1_drc_seed*))
+
+.PHONY: r1-drc-windows r1-drc-windows-case
+
+r1-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 --targets $(R1_ECO)/eco_r1_shapes.txt $(R1_DRC_RUNS)
+
+# a target box outside the die must stop the script
+r1-drc-windows-case:
+	@if $(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 --targets tests/cases/drc_targets_outside_die.txt \
+	  $(BUILD)/signoff/r1_release; then echo "missed: drc_targets_outside_die"; exit 1; \
+	else echo "caught: drc_targets_outside_die"; fi

@@ -69,6 +69,8 @@ def window_of(path, die):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--targets", type=Path,
+                        help="cells and wires (kind, name, detail, x0, y0, x1, y1 in um) whose windows are listed")
     parser.add_argument("runs", nargs="+", type=Path, help="sign-off run folders")
     arguments = parser.parse_args()
 
@@ -88,8 +90,49 @@ def main():
         print(f"{run}: {len(windows)} windows, {len(new)} new, {len(drawn)} of {total} drawn so far")
 
     print(f"drawn: {len(drawn)} of {total} windows, {100.0 * len(drawn) / total:.1f}% of the die")
+    targets = read_targets(arguments.targets, die) if arguments.targets else set()
     for line in reversed(range(lines)):
-        print("".join("#" if (column, line) in drawn else "." for column in range(columns)))
+        row = ""
+        for column in range(columns):
+            if (column, line) in targets:
+                row += "T" if (column, line) in drawn else "o"
+            else:
+                row += "#" if (column, line) in drawn else "."
+        print(row)
+    if arguments.targets:
+        missing = sorted(targets - drawn)
+        print(f"targets: {len(targets)} windows hold the listed cells and wires, {len(targets) - len(missing)} drawn, "
+              f"{len(missing)} not drawn (T drawn, o not drawn)")
+        for column, line in missing:
+            print(f"not drawn: window {column},{line}")
+
+
+def read_targets(path, die):
+    """Windows that a listed cell or wire shape touches, on the grid of the runs."""
+    columns, lines, pitch_x, pitch_y = grid(die.width(), die.height())
+    windows = set()
+    count = 0
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        words = text.split()
+        if not words:
+            continue
+        if len(words) != 7 or words[0] not in ("cell", "wire"):
+            fail(f"{path}:{number}: not a cell or wire line: {text}")
+        try:
+            x0, y0, x1, y1 = (float(word) for word in words[3:])
+        except ValueError:
+            fail(f"{path}:{number}: bad coordinates: {text}")
+        if x1 < x0 or y1 < y0 or x0 < die.left or y0 < die.bottom or x1 > die.right or y1 > die.top:
+            fail(f"{path}:{number}: box outside the die: {text}")
+        first_column, last_column = int(x0 // pitch_x), min(columns - 1, int(x1 // pitch_x))
+        first_line, last_line = int(y0 // pitch_y), min(lines - 1, int(y1 // pitch_y))
+        for column in range(first_column, last_column + 1):
+            for line in range(first_line, last_line + 1):
+                windows.add((column, line))
+        count += 1
+    if count == 0:
+        fail(f"{path}: no cells or wires")
+    return windows
 
 
 if __name__ == "__main__":
