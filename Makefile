@@ -44,6 +44,7 @@ help:
 -include mk/views_check.mk
 -include mk/power.mk
 -include mk/eco_r1.mk
+-include mk/r1_tests.mk
 -include tools/backend.mk
 
 lint:

@@ -2,7 +2,7 @@
 # read-skip rule and the clock gate rules; every run of both benches
 CHECK_DIR := $(BUILD)/power_check
 MUTANT_DIR := $(BUILD)/power_mutants
-MUTANTS ?= $(sort $(wildcard tests/mutants/*.sed))
+MUTANTS ?= $(sort $(filter-out tests/mutants/r1_%,$(wildcard tests/mutants/*.sed)))
 
 .PHONY: power-check power-check-case power-mutants
 
