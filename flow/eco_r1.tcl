@@ -334,10 +334,11 @@ foreach {bit register high low} $revision_cells_by_bit {
   $low setPlacementStatus PLACED
 }
 
-# spare clusters on a grid over the core rows outside the memories and their halos, with a
-# second grid offset by half a pitch where the control logic holds a quarter of the cell area
+# spare clusters on a grid over the core rows outside the memories and their halos, and
+# between its columns, at half the pitch in y, where the control logic holds at least half of
+# the cell area within a pitch around the point
 set spare_pitch 20.0
-set spare_control_share 0.25
+set spare_control_share 0.5
 set control_patterns {u_cfg_regs/* u_cfg_port/* u_dispatch/* u_hazard/* u_flush/* u_egress/*}
 set spare_kinds {
   inv0 INVx1 inv1 INVx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
@@ -376,33 +377,38 @@ for {set y $y0} {$y < [$core yMax]} {incr y $pitch} {
   }
 }
 
-# control share in the square of one pitch around each point of the offset grid
-set cell_area [dict create]
-set control_area [dict create]
+# share of the control logic in the cell area of the square of one pitch around a point
+set cells_for_share {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [is_fill $inst]} continue
-  lassign [$inst getLocation] ix iy
-  set column [expr {($ix - [$core xMin]) / $pitch}]
-  set row [expr {($iy - [$core yMin]) / $pitch}]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  dict incr cell_area "$column $row" [expr {round($area / 1000)}]
+  set control 0
   foreach pattern $control_patterns {
     if {[string match $pattern [plain_name $inst]]} {
-      dict incr control_area "$column $row" [expr {round($area / 1000)}]
+      set control 1
       break
     }
   }
+  lassign [$inst getLocation] ix iy
+  lappend cells_for_share $ix $iy [expr {double([$master getWidth]) * [$master getHeight]}] $control
 }
-for {set row 0} {[$core yMin] + ($row + 1) * $pitch <= [$core yMax]} {incr row} {
-  for {set column 0} {[$core xMin] + ($column + 1) * $pitch <= [$core xMax]} {incr column} {
-    set x [expr {[$core xMin] + ($column + 1) * $pitch}]
-    set y [expr {[$core yMin] + ($row + 1) * $pitch}]
-    set share 0.0
-    if {[dict exists $cell_area "$column $row"] && [dict exists $control_area "$column $row"]} {
-      set share [expr {double([dict get $control_area "$column $row"]) / [dict get $cell_area "$column $row"]}]
+proc control_share {x y} {
+  set half [expr {$::pitch / 2}]
+  set total 0.0
+  set control 0.0
+  foreach {ix iy area is_control} $::cells_for_share {
+    if {abs($ix - $x) <= $half && abs($iy - $y) <= $half} {
+      set total [expr {$total + $area}]
+      if {$is_control} {
+        set control [expr {$control + $area}]
+      }
     }
-    if {$share >= $spare_control_share && ![in_keep_out $x $y] && $x < [$core xMax] && $y < [$core yMax]} {
+  }
+  return [expr {$total > 0 ? $control / $total : 0.0}]
+}
+for {set y [expr {$y0 - $pitch / 2}]} {$y < [$core yMax]} {incr y [expr {$pitch / 2}]} {
+  for {set x [expr {$x0 + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    if {$y > [$core yMin] && ![in_keep_out $x $y] && [control_share $x $y] >= $spare_control_share} {
       lappend spare_points $x $y control
     }
   }
