@@ -57,7 +57,7 @@ ci-signoff:
 ci:
 	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
 
-ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early
+ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early r1-ci
 
 # the whole sign-off at the release bars from a clean checkout, then the project's own checks;
 # then revision 1, whatever the base's exit status, which gathers both

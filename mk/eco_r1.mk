@@ -67,7 +67,7 @@ $(R1_ECO)/handoff.spef: $(R1_ECO)/final.def flow/extract.tcl flow/settings.tcl
 
 # the views stage of release 1.4 on the changed layout, with the view writer's settings of
 # revision 1
-R1_VIEW_TIMER_SETTINGS ?= $(VIEW_TIMER_SETTINGS)
+R1_VIEW_TIMER_SETTINGS ?= tools/views_timer_r1.tcl
 $(R1_ECO)/views/$(TOP).lef: $(R1_ECO)/final.def $(R1_ECO)/handoff.spef flow/views.tcl $(R1_VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
 	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_slow_func,$(R1_ECO))
 	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_fast_func,$(R1_ECO))
@@ -83,7 +83,7 @@ r1-ir-estimate: $(R1_ECO)/final.def
 # sign-off of revision 1 at the release bars, its sparse workload, and the project's own checks
 R1_CONFIG := signoff/eco_r1.toml -D grade=$(GRADE)
 
-.PHONY: r1-signoff r1-own-checks r1-vt-mix r1-lef-compare r1-ir-estimate
+.PHONY: r1-signoff r1-own-checks r1-vt-mix r1-lef-compare r1-ir-estimate r1-scan-shift-unfiltered r1-base-equiv r1-ci
 
 r1-signoff: r1-layout
 	status=0; \
@@ -91,9 +91,34 @@ r1-signoff: r1-layout
 	$(SIGNOFF) run $(R1_CONFIG) -j $(THREADS) -D workload=test=sparse -D load=sparse \
 	  --only design,bench,placement,power,ir,slack,goals --out $(BUILD)/signoff/r1_ir_sparse || status=1; \
 	$(MAKE) r1-own-checks || status=1; \
+	$(MAKE) r1-views-check || status=1; \
+	$(MAKE) r1-views-check-cases || status=1; \
 	exit $$status
 
-r1-own-checks: r1-scan-shift r1-scan-shift-cases r1-tests r1-tests-netlist r1-vt-mix r1-lef-compare
+r1-own-checks: r1-scan-shift r1-scan-shift-unfiltered r1-scan-shift-cases r1-tests r1-tests-netlist \
+  r1-tests-cases r1-mutants r1-vt-mix r1-lef-compare r1-drc-windows-case
+
+# without the spare prefix the scan-shift check must fail on revision 1's netlist, on the spare
+# flip-flops alone
+r1-scan-shift-unfiltered:
+	@SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(R1_SCAN_NETLIST) --chains $(R1_SCAN_CHAINS) \
+	  --out $(R1_SCAN_DIR)/unfiltered > $(R1_SCAN_DIR)/unfiltered.log 2>&1; \
+	status=$$?; echo "scan shift of revision 1 without the spare prefix: exit $$status"; \
+	grep '^error' $(R1_SCAN_DIR)/unfiltered.log | head -3; \
+	[ $$status -eq 1 ] && ! grep '^error' $(R1_SCAN_DIR)/unfiltered.log | grep -v -q -e 'spare_c[0-9]*_flop' -e 'more scan flops'
+
+# release 1.4's final layout against the patched RTL: equivalence must fail, on the stall
+# counter and the REVISION read path alone (points.txt in the run folder)
+r1-base-equiv:
+	$(SIGNOFF) run $(R1_CONFIG) -j $(THREADS) -D layout=backend --only equiv --out $(BUILD)/signoff/r1_base_equiv; \
+	status=$$?; echo "equivalence of release 1.4's layout with the patched RTL: exit $$status (1 expected)"; \
+	cat $(BUILD)/signoff/r1_base_equiv/equiv/points.txt
+
+# checks of every landing on the patched RTL
+r1-ci: $(R1_RTL)/files.f
+	$(SIGNOFF) run $(R1_CONFIG) --only design,bench,coverage --out $(BUILD)/signoff/r1_ci_function
+	$(MAKE) r1-tests
+	$(MAKE) r1-mutants
 
 r1-vt-mix:
 	@mkdir -p $(R1_ECO)/verify
@@ -132,3 +157,22 @@ r1-drc-windows-case:
 	@if $(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 --targets tests/cases/drc_targets_outside_die.txt \
 	  $(BUILD)/signoff/r1_release; then echo "missed: drc_targets_outside_die"; exit 1; \
 	else echo "caught: drc_targets_outside_die"; fi
+
+# the views check and its bad inputs on revision 1's views, layout and sign-off run
+r1_views_args = VIEWS=views/$(GRADE)-r1 VIEWS_CHECK_DIR=$(BUILD)/r1_views_check \
+  VIEWS_CHECK_RUN=$(BUILD)/signoff/r1_release VIEWS_CHECK_NETLIST=$(R1_ECO)/final.v \
+  VIEWS_CHECK_DEF=$(R1_ECO)/final.def VIEWS_CHECK_WRITER_SPEF=$(R1_ECO)/handoff.spef \
+  VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS)
+
+.PHONY: r1-views-check r1-views-check-cases r1-views-compare
+
+r1-views-check:
+	$(MAKE) --no-print-directory views-check $(r1_views_args)
+
+r1-views-check-cases:
+	$(MAKE) --no-print-directory views-check-cases $(r1_views_args)
+
+# port arcs and clock tree paths of revision 1's views against release 1.4's
+r1-views-compare:
+	$(MAKE) --no-print-directory views-compare BACKEND=$(R1_ECO) VIEWS_BASE=7635d0c \
+	  VIEWS_COMPARE_DIR=$(BUILD)/r1_views_compare
