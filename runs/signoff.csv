@@ -14,6 +14,21 @@ lrc_updater-g1125,setup_slack_ns,0.062347
 lrc_updater-g1125,synth_cells,32059
 lrc_updater-g1125,timed_endpoints,28628
 lrc_updater-g1125,wire_length_um,266627
+lrc_updater-g1125-r1,bench_cycles,2646
+lrc_updater-g1125-r1,bench_ingress_rate_pct,99.4
+lrc_updater-g1125-r1,cell_area_um2,5872.34
+lrc_updater-g1125-r1,core_area_um2,15279.2
+lrc_updater-g1125-r1,die_area_um2,15832
+lrc_updater-g1125-r1,excepted_endpoints,1300
+lrc_updater-g1125-r1,exceptions,14
+lrc_updater-g1125-r1,hold_slack_ns,0.009917
+lrc_updater-g1125-r1,max_delays_ns,0.8888
+lrc_updater-g1125-r1,period_ns,0.8888
+lrc_updater-g1125-r1,power_mw,44.0856
+lrc_updater-g1125-r1,setup_slack_ns,0.063428
+lrc_updater-g1125-r1,synth_cells,32028
+lrc_updater-g1125-r1,timed_endpoints,28628
+lrc_updater-g1125-r1,wire_length_um,267070
 lrc_updater-g1250,bench_cycles,2792
 lrc_updater-g1250,bench_ingress_rate_pct,99.4
 lrc_updater-g1250,cell_area_um2,5880.8
