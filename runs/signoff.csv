@@ -44,3 +44,18 @@ lrc_updater-g1250,setup_slack_ns,0.029446
 lrc_updater-g1250,synth_cells,32579
 lrc_updater-g1250,timed_endpoints,28628
 lrc_updater-g1250,wire_length_um,268092
+lrc_updater-g1250-r1,bench_cycles,2792
+lrc_updater-g1250-r1,bench_ingress_rate_pct,99.4
+lrc_updater-g1250-r1,cell_area_um2,5933.52
+lrc_updater-g1250-r1,core_area_um2,15279.2
+lrc_updater-g1250-r1,die_area_um2,15832
+lrc_updater-g1250-r1,excepted_endpoints,1300
+lrc_updater-g1250-r1,exceptions,14
+lrc_updater-g1250-r1,hold_slack_ns,0.007341
+lrc_updater-g1250-r1,max_delays_ns,0.8
+lrc_updater-g1250-r1,period_ns,0.8
+lrc_updater-g1250-r1,power_mw,45.6473
+lrc_updater-g1250-r1,setup_slack_ns,0.029606
+lrc_updater-g1250-r1,synth_cells,32552
+lrc_updater-g1250-r1,timed_endpoints,28628
+lrc_updater-g1250-r1,wire_length_um,268524
