@@ -723,3 +723,72 @@ optimistic by the model's error:
 ``make views-compare-case`` removes the pin ``cfg_req`` from the slow model,
 and the comparison refuses the pair because the two views do not time the
 same pins.
+
+Revision 1
+----------
+
+Revision 1 changes the function of release 1.4's layouts by an ECO, in which
+no cell of release 1.4 moves or is removed (Specification, section
+Revisions). ``STALLS`` saturates, ``REVISION`` at 0x15 reads 1, and 36 spare
+cell clusters and the revision cells are placed. The die, the pins, the
+supply mesh, the feed points and the abstract are release 1.4's, so the DPU
+keeps its floorplan, routing, bumps and pin order. Revision 1's views stand
+in ``views/GRADE-r1/``, and its built files in ``build/GRADE/eco_r1/``
+(``make r1-layout``). Release 1.4's views stay in ``views/GRADE/``.
+
+=========================== ==========================================================
+View                        Revision 1 against release 1.4 (commit 7635d0c)
+=========================== ==========================================================
+abstract, pin order         equal byte for byte in both grades
+SS and FF timing models     rebuilt; port arcs within 1.4 ps of release 1.4's but for
+                            the ``cfg_clk`` scan chain's output and ``dsc_valid`` of
+                            ``g1250`` (below)
+hand-off constraints        rebuilt from the same constraints
+scan chain list and order   equal; the spare flip-flops are on no chain
+netlist, SPEF, GDS          rebuilt
+=========================== ==========================================================
+
+``make r1-views-compare`` tables the models of a grade against release 1.4's
+(``runs/figures/r1/``). Every group's worst port arc and clock tree path
+moves by at most 0.4 ps at SS and FF, with two exceptions:
+
+- The clock-to-output arcs of the ``cfg_clk`` scan chain (``scan_out[15]``)
+  grow by 1.4 ps (``g1125``) and 32.5 ps (``g1250``) at SS, 13.5 ps at FF in
+  ``g1250``. The chain ends at ``u_cfg_port/address_held[4]``, whose output
+  now also feeds the select of the ``REVISION`` read, so its net has one more
+  load and a longer route. The arc is used in shift mode only, whose 10 ns
+  period it meets by far.
+- ``g1250``'s setup arc of ``dsc_valid`` falling rises by 11.9 ps at SS and
+  5.6 ps at FF. Release 1.4's models were low by that much, because the model
+  writer follows no cell arc that starts at an output pin, such as a full
+  adder's CON to SN, through which the worst path of that edge runs. Revision
+  1's views add the lost setup to the port's wire before the model is
+  written, and the models then agree with the layout within 0.06 ps. The
+  block meets the descriptor budget in the layout as before.
+
+The insertion delay of the port registers (``make clock-figures``) moves by
+at most 0.2 ps at SS and FF in both grades. The spare flip-flops have their
+clock pins tied low and add no clock sink. A later metal-only change that
+uses one joins it to a leaf of the core clock tree, and that change must
+compare these figures again.
+
+Power and drop of revision 1 at SS, from the runs ``r1_record`` of each grade
+(full encode) in the working build:
+
+========= ================= ======= ======== ============== ============== ============== ==============
+Grade     Workload          Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
+========= ================= ======= ======== ============== ============== ============== ==============
+``g1125`` full encode       44.1 mW 70.0 mA  0.91%, 5.7 mV  1.08%, 6.8 mV  1.09%, 6.9 mV  0.92%, 5.8 mV
+``g1250`` full encode       45.6 mW 72.5 mA  0.72%, 4.5 mV  1.09%, 6.9 mV  1.28%, 8.1 mV  0.91%, 5.7 mV
+========= ================= ======= ======== ============== ============== ============== ==============
+
+The spare and revision cells do not switch. They add 4 uW of leakage
+(1.582 to 1.586 mW in ``g1125``, 1.703 to 1.707 mW in ``g1250``), and the
+worst points and drops of both rails are release 1.4's, so the DPU's share of
+the drop is release 1.4's on both grades. The sparse
+workload's figures are in the release record of release 1.5.
+
+The views check leaves these open items on revision 1's views: the 12 late
+reset-to-output arcs of each grade and the 18 egress clock-to-output arcs of
+``g1125`` described above for release 1.4, unchanged. The ``dsc_valid`` arcs
+of ``g1250`` pass.
