@@ -13,7 +13,7 @@ Revision 1, the saturating stall counter and the ``REVISION`` register made by
 an ECO on release 1.4's layouts, was reviewed the same way and added E1 to E5. Each
 fault below was shown with a failing case and is fixed in the specification; the last column names the test or run that covers it.
 E2 to E4 are fixed in revision 1's sign-off configuration and the scan-shift
-check instead, and rows E1 to E5 stay open until their runs are done. Runs are
+check instead. Runs are
 the testbench's plusargs (``test=NAME``), model tests are in the reference
 model's test file, and the Murphi models are run by ``make model``.
 
@@ -264,33 +264,44 @@ model's test file, and the Murphi models are run by ``make model``.
      - The stall event is masked before all four carries when byte 3 is all
        ones and the three lower flags are set (specification, Register port).
      - deposit tests on the RTL and the netlist (``tests/r1``, ``make
-       r1-tests``, ``make r1-tests-netlist``). Status: open
+       r1-tests``, ``make r1-tests-netlist``). Done: 8 of 8 tests pass on the
+       patched RTL and on revision 1's final netlists of both grades, and all
+       8 fail on release 1.4's RTL and final netlist (``make
+       r1-tests-cases``); the own mutants that mask only the byte 0 carry or
+       leave a term out of the saturation are caught (``make r1-mutants``).
    * - E2
      - Spare flip-flops are added cells with a clock pin, which the sign-off's
        frozen clock-tree comparison counts as added sinks.
-     - moderate
+     - serious
      - The spare prefix ``spare_`` in ``frozen.except`` of revision 1's
        sign-off configuration, with its reason.
-     - revision 1's sign-off of both grades (``signoff/eco_r1.toml``).
-       Status: open
+     - revision 1's sign-off of both grades (``signoff/eco_r1.toml``). Done:
+       ``frozen`` passes on both grades with the 36 spare flip-flops
+       excepted, and fails on ``g1125`` with 36 added sinks when the
+       prefix is given wrong (``-D spares=spares_*``).
    * - E3
      - Allow entries for the spares' tied inputs and open outputs match no
        finding, since the structure check judges tied inputs and open outputs
        at the block's ports only, and an entry that matches nothing fails.
-     - moderate
+     - serious
      - No allow entry for the spares.
-     - the structure item of revision 1's sign-off. Status: open
+     - the structure item of revision 1's sign-off. Done: 7 of 7 items pass
+       on both grades with no allow entry for the spares.
    * - E4
      - The scan-shift check fails on every scan flip-flop on no chain, so it
        fails on revision 1's netlist for the spare flip-flops alone.
-     - moderate
+     - serious
      - An option of the check, off by default, leaves out scan flip-flops on
        no chain whose instance names start with a prefix, reports how many it
        left out and fails when the prefix leaves none out.
      - ``make r1-scan-shift`` with the option; ``make r1-scan-shift-cases``,
        release 1.4's final netlist with two spare flip-flops added, failing
        without the option and passing with it; release 1.4's ``make
-       scan-shift`` unchanged. Status: open
+       scan-shift`` unchanged. Done: with the option 36 spare flip-flops are
+       left out and the check passes on both grades; without it the check
+       fails on the spare flip-flops alone (``make
+       r1-scan-shift-unfiltered``); the cases pass; release 1.4's run is
+       unchanged.
    * - E5
      - A revision field in ``ID`` bits 7:4 would make ``ID`` read 0x4C524314,
        whose low byte the locked testbench decodes as the engine count (20),
@@ -299,4 +310,6 @@ model's test file, and the Murphi models are run by ``make model``.
      - ``ID`` unchanged, and a new register ``REVISION`` at 0x15 driven by
        tie-cell pairs (specification, Revisions).
      - the locked testbench unchanged on the patched RTL, and the
-       ``REVISION`` test. Status: open
+       ``REVISION`` test. Done: the locked testbench passes all runs on the
+       patched RTL in revision 1's sign-off of both grades, and the
+       ``revision`` test reads 1 at 0x15 and 0x4C524304 at ``ID``.

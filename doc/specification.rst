@@ -499,9 +499,9 @@ bit, placed side by side near the read path in the wrapper
 drives nothing. In revision 1 bit 0 is driven by its tie-high cell and bits
 3:1 by their tie-low cells.
 
-The ECO places see the revision 1 record spare clusters in ``g1125`` and see
-the revision 1 record in ``g1250``, and adds see the revision 1 record and see
-the revision 1 record cells in all.
+The ECO places 36 spare clusters (432 cells) in each grade, 9 of them on the
+denser column over the control logic, and adds 453 cells in all, of which 13
+are the change's logic and 8 the revision cells (run record "Revision 1").
 
 A later change in metal alone can use these cells. It sets another revision by
 moving the connection of each bit that changes to the other cell of its pair,

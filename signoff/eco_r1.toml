@@ -11,6 +11,7 @@ grade = "g1125"
 workload = "test=workload"
 load = "full"
 layout = "eco_r1"
+spares = "spare_*"
 
 # the patched RTL synthesized by release 1.4's synthesis script, and the ECO's layout;
 # -D layout=backend puts release 1.4's final layout against the patched RTL, where equiv must fail
@@ -24,7 +25,7 @@ gds = "build/$grade/$layout/final.gds"
 [frozen]
 start = "build/$grade/backend/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*"]
+except = ["$spares"]
 reason = "spare clusters added by the revision 1 ECO; each scan flip-flop has its clock pin on the cluster's tie-low cell and joins the core clock tree only in a later metal change"
 
 [[mode]]
