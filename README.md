@@ -20,6 +20,28 @@ engines along the south edge.
 
 ## Status
 
+Revision 1 of both speed grades is built on release 1.4's taped-out layouts
+by a functional ECO: `STALLS` saturates at 0xFFFFFFFF, a read-only
+`REVISION` register at 0x15 reads 1, and 36 spare cell clusters (432 cells)
+and eight revision cells are placed for later changes in metal alone. No cell
+of release 1.4's layout moves or is removed (sign-off's `frozen`: 449 cells
+added, 0 moved, 0 removed, 0 resized). `rtl/` and `tb/` stay release 1.4's;
+the change is the patch `eco/r1/revision1.patch`, the ECO stage is
+`flow/eco_r1.tcl`, and sign-off of revision 1 is `signoff/eco_r1.toml`
+(configurations `lrc_updater-g1125-r1` and `lrc_updater-g1250-r1`). The
+recording runs `r1_record` of both grades in the working build ended in
+`SIGNOFF PASS` (30 passed). `make signoff` signs off release 1.4's layout as
+before, then builds and signs off revision 1 with `--release`, and its exit
+status gathers both. The ECO, its figures and the equivalence failure of
+release 1.4's layout against the patched RTL are in
+[runs/revision_1.rst](runs/revision_1.rst); release 1.5's run is recorded in
+the release table below.
+
+![revision 1](runs/layout_r1.png)
+
+Revision 1 of `g1125` (`make r1-picture`), spare clusters ringed in yellow;
+`g1250`'s is [runs/layout_g1250_r1.png](runs/layout_g1250_r1.png).
+
 Release 1.4 is commit 7635d0c, in two speed grades. It lowers the block's
 power by skipping the accumulator reads of rows known clean and by clock gates
 on the wide register banks that hold their value (102 gates, 5,519 of 6,338
@@ -30,10 +52,8 @@ with `--release`,
 and
 `SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults`.
 Both targets exited 2, because the views check failed on the arcs that
-`signoff/pending` lists (30 for `g1125`, 16 for `g1250`); the sparse-workload
-runs, with their power goals, the own checks, the SPEF comparisons and the
-views check's bad inputs passed ([runs/release_1_4.rst](runs/release_1_4.rst)).
-The figures below come from these runs.
+`signoff/pending` lists (30 for `g1125`, 16 for `g1250`)
+([runs/release_1_4.rst](runs/release_1_4.rst)).
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
@@ -43,8 +63,12 @@ The figures below come from these runs.
 | 1.3 | 5c5864d | speed grade `g1250` at 1.25 GHz on the same die and pins, beside `g1125` (release 1.2's layout byte for byte) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 7635d0c | power recovery on both grades: skipped accumulator reads and clock gates on the wide register banks, 44.1 and 45.6 mW on the full-encode workload against 54.3 and 56.4; same die, pins and abstract | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
-Release 1.3 stays buildable from its commit: `git checkout 5c5864d`, then
-`make signoff` and `make signoff GRADE=g1250` with an empty build folder.
+Release 1.4 is built by the head too: `make layout` and `make layout
+GRADE=g1250` rebuild its layouts byte for byte (`build/GRADE/backend/`), and
+the first half of `make signoff` signs them off. It also stays buildable from
+its commit: `git checkout 7635d0c`, then `make signoff` and `make signoff
+GRADE=g1250` with an empty build folder. Release 1.3 builds the same way from
+commit 5c5864d.
 
 The power recovery, its breakdown by group and unit before and after, and its
 causes are in [runs/power_recovery.rst](runs/power_recovery.rst), the own
@@ -71,43 +95,57 @@ builds the faster one in `build/g1250/`, and sign-off takes it as
 `-D grade=g1250`. Its layout is pictured in
 [runs/layout_g1250.png](runs/layout_g1250.png).
 
+Targets of revision 1, from the recording runs `r1_record` of each grade in
+the working build, with release 1.4's release runs in parentheses:
+
 | Target (specification) | Limit | `g1125` | `g1250` |
 |---|---|---|---|
-| power, full-encode workload, SS (goal `power_mw`) | 49.9 mW; 51.9 mW | 44.08 mW (release 1.3: 54.32) | 45.64 mW (release 1.3: 56.42) |
-| power, sparse workload, SS (goal of the sparse run) | 41.1 mW; 42.5 mW | 35.30 mW (release 1.3: 44.70) | 35.97 mW (release 1.3: 46.17) |
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps or 800 ps, setup slack kept 25 ps or 18 ps | setup +62.3 ps | setup +29.4 ps |
-| hold, every corner, 8 ps uncertainty | 0 ps | +9.9 ps (FF) | +9.1 ps (FF) |
-| register clock, scan shift | 4.0 ns; 10 ns, every chain shifting | met; setup +201 ps in `shift` | met; setup +118 ps in `shift` |
-| port budgets | ingress 360 ps, descriptor 450 ps, egress 400 ps, register port 1.8 ns, core reset 180 ps | met; descriptor input +62.3 ps, `core_rst_n` to `dsc_ready` +118.2 ps | met; descriptor input +29.4 ps, `core_rst_n` to `dsc_ready` +50.6 ps |
+| sign-off | `SIGNOFF PASS` | pass, 30 passed (pass) | pass, 30 passed (pass) |
+| frozen start: release 1.4's final layout | no start cell moved or removed; placement, clock tree, pins, pin order, outline kept | 0 moved, 0 removed, 0 resized, 449 added, 122 nets rerouted; the 36 spare flip-flops excepted | 0 moved, 0 removed, 0 resized, 449 added, 119 nets rerouted; the 36 spare flip-flops excepted |
+| power, full-encode workload, SS (goal `power_mw`) | 49.9 mW; 51.9 mW | 44.09 mW (44.08) | 45.65 mW (45.64) |
+| power, sparse workload, SS (goal of the sparse run) | 41.1 mW; 42.5 mW | not yet run on revision 1 in the working build (35.30) | not yet run on revision 1 in the working build (35.97) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps or 800 ps, setup slack kept 25 ps or 18 ps | setup +63.4 ps (+62.3) | setup +29.6 ps (+29.4) |
+| hold, every corner, 8 ps uncertainty | 0 ps | +9.9 ps at FF (+9.9) | +7.3 ps at FF (+9.1) |
+| register clock, scan shift | 4.0 ns; 10 ns, every chain shifting | met; setup +149 ps in `shift` (+201) | met; setup +61 ps in `shift` (+118) |
+| port budgets | ingress 360 ps, descriptor 450 ps, egress 400 ps, register port 1.8 ns, core reset 180 ps | met; descriptor input +63.4 ps, `core_rst_n` to `dsc_ready` +118.2 ps | met; descriptor input +29.6 ps, `core_rst_n` to `dsc_ready` +50.6 ps |
 | latency, forwarding | 7 cycles; 1 cycle | 5 cycles; 1 cycle | 5 cycles; 1 cycle |
 | sustained ingress rate | 99% | 99.4% | 99.4% |
-| SLVT share | 25% of cells | 3.56% | 6.13% |
-| size | 70,000 cells | 32,059 synthesized, 37,928 placed | 32,579 synthesized, 38,239 placed |
+| SLVT share | 25% of cells | 3.52% (3.56%) | 6.06% (6.13%) |
+| size | 70,000 cells | 32,028 synthesized, 38,381 placed | 32,552 synthesized, 38,692 placed |
 | signal layers | M1 to M7 | no net above M7 | no net above M7 |
-| static IR drop, full encode, SS | 2% per rail | VDD 0.91%, VSS 1.08% | VDD 0.72%, VSS 1.09% |
-| static IR drop, sparse update, SS | 2% per rail | VDD 0.81%, VSS 0.89% | VDD 0.61%, VSS 0.92% |
-| abstract | release 1.3's outline and pins | equal byte for byte | equal byte for byte |
-| timing models against the layout (own check) | within the allowance by direction | 30 arcs beyond, up to 0.63 ps (listed) | 16 arcs beyond, up to 10.5 ps (listed) |
-| hand-off parasitics against sign-off's | no net beyond 1% | 0 of 39,241 nets | 0 of 39,549 nets |
+| static IR drop, full encode, SS | 2% per rail | VDD 0.91%, VSS 1.08% (same) | VDD 0.72%, VSS 1.09% (same) |
+| abstract | release 1.4's | equal byte for byte | equal byte for byte |
+| timing models against the layout (own check) | within the allowance by direction | 30 arcs beyond, up to 0.63 ps (listed, as release 1.4) | 12 arcs beyond, up to 1.04 ps (listed; release 1.4: 16 with `dsc_valid`) |
 | DRC, LVS, router | clean | clean | clean |
-| equivalence, routed netlist against RTL | proved | equivalent | equivalent |
-| coverage, mutants | 90%; 85% and 70% | 99.4%, 99.4%; 29 of 30, 17 of 20 (18 with the power-recovery bench) | 99.4%, 99.4%; 29 of 30, 17 of 20 |
+| equivalence, routed netlist against the patched RTL | proved | equivalent; release 1.4's netlist fails on the 35 stall counter registers and `read_data[0]` alone | equivalent; the same 36 points for release 1.4's |
+| coverage, mutants | 90%; 85% and 70% | 99.3% lines; 29 of 30, 17 of 20; own mutants 26 of 26 | 99.3% lines; 29 of 30, 17 of 20; own mutants 26 of 26 |
+| spare cells | 300 to 450, about 1% | 432 in 36 clusters | 432 in 36 clusters |
+
+The shift-mode setup fell because the path from the register port's held
+address to `read_data[3:0]` now also runs through the `REVISION` select; the
+functional mode excepts that crossing. `g1250`'s hold fell to +7.3 ps on an
+ingress input, whose input delay counts from the register nearest the mean
+clock arrival: with the changed wires that register's FF arrival is 2.3 ps
+earlier (run record "Revision 1").
 
 Open and known:
 
 - The DPU top-level owner has not yet accepted the abstract.
-- `make views-check` exits 1 for both grades, on the arcs that
-  `signoff/pending` lists. At 80 ps and 46.08 fF the reset-to-output arcs of
-  both grades (12 each) and 18 egress clock-to-output arcs of `g1125` are up
-  to 2.6 ps earlier than the layout, up to 1.04 ps beyond the optimistic
-  allowance, because the writer's timer gives the output buffers at that load
-  less delay than the sign-off timer. In `g1250` the model's setup arc of
-  `dsc_valid` falling is 11.9 ps (SS) and 5.6 ps (FF) below the layout,
-  though the writer's own timer agrees with the layout within 0.1 ps; the
-  block still meets the descriptor budget by +29.4 ps in the layout. The
-  models' port arcs and clock tree paths against release 1.3's are tabled in
-  the integration notes; in `g1250` the core clock's latest tree path is
-  11.3 ps (SS) later than in release 1.3.
+- `make views-check` exits 1 for both grades of release 1.4 and of
+  revision 1 (`make r1-views-check`), on the arcs that `signoff/pending`
+  lists. At 80 ps and 46.08 fF the reset-to-output arcs of both grades (12
+  each) and 18 egress clock-to-output arcs of `g1125` are up to 2.6 ps earlier
+  than the layout, up to 1.04 ps beyond the optimistic allowance, because the
+  writer's timer gives the output buffers at that load less delay than the
+  sign-off timer. In release 1.4's `g1250` models the setup arc of
+  `dsc_valid` falling is 11.9 ps (SS) and 5.6 ps (FF) below the layout: the
+  model writer follows no cell arc from an output pin, and the worst path
+  runs through a full adder's CON to SN arc. Revision 1's views put that
+  setup on the port's wire (`tools/views_timer_r1.tcl`) and pass those arcs
+  within 0.06 ps. The models of revision 1 against release 1.4's are tabled
+  in the integration notes; the `cfg_clk` scan chain's output arc of `g1250`
+  is 32.5 ps later at SS, because the chain's last flip-flop,
+  `u_cfg_port/address_held[4]`, now also feeds the `REVISION` select.
 - Sign-off's mutants 21 and 92 survive its benches, since each changes only
   a gate enable or the skip flag and no port behaviour. The power check
   (`make power-check`) catches both on both grades. Control mutant 107
@@ -117,7 +155,8 @@ Open and known:
   mutant apart. Control mutant 90 (the all-ones flag of a gated counter byte
   set by a clear) survives the design's own testbench, which is what sign-off
   counts at a release, and the power-recovery bench's run `counter_carry`
-  catches it.
+  catches it. Revision 1's sign-off draws the same survivors, in code that
+  the patch does not touch.
 - Figures that involve the memories rest on their typical-only timing and
   power views and are estimates; the memories' Liberty charges energy on
   every clock edge, which sign-off counts on top of the specification's
@@ -129,8 +168,19 @@ Open and known:
   violation; seeds 21 to 23 were the first three in a row to add none, but
   seeds 27 to 29 each added one, and the other 31 and 29 windows were not
   checked by the deck (maps in the release record).
-- `make ir-estimate`, the grid stage's bound at a uniform activity of 0.2 with
-  every memory clock edge charged, was not run on the layouts of release 1.4.
+- `make r1-ir-estimate`, the grid stage's bound at a uniform activity of 0.2
+  with every memory clock edge charged, exits 1 on revision 1's layouts: VSS
+  3.08% (`g1125`) and 3.14% (`g1250`), VDD 1.75% and 1.76%, at the clock
+  buffer of the north-west accumulator and an accumulator. The same stage on
+  release 1.4's final layouts gives the same figures, so the spares change
+  nothing there; it is a bound, while sign-off's drop on the workloads is
+  the judged figure (1.08% and 1.09% on VSS).
+- The deck check's windows that hold revision 1's new cells and changed
+  wires: see the release 1.5 record for the seeds run and the windows not
+  drawn.
+- The spare flip-flops' clock pins are tied low. A later change that uses one
+  joins it to a leaf of the core clock tree and a scan chain by metal, and
+  must compare the port registers' insertion delay again.
 - `g1125`'s static VDD drop did not fall with its power (0.91% against 0.90%
   in release 1.3); its worst point is a core clock leaf buffer.
 
@@ -156,7 +206,7 @@ Every target takes `GRADE=g1125` (the default) or `GRADE=g1250`, and works in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of every landing: `make ci` |
-| `make ci` | for each grade: sign-off groups lock, design, bench, coverage and mutants; the power-recovery bench and the power check; model tests; synthesis to placement; floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed design |
+| `make ci` | for each grade: sign-off groups lock, design, bench, coverage and mutants; the power-recovery bench and the power check; model tests; synthesis to placement; floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; revision 1's design, bench and coverage, its tests on the patched RTL and its own mutants |
 | `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator, at the grade's period |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's tests |
 | `make bench-power`, `make bench-power-cases` | the power-recovery bench (review rows P1, P2 and P4, and the gated counters), and its planted faults |
@@ -166,7 +216,13 @@ Every target takes `GRADE=g1125` (the default) or `GRADE=g1250`, and works in
 | `make views-compare`, `make views-compare-case` | the built models' port arcs and clock tree paths against release 1.3's, and its bad input |
 | `make layout` | everything from synthesis to GDS and the hand-off views |
 | `make extract` | the hand-off extraction of the final layout, made as sign-off's is; the views stage writes the SPEF and both timing models from it |
-| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix, the abstract against `g1125`'s and its bad input), the views check and its bad inputs |
+| `make signoff` | `make layout`, the whole sign-off with `--release`, the sparse-workload IR run, the project's own checks (floorplan, scan shift, four-state reset, Vt mix, the abstract against `g1125`'s and its bad input), the views check and its bad inputs; then `make r1-signoff`, whatever the base gave, with both in the exit status |
+| `make r1-rtl`, `make r1-synth` | the patched copy of the RTL for revision 1 in `build/GRADE/r1/rtl`, and its synthesis by release 1.4's script |
+| `make r1-eco`, `make r1-layout` | the revision 1 ECO on release 1.4's final database of the grade, then its GDS, hand-off extraction and views, in `build/GRADE/eco_r1` |
+| `make r1-signoff` | revision 1's layout, its sign-off with `--release` and its sparse-workload run (`signoff/eco_r1.toml`), its own checks (scan shift with and without the spare prefix, the tests on RTL and netlist with their bad inputs, own mutants, Vt mix, the abstract against release 1.4's), the views check and its bad inputs |
+| `make r1-tests`, `make r1-tests-netlist`, `make r1-tests-cases`, `make r1-mutants` | revision 1's tests (saturation by deposit, clears and resets at saturation, wrapping counters, `REVISION` and `ID`) on the patched RTL and on a netlist, on release 1.4's design (must fail), and the own mutants on the saturation mask and the revision read |
+| `make r1-base-equiv` | release 1.4's final layout against the patched RTL: the equivalence must fail on the stall counter and `read_data[0]` alone |
+| `make r1-drc-windows`, `make r1-views-compare`, `make r1-picture`, `make r1-ir-estimate` | the deck check's windows that hold the ECO's cells and changed wires; the models against release 1.4's; the picture with the spares ringed; the grid's drop bound on revision 1's layout |
 | `make grade-trial` | `g1125`'s signed-off layout timed under `g1250`'s constraints, failing endpoints by class |
 | `make picture` | the README picture from the final routed layout |
 | `make clock-figures`, `make worst-paths` | insertion delay and skew at SS and FF, and the worst path of each mode and port budget, from a sign-off run's database and parasitics |
