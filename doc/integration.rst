@@ -772,21 +772,25 @@ clock pins tied low and add no clock sink. A later metal-only change that
 uses one joins it to a leaf of the core clock tree, and that change must
 compare these figures again.
 
-Power and drop of revision 1 at SS, from the runs ``r1_record`` of each grade
-(full encode) in the working build:
+Power and drop of revision 1 at SS, from the runs ``r1_record`` (full
+encode) and ``r1_ir_sparse`` (sparse partial update) of each grade in the
+working build:
 
 ========= ================= ======= ======== ============== ============== ============== ==============
 Grade     Workload          Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
 ========= ================= ======= ======== ============== ============== ============== ==============
 ``g1125`` full encode       44.1 mW 70.0 mA  0.91%, 5.7 mV  1.08%, 6.8 mV  1.09%, 6.9 mV  0.92%, 5.8 mV
+``g1125`` sparse partial    35.3 mW 56.0 mA  0.81%, 5.1 mV  0.89%, 5.6 mV  1.19%, 7.5 mV  1.11%, 7.0 mV
+          update
 ``g1250`` full encode       45.6 mW 72.5 mA  0.72%, 4.5 mV  1.09%, 6.9 mV  1.28%, 8.1 mV  0.91%, 5.7 mV
+``g1250`` sparse partial    36.0 mW 57.1 mA  0.61%, 3.8 mV  0.92%, 5.8 mV  1.39%, 8.8 mV  1.08%, 6.8 mV
+          update
 ========= ================= ======= ======== ============== ============== ============== ==============
 
 The spare and revision cells do not switch. They add 4 uW of leakage
 (1.582 to 1.586 mW in ``g1125``, 1.703 to 1.707 mW in ``g1250``), and the
 worst points and drops of both rails are release 1.4's, so the DPU's share of
-the drop is release 1.4's on both grades. The sparse
-workload's figures are in the release record of release 1.5.
+the drop is release 1.4's on both grades and workloads.
 
 The views check leaves these open items on revision 1's views: the 12 late
 reset-to-output arcs of each grade and the 18 egress clock-to-output arcs of

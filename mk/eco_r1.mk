@@ -145,7 +145,7 @@ $(R1_PICTURE): $(R1_ECO)/final.def flow/picture.tcl flow/settings.tcl scripts/sp
 	  -stroke yellow -strokewidth 2 -draw "$$(cat $(R1_ECO)/layout_spares.mvg)" -colors 32 $@
 
 # deck check windows that hold the ECO's cells and changed wires, over revision 1's runs
-R1_DRC_RUNS ?= $(BUILD)/signoff/r1_release $(sort $(wildcard $(BUILD)/signoff/r1_drc_seed*))
+R1_DRC_RUNS ?= $(BUILD)/signoff/r1_release $(shell ls -d $(BUILD)/signoff/r1_drc_seed* 2>/dev/null | sort -V)
 
 .PHONY: r1-drc-windows r1-drc-windows-case
 

@@ -77,6 +77,7 @@ def main():
     die = db.DBox(0, 0, *arguments.die)
     columns, lines, _, _ = grid(die.width(), die.height())
     total = columns * lines
+    targets = read_targets(arguments.targets, die) if arguments.targets else set()
     drawn = set()
     for run in arguments.runs:
         files = sorted((run / "drc").glob("window*.gds"))
@@ -87,10 +88,12 @@ def main():
             fail(f"{run}: {len(files)} window files give only {len(windows)} windows")
         new = windows - drawn
         drawn |= windows
-        print(f"{run}: {len(windows)} windows, {len(new)} new, {len(drawn)} of {total} drawn so far")
+        line = f"{run}: {len(windows)} windows, {len(new)} new, {len(drawn)} of {total} drawn so far"
+        if targets:
+            line += f", {len(new & targets)} new targets, {len(targets & drawn)} of {len(targets)} targets"
+        print(line)
 
     print(f"drawn: {len(drawn)} of {total} windows, {100.0 * len(drawn) / total:.1f}% of the die")
-    targets = read_targets(arguments.targets, die) if arguments.targets else set()
     for line in reversed(range(lines)):
         row = ""
         for column in range(columns):

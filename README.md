@@ -95,15 +95,15 @@ builds the faster one in `build/g1250/`, and sign-off takes it as
 `-D grade=g1250`. Its layout is pictured in
 [runs/layout_g1250.png](runs/layout_g1250.png).
 
-Targets of revision 1, from the recording runs `r1_record` of each grade in
-the working build, with release 1.4's release runs in parentheses:
+Targets of revision 1, from the recording runs `r1_record` and the sparse
+runs `r1_ir_sparse` of each grade in the working build, with release 1.4's release runs in parentheses:
 
 | Target (specification) | Limit | `g1125` | `g1250` |
 |---|---|---|---|
 | sign-off | `SIGNOFF PASS` | pass, 30 passed (pass) | pass, 30 passed (pass) |
 | frozen start: release 1.4's final layout | no start cell moved or removed; placement, clock tree, pins, pin order, outline kept | 0 moved, 0 removed, 0 resized, 449 added, 122 nets rerouted; the 36 spare flip-flops excepted | 0 moved, 0 removed, 0 resized, 449 added, 119 nets rerouted; the 36 spare flip-flops excepted |
 | power, full-encode workload, SS (goal `power_mw`) | 49.9 mW; 51.9 mW | 44.09 mW (44.08) | 45.65 mW (45.64) |
-| power, sparse workload, SS (goal of the sparse run) | 41.1 mW; 42.5 mW | not yet run on revision 1 in the working build (35.30) | not yet run on revision 1 in the working build (35.97) |
+| power, sparse workload, SS (goal of the sparse run `r1_ir_sparse`) | 41.1 mW; 42.5 mW | 35.30 mW (35.30) | 35.97 mW (35.97) |
 | core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps or 800 ps, setup slack kept 25 ps or 18 ps | setup +63.4 ps (+62.3) | setup +29.6 ps (+29.4) |
 | hold, every corner, 8 ps uncertainty | 0 ps | +9.9 ps at FF (+9.9) | +7.3 ps at FF (+9.1) |
 | register clock, scan shift | 4.0 ns; 10 ns, every chain shifting | met; setup +149 ps in `shift` (+201) | met; setup +61 ps in `shift` (+118) |
@@ -114,6 +114,7 @@ the working build, with release 1.4's release runs in parentheses:
 | size | 70,000 cells | 32,028 synthesized, 38,381 placed | 32,552 synthesized, 38,692 placed |
 | signal layers | M1 to M7 | no net above M7 | no net above M7 |
 | static IR drop, full encode, SS | 2% per rail | VDD 0.91%, VSS 1.08% (same) | VDD 0.72%, VSS 1.09% (same) |
+| static IR drop, sparse update, SS | 2% per rail | VDD 0.81%, VSS 0.89% (same) | VDD 0.61%, VSS 0.92% (same) |
 | abstract | release 1.4's | equal byte for byte | equal byte for byte |
 | timing models against the layout (own check) | within the allowance by direction | 30 arcs beyond, up to 0.63 ps (listed, as release 1.4) | 12 arcs beyond, up to 1.04 ps (listed; release 1.4: 16 with `dsc_valid`) |
 | DRC, LVS, router | clean | clean | clean |
