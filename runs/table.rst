@@ -314,3 +314,19 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 5,881; SIGNOFF PASS, release 1.4; 45.64 mW; views check lists 16 arcs
+   * - ``r1_record``, revision 1 ECO, working build of commit bcc263e, ``g1125``
+     - ECO on release 1.4's final database, whole sign-off, recording
+     - +63.4
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 5,872; SIGNOFF PASS; 449 cells added, 0 moved; 44.09 mW full, 35.30 mW sparse (``revision_1``); views check 30 arcs
+   * - ``r1_record``, revision 1 ECO, working build of commit bcc263e, ``g1250``
+     - ECO on release 1.4's final database, whole sign-off, recording
+     - +29.6
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 5,934; SIGNOFF PASS; 449 cells added, 0 moved; 45.65 mW full, 35.97 mW sparse (``revision_1``); views check 12 arcs
