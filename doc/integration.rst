@@ -743,8 +743,11 @@ abstract, pin order         equal byte for byte in both grades
 SS and FF timing models     rebuilt; port arcs within 1.4 ps of release 1.4's but for
                             the ``cfg_clk`` scan chain's output and ``dsc_valid`` of
                             ``g1250`` (below)
-hand-off constraints        rebuilt from the same constraints
-scan chain list and order   equal; the spare flip-flops are on no chain
+hand-off constraints        equal but for the ``-reference_pin`` of the delays,
+                            which names the register nearest the mean clock
+                            arrival and so may name another one
+scan chain list and order   equal byte for byte; the spare flip-flops are on no
+                            chain
 netlist, SPEF, GDS          rebuilt
 =========================== ==========================================================
 

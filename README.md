@@ -20,39 +20,41 @@ engines along the south edge.
 
 ## Status
 
-Revision 1 of both speed grades is built on release 1.4's taped-out layouts
-by a functional ECO: `STALLS` saturates at 0xFFFFFFFF, a read-only
-`REVISION` register at 0x15 reads 1, and 36 spare cell clusters (432 cells)
-and eight revision cells are placed for later changes in metal alone. No cell
-of release 1.4's layout moves or is removed (sign-off's `frozen`: 449 cells
-added, 0 moved, 0 removed, 0 resized). `rtl/` and `tb/` stay release 1.4's;
-the change is the patch `eco/r1/revision1.patch`, the ECO stage is
-`flow/eco_r1.tcl`, and sign-off of revision 1 is `signoff/eco_r1.toml`
-(configurations `lrc_updater-g1125-r1` and `lrc_updater-g1250-r1`). The
-recording runs `r1_record` of both grades in the working build ended in
-`SIGNOFF PASS` (30 passed). `make signoff` signs off release 1.4's layout as
-before, then builds and signs off revision 1 with `--release`, and its exit
-status gathers both. The ECO, its figures and the equivalence failure of
-release 1.4's layout against the patched RTL are in
-[runs/revision_1.rst](runs/revision_1.rst); release 1.5's run is recorded in
-the release table below.
+Release 1.5 is commit 214aa9d. It adds revision 1 of both speed grades,
+built on release 1.4's taped-out layouts by a functional ECO: `STALLS`
+saturates at 0xFFFFFFFF, a read-only `REVISION` register at 0x15 reads 1, and
+36 spare cell clusters (432 cells) and eight revision cells are placed for
+later changes in metal alone. No cell of release 1.4's layout moves or is
+removed (sign-off's `frozen`: 449 cells added, 0 moved, 0 removed, 0
+resized). `rtl/` and `tb/` stay release 1.4's; the change is the patch
+`eco/r1/revision1.patch`, the ECO stage is `flow/eco_r1.tcl`, and sign-off of
+revision 1 is `signoff/eco_r1.toml` (configurations `lrc_updater-g1125-r1`
+and `lrc_updater-g1250-r1`). One `make signoff` a grade from a fresh clone
+with an empty build folder signed off release 1.4's layout and then revision
+1, with `--release`:
+
+```
+SIGNOFF PASS lrc_updater-g1125: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1125-r1: 30 passed; not applicable: lock, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1250: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1250-r1: 30 passed; not applicable: lock, antenna, levels, faults
+```
+
+`lock` was not applicable in those clones, which stood outside the folder of
+the locked limits; a clone of the same commit beside the working checkout
+passed it. Both targets exited 2, because the views check failed on the arcs
+that `signoff/pending` lists (release 1.4: 30 for `g1125`, 16 for `g1250`;
+revision 1: 30 and 12); every other step passed
+([runs/release_1_5.rst](runs/release_1_5.rst)). The ECO, its figures, the
+`dsc_valid` model fix and the equivalence failure of release 1.4's layout
+against the patched RTL are in [runs/revision_1.rst](runs/revision_1.rst).
 
 ![revision 1](runs/layout_r1.png)
 
 Revision 1 of `g1125` (`make r1-picture`), spare clusters ringed in yellow;
 `g1250`'s is [runs/layout_g1250_r1.png](runs/layout_g1250_r1.png).
 
-Release 1.4 is commit 7635d0c, in two speed grades. It lowers the block's
-power by skipping the accumulator reads of rows known clean and by clock gates
-on the wide register banks that hold their value (102 gates, 5,519 of 6,338
-flip-flops behind them), with the die, pins and abstract of release 1.3. One
-`make signoff` a grade from a fresh clone with an empty build folder ended,
-with `--release`,
-`SIGNOFF PASS lrc_updater-g1125: 30 passed; not applicable: frozen, antenna, levels, faults`
-and
-`SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults`.
-Both targets exited 2, because the views check failed on the arcs that
-`signoff/pending` lists (30 for `g1125`, 16 for `g1250`)
+Release 1.4 is commit 7635d0c: power recovery on both grades
 ([runs/release_1_4.rst](runs/release_1_4.rst)).
 
 | Release | Commit | What changed | Run record |
@@ -62,6 +64,7 @@ Both targets exited 2, because the views check failed on the arcs that
 | 1.2 | 3f1883a | hand-off SPEF and timing models from an extraction equal to sign-off's; views check allows model error by direction; same layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 5c5864d | speed grade `g1250` at 1.25 GHz on the same die and pins, beside `g1125` (release 1.2's layout byte for byte) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 7635d0c | power recovery on both grades: skipped accumulator reads and clock gates on the wide register banks, 44.1 and 45.6 mW on the full-encode workload against 54.3 and 56.4; same die, pins and abstract | [runs/release_1_4.rst](runs/release_1_4.rst) |
+| 1.5 | 214aa9d | revision 1 of both grades by a functional ECO on release 1.4's layouts: saturating `STALLS`, `REVISION` register, 432 spare cells; no start cell moved; release 1.4 still built and signed off first | [runs/release_1_5.rst](runs/release_1_5.rst) |
 
 Release 1.4 is built by the head too: `make layout` and `make layout
 GRADE=g1250` rebuild its layouts byte for byte (`build/GRADE/backend/`), and
@@ -95,8 +98,9 @@ builds the faster one in `build/g1250/`, and sign-off takes it as
 `-D grade=g1250`. Its layout is pictured in
 [runs/layout_g1250.png](runs/layout_g1250.png).
 
-Targets of revision 1, from the recording runs `r1_record` and the sparse
-runs `r1_ir_sparse` of each grade in the working build, with release 1.4's release runs in parentheses:
+Targets of revision 1, from the release runs `r1_release` and `r1_ir_sparse`
+of release 1.5 (equal to the working build's recording runs), with release
+1.4's release runs in parentheses:
 
 | Target (specification) | Limit | `g1125` | `g1250` |
 |---|---|---|---|
@@ -176,9 +180,18 @@ Open and known:
   release 1.4's final layouts gives the same figures, so the spares change
   nothing there; it is a bound, while sign-off's drop on the workloads is
   the judged figure (1.08% and 1.09% on VSS).
-- The deck check's windows that hold revision 1's new cells and changed
-  wires: see the release 1.5 record for the seeds run and the windows not
-  drawn.
+- The deck check draws windows of 10 um. Of the windows that hold revision
+  1's new cells and changed wires, the recording run and seeds drew 66 of 69
+  (`g1125`, seeds 1 to 19 and 21) and 75 of 81 (`g1250`, seeds 1 to 18), all
+  clean, until three seeds in a row added none. Not drawn: (14,1) and (15,1)
+  in both grades, each holding a spare cluster south of the profile store;
+  (12,10) in `g1125` and (2,3), (14,2), (14,9) and (14,10) in `g1250`, each
+  holding part of one changed net (maps in the revision 1 record).
+- `make verify-cases` fails on its first case: `tests/cases/scan_chain_short.sed`
+  deletes one line of a chain, and the scan-shift check then stops on the
+  chain file's order (exit 2, cannot run) instead of judging the short chain
+  (exit 1). It is not part of `make signoff` or CI; the case needs a
+  renumbered chain.
 - The spare flip-flops' clock pins are tied low. A later change that uses one
   joins it to a leaf of the core clock tree and a scan chain by metal, and
   must compare the port registers' insertion delay again.
