@@ -35,7 +35,7 @@ locked_bench() {
   echo "${failing# }"
 }
 
-plant() {
+plant_one() {
   local mutant=$1
   local name
   name=$(basename "$mutant" .sed)
@@ -82,6 +82,15 @@ plant() {
   else
     echo "$name caught by${failing:+ tests ${failing% }}${failing:+${bench:+;}}${bench:+ bench $bench}" > "$dir/result"
   fi
+}
+
+# plants one mutant, then removes its simulator builds (about 150 MB each) and keeps the logs and
+# the result
+plant() {
+  local dir
+  dir=$out/$(basename "$1" .sed)
+  plant_one "$1"
+  rm -rf "$dir/tests/verilator" "$dir/bench"
 }
 
 mkdir -p "$out"
