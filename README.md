@@ -219,7 +219,7 @@ Every target takes `GRADE=g1125` (the default) or `GRADE=g1250`, and works in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of every landing: `make ci` |
+| `bash .ci/run` | the test command of every landing: `make ci`; about 21 minutes at 8 threads and 2.5 GB of build folder for both grades (a fresh clone of the head of release 1.5, 1,254 s); each of revision 1's mutants removes its simulator build once judged, since the 26 builds of about 150 MB each filled the landing machine's disk once |
 | `make ci` | for each grade: sign-off groups lock, design, bench, coverage and mutants; the power-recovery bench and the power check; model tests; synthesis to placement; floorplan check; equivalence of the placed netlist with the RTL; the early sign-off of the placed design; revision 1's design, bench and coverage, its tests on the patched RTL and its own mutants |
 | `make bench`, `make bench4` | the testbench's twelve runs in Verilator and in the four-state simulator, at the grade's period |
 | `make model`, `make model-test` | the Murphi models (outside CI) and the reference model's tests |
