@@ -1,21 +1,22 @@
 Release 1.5
 ===========
 
-Release 1.5 is commit 214aa9d. It adds revision 1 of both speed grades, made
+Release 1.5 is commit 1610b84. It adds revision 1 of both speed grades, made
 by a functional ECO on release 1.4's taped-out layouts (run record
 "Revision 1"): ``STALLS`` saturates, ``REVISION`` at 0x15 reads 1, and 36
 spare cell clusters and eight revision cells are placed. Release 1.4's RTL,
 scripts and views are unchanged, and ``make signoff`` first builds and signs
 off release 1.4's layout of the grade, then applies the ECO and signs off
-revision 1. The commit was cloned twice into ``/var/cache``, once for each
-grade, each clone with an empty build folder, and each was built and judged
-by one ``make signoff`` with ``THREADS=7``, the two side by side:
+revision 1. The commit was cloned twice beside the working checkout, once for
+each grade, each clone with an empty build folder (a link to an empty folder
+under ``/var/cache``), and each was built and judged by one ``make signoff``
+with ``THREADS=7``, the two side by side:
 
 ==================== ===================== ================== ===========
 Grade                Command               Wall time, peak    Exit status
 ==================== ===================== ================== ===========
-``g1125``            ``make signoff``      2,913 s, 6.9 GB    2
-``g1250``            ``make signoff        2,943 s, 7.0 GB    2
+``g1125``            ``make signoff``      2,849 s, 5.8 GB    2
+``g1250``            ``make signoff        2,895 s, 6.4 GB    2
                      GRADE=g1250``
 ==================== ===================== ================== ===========
 
@@ -28,18 +29,37 @@ Verdicts
 
 As printed, with ``--release``::
 
+  SIGNOFF PASS lrc_updater-g1125: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS lrc_updater-g1125-r1: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS lrc_updater-g1250-r1: 31 passed; not applicable: antenna, levels, faults
+
+``lock`` passed in all four. Revision 1's ``frozen`` passed 6 of 6 on both
+grades, with the 36 spare flip-flops excepted.
+
+First run, at commit 214aa9d
+----------------------------
+
+The same two targets were first run from clones of commit 214aa9d in
+``/var/cache``, outside the folder of the locked limits, so that ``lock`` was
+not applicable there (2,913 s and 2,943 s, exit status 2 for the same views
+check arcs)::
+
   SIGNOFF PASS lrc_updater-g1125: 29 passed; not applicable: lock, frozen, antenna, levels, faults
   SIGNOFF PASS lrc_updater-g1125-r1: 30 passed; not applicable: lock, antenna, levels, faults
   SIGNOFF PASS lrc_updater-g1250: 29 passed; not applicable: lock, frozen, antenna, levels, faults
   SIGNOFF PASS lrc_updater-g1250-r1: 30 passed; not applicable: lock, antenna, levels, faults
 
-``lock`` was not applicable because the clones stood outside the folder that
-holds the locked limits. A third clone of commit 214aa9d beside the working
-checkout passed ``signoff lock`` (``LOCK PASS``, 0 of 8 locked files missing
-or changed) and ``signoff run ... --only lock`` of both configurations (3 of
-3 and 2 of 2 items), and the recording runs ``r1_record`` in the working
-checkout passed ``lock`` too. Revision 1's ``frozen`` passed 6 of 6 on both
-grades, with the 36 spare flip-flops excepted.
+The landing CI of that commit's record failed: the machine's disk filled
+during revision 1's own mutants (``No space left on device`` after 437 s),
+since each of the 26 mutants kept its simulator build of about 150 MB. Commit
+4f53f79 removes each mutant's build once it is judged (the same 26 verdicts,
+6 MB in place of 3.8 GB a grade); ``bash .ci/run`` from a fresh clone of
+1610b84 with an empty ``HOME`` then passed in 1,254 s with 2.5 GB of build
+folder. 1610b84 differs from 214aa9d only in that script and in
+documentation, and the release runs above gave every figure below as the
+first run did: the same final DEFs, views, slack, power, drop and frozen
+figures.
 
 The other steps of each target, as printed:
 
@@ -123,7 +143,11 @@ Release 1.4's final DEF of each grade is release 1.4's byte for byte
 (SHA-256 25fef9f6f8bfb332... for ``g1125`` and 0e806761fe612792... for
 ``g1250``). Revision 1's final DEF equals the one of the working build's
 recording run (9d5d0b1c1c0b104c... and ced79a7085dcde0f...), so the ECO
-repeats exactly; its GDS is cae38be016eb0350... and 4aca8fa027cab52b....
+repeats exactly; its GDS is 7c6c8ba69e7cba11... and ecbc7701739458ad... in the
+release runs. The GDS writer stamps each library and structure record with
+the time of writing, so the GDS's SHA-256 changes from run to run: against the
+working build's, revision 1's GDS of ``g1125`` has the same size (53,670,328
+bytes) and differs in 1,984 bytes, all in those date fields.
 
 Views
 -----

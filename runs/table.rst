@@ -330,7 +330,7 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 5,934; SIGNOFF PASS; 449 cells added, 0 moved; 45.65 mW full, 35.97 mW sparse (``revision_1``); views check 12 arcs
-   * - ``release_1_5``, commit 214aa9d, fresh clone, ``g1125``
+   * - first run of ``release_1_5``, commit 214aa9d, fresh clone, ``g1125``
      - ``make signoff``: release 1.4's layout, then revision 1, ``--release``
      - +63.4
      - 0
@@ -338,7 +338,7 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 5,872; SIGNOFF PASS for both; 44.09 mW full, 35.30 mW sparse; views check lists 30 and 30 arcs
-   * - ``release_1_5``, commit 214aa9d, fresh clone, ``g1250``
+   * - first run of ``release_1_5``, commit 214aa9d, fresh clone, ``g1250``
      - ``make signoff GRADE=g1250``: release 1.4's layout, then revision 1, ``--release``
      - +29.6
      - 0
@@ -346,3 +346,19 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 5,934; SIGNOFF PASS for both; 45.65 mW full, 35.97 mW sparse; views check lists 16 and 12 arcs
+   * - ``release_1_5``, commit 1610b84, fresh clone beside the working checkout, ``g1125``
+     - ``make signoff``: release 1.4's layout, then revision 1, ``--release``; the release run
+     - +63.4
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 5,872; SIGNOFF PASS for both, ``lock`` passed; 44.09 mW full, 35.30 mW sparse; views check lists 30 and 30 arcs
+   * - ``release_1_5``, commit 1610b84, fresh clone beside the working checkout, ``g1250``
+     - ``make signoff GRADE=g1250``: release 1.4's layout, then revision 1, ``--release``; the release run
+     - +29.6
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 5,934; SIGNOFF PASS for both, ``lock`` passed; 45.65 mW full, 35.97 mW sparse; views check lists 16 and 12 arcs

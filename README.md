@@ -20,7 +20,7 @@ engines along the south edge.
 
 ## Status
 
-Release 1.5 is commit 214aa9d. It adds revision 1 of both speed grades,
+Release 1.5 is commit 1610b84. It adds revision 1 of both speed grades,
 built on release 1.4's taped-out layouts by a functional ECO: `STALLS`
 saturates at 0xFFFFFFFF, a read-only `REVISION` register at 0x15 reads 1, and
 36 spare cell clusters (432 cells) and eight revision cells are placed for
@@ -34,17 +34,18 @@ with an empty build folder signed off release 1.4's layout and then revision
 1, with `--release`:
 
 ```
-SIGNOFF PASS lrc_updater-g1125: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-SIGNOFF PASS lrc_updater-g1125-r1: 30 passed; not applicable: lock, antenna, levels, faults
-SIGNOFF PASS lrc_updater-g1250: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-SIGNOFF PASS lrc_updater-g1250-r1: 30 passed; not applicable: lock, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1125: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1125-r1: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1250-r1: 31 passed; not applicable: antenna, levels, faults
 ```
 
-`lock` was not applicable in those clones, which stood outside the folder of
-the locked limits; a clone of the same commit beside the working checkout
-passed it. Both targets exited 2, because the views check failed on the arcs
+Both targets exited 2, because the views check failed on the arcs
 that `signoff/pending` lists (release 1.4: 30 for `g1125`, 16 for `g1250`;
-revision 1: 30 and 12); every other step passed
+revision 1: 30 and 12); every other step passed. A first run at commit
+214aa9d gave the same figures; the landing CI of its record then ran out of
+disk in revision 1's mutant runs, which commit 4f53f79 mends by removing each
+mutant's simulator build once judged
 ([runs/release_1_5.rst](runs/release_1_5.rst)). The ECO, its figures, the
 `dsc_valid` model fix and the equivalence failure of release 1.4's layout
 against the patched RTL are in [runs/revision_1.rst](runs/revision_1.rst).
@@ -64,7 +65,7 @@ Release 1.4 is commit 7635d0c: power recovery on both grades
 | 1.2 | 3f1883a | hand-off SPEF and timing models from an extraction equal to sign-off's; views check allows model error by direction; same layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 5c5864d | speed grade `g1250` at 1.25 GHz on the same die and pins, beside `g1125` (release 1.2's layout byte for byte) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 7635d0c | power recovery on both grades: skipped accumulator reads and clock gates on the wide register banks, 44.1 and 45.6 mW on the full-encode workload against 54.3 and 56.4; same die, pins and abstract | [runs/release_1_4.rst](runs/release_1_4.rst) |
-| 1.5 | 214aa9d | revision 1 of both grades by a functional ECO on release 1.4's layouts: saturating `STALLS`, `REVISION` register, 432 spare cells; no start cell moved; release 1.4 still built and signed off first | [runs/release_1_5.rst](runs/release_1_5.rst) |
+| 1.5 | 1610b84 | revision 1 of both grades by a functional ECO on release 1.4's layouts: saturating `STALLS`, `REVISION` register, 432 spare cells; no start cell moved; release 1.4 still built and signed off first | [runs/release_1_5.rst](runs/release_1_5.rst) |
 
 Release 1.4 is built by the head too: `make layout` and `make layout
 GRADE=g1250` rebuild its layouts byte for byte (`build/GRADE/backend/`), and
@@ -104,7 +105,7 @@ of release 1.5 (equal to the working build's recording runs), with release
 
 | Target (specification) | Limit | `g1125` | `g1250` |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 30 passed (pass) | pass, 30 passed (pass) |
+| sign-off | `SIGNOFF PASS` | pass, 31 passed with `lock` (pass, 30) | pass, 31 passed with `lock` (pass, 30) |
 | frozen start: release 1.4's final layout | no start cell moved or removed; placement, clock tree, pins, pin order, outline kept | 0 moved, 0 removed, 0 resized, 449 added, 122 nets rerouted; the 36 spare flip-flops excepted | 0 moved, 0 removed, 0 resized, 449 added, 119 nets rerouted; the 36 spare flip-flops excepted |
 | power, full-encode workload, SS (goal `power_mw`) | 49.9 mW; 51.9 mW | 44.09 mW (44.08) | 45.65 mW (45.64) |
 | power, sparse workload, SS (goal of the sparse run `r1_ir_sparse`) | 41.1 mW; 42.5 mW | 35.30 mW (35.30) | 35.97 mW (35.97) |
