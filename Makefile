@@ -45,6 +45,7 @@ help:
 -include mk/power.mk
 -include mk/eco_r1.mk
 -include mk/r1_tests.mk
+-include mk/eco_r2.mk
 -include tools/backend.mk
 
 lint:

@@ -1,0 +1,172 @@
+# revision 2 of each grade: revision 1's final layout changed in metal alone, which wires a
+# spare flip-flop and spare gates into ERROR bit 6 and moves two revision bits to the other cell
+# of their pair; -D grade=g1250 selects the faster grade and -D load=sparse the sparse
+# workload's power goal, as for the base
+include = ["signoff/lrc_updater.limits.toml", "signoff/grade_$grade.toml", "signoff/power_$grade-$load.toml"]
+name = "lrc_updater-$grade-r2"
+design = "designs/$grade-r2.json"
+patience = 3
+
+[vars]
+grade = "g1125"
+workload = "test=workload"
+load = "full"
+layout = "eco_r2"
+flag = "spare_c34_flop"
+
+# the twice-patched RTL synthesized by release 1.4's synthesis script, and the ECO's layout;
+# -D layout=eco_r1 puts revision 1's final layout against it, where equiv must fail
+[files]
+synth = "build/$grade/r2/synth/lrc_updater.v"
+def = "build/$grade/$layout/final.def"
+gds = "build/$grade/$layout/final.gds"
+
+# a change in metal alone: every cell of revision 1's final layout, fill included, stays in its
+# place with its size
+[frozen]
+start = "build/$grade/eco_r1/final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+except = ["$flag"]
+reason = "the spare scan flip-flop that takes ERROR bit 6 moves its clock pin from the cluster's tie-low cell onto the leaf of the ungated core clock that clocks the other ERROR bits, so the core clock tree gains this one sink"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lrc_updater_func.sdc"]
+vars = { GRADE = "$grade" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrc_updater_shift.sdc"]
+vars = { GRADE = "$grade" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+# the core reset is asserted and released synchronously, from a reset flop beside the block
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.18]
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port/request_held*"]
+reason = "register request level, captured from cfg_req in the cfg_clk domain and held until cfg_req falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs/ack*"]
+reason = "the core's acknowledge level, returned to the register clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs/busy*"]
+reason = "the core's busy level, returned to the register clock to hold off a new request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync/stage_two*"]
+reason = "core reset state, recorded in RESET_SEEN"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port/write_held*", "u_cfg_port/address_held*", "u_cfg_port/data_held*"]
+reason = "loaded with the request level and held until the next request; the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs/read_data*"]
+reason = "loaded with the core acknowledge and held until the next access; the register port takes it in the first cycle of the synchronized acknowledge"
+
+# reserved descriptor bits, ignored by the specification
+[[allow]]
+what = "unread_input"
+names = ["dsc_data[27]", "dsc_data[28]", "dsc_data[29]", "dsc_data[30]", "dsc_data[31]", "dsc_data[32]", "dsc_data[33]", "dsc_data[34]", "dsc_data[35]", "dsc_data[36]", "dsc_data[37]", "dsc_data[38]", "dsc_data[39]", "dsc_data[40]", "dsc_data[41]", "dsc_data[42]", "dsc_data[43]", "dsc_data[44]", "dsc_data[45]", "dsc_data[46]", "dsc_data[47]", "dsc_data[48]", "dsc_data[49]", "dsc_data[50]", "dsc_data[51]", "dsc_data[52]", "dsc_data[53]", "dsc_data[54]", "dsc_data[55]", "dsc_data[56]", "dsc_data[57]", "dsc_data[58]", "dsc_data[59]", "dsc_data[60]", "dsc_data[61]", "dsc_data[62]", "dsc_data[63]"]
+reason = "reserved field of the descriptor, bits 63 to 27"
+
+# the power-recovery bench of the same top, counted for coverage and mutants
+[[extra_bench]]
+top = "lrc_power_tb"
+files = ["tests/lrc_power_tb.sv"]
+plusargs = ["+test=p1_idle_flush", "+test=p1_one_row", "+test=p1_many_flushes", "+test=p1_many_backpressure",
+            "+test=p2_reset_idle_flush", "+test=p2_reset_credit", "+test=p2_reset_egress_held",
+            "+test=p4_after_flush", "+test=p4_clean_rows", "+test=p4_forwarding", "+test=p4_random",
+            "+test=counter_carry"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow"
+
+[power]
+workload = "$workload"
+mode = "func"
+# the DPU's bumps, one feed point a rail on a 40 um pitch, VSS offset by half a pitch
+sources.VDD = [
+  ["M9", 10.000, 12.000],
+  ["M9", 10.000, 52.000],
+  ["M9", 10.000, 92.000],
+  ["M9", 50.000, 12.000],
+  ["M9", 50.000, 52.000],
+  ["M9", 50.000, 92.000],
+  ["M9", 90.000, 12.000],
+  ["M9", 90.000, 52.000],
+  ["M9", 90.000, 92.000],
+  ["M9", 130.000, 12.000],
+  ["M9", 130.000, 52.000],
+  ["M9", 130.000, 92.000],
+]
+sources.VSS = [
+  ["M9", 30.000, 32.000],
+  ["M9", 30.000, 72.000],
+  ["M9", 70.000, 32.000],
+  ["M9", 70.000, 72.000],
+  ["M9", 110.000, 32.000],
+  ["M9", 110.000, 72.000],
+  ["M9", 150.000, 32.000],
+  ["M9", 150.000, 72.000],
+]
+
+# hand-off views of revision 2, held to the ones that the ECO's views stage rebuilds
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater.lef"
+built = "build/$grade/eco_r2/views/lrc_updater.lef"
+
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater_slow.lib"
+built = "build/$grade/eco_r2/views/lrc_updater_slow.lib"
+
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater_fast.lib"
+built = "build/$grade/eco_r2/views/lrc_updater_fast.lib"
+
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater_pins.txt"
+built = "build/$grade/eco_r2/views/lrc_updater_pins.txt"
+
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater_func.sdc"
+built = "build/$grade/eco_r2/views/lrc_updater_func.sdc"
+
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater_shift.sdc"
+built = "build/$grade/eco_r2/views/lrc_updater_shift.sdc"
+
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater_scan_chains.txt"
+built = "build/$grade/eco_r2/views/lrc_updater_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/$grade-r2/lrc_updater_scan_order.txt"
+built = "build/$grade/eco_r2/views/lrc_updater_scan_order.txt"
