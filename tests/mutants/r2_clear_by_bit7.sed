@@ -1,0 +1,3 @@
+# ERROR bit 6 cleared by a write of 1 to bit 7
+# in lrc_cfg_regs.v
+s/? cfg_wdata\[6:0\] : 7'd0)/? {cfg_wdata[7], cfg_wdata[5:0]} : 7'd0)/

@@ -1,0 +1,75 @@
+#!/bin/bash
+# usage: tests/r2/run_tests.sh rtl OUT_FOLDER FILES.f TEST...
+#        tests/r2/run_tests.sh netlist OUT_FOLDER NETLIST.v TEST...
+# with GRADE_DEFINE and GRADE_PERIOD set, and SIM naming the four-state simulator for a netlist;
+# exit 0 when every test passes, 1 when one fails, 2 when the tests cannot run
+set -u
+
+mode=${1:?mode rtl or netlist required}
+out=${2:?output folder required}
+design=${3:?file list or netlist required}
+shift 3
+tests=("$@")
+timeout_seconds=${R2_TIMEOUT:-300}
+jobs=${R2_BUILD_JOBS:-4}
+bench=tests/r2/lrc_r2_tb.sv
+
+cannot_run() {
+  echo "error: $1"
+  echo "R2 TESTS FAIL (cannot run)"
+  exit 2
+}
+
+[ ${#tests[@]} -gt 0 ] || cannot_run "no test named"
+[ -n "${GRADE_DEFINE:-}" ] && [ -n "${GRADE_PERIOD:-}" ] || cannot_run "GRADE_DEFINE and GRADE_PERIOD must be set"
+[ -f "$design" ] || cannot_run "no file $design"
+rm -rf "$out"
+mkdir -p "$out"
+
+# build
+case $mode in
+  rtl)
+    # the runs take well under a second, so the model is compiled without optimization, in about a
+    # quarter of the time
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module lrc_r2_tb -Mdir "$out/verilator" \
+      -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" +define+"$GRADE_DEFINE" \
+      -f "$design" tb/models/*.v eco/r1/models/*.v "$bench" \
+      > "$out/verilator.log" 2>&1 || { tail -n 30 "$out/verilator.log"; cannot_run "the bench does not build, see $out/verilator.log"; }
+    ;;
+  netlist)
+    [ -n "${SIM:-}" ] || cannot_run "SIM names no simulator"
+    { python3 tests/r1/gate_setup.py --netlist "$design" --out "$out/gates" \
+        && python3 tests/r2/gate_setup.py --netlist "$design" --out "$out/gates"; } > "$out/gate_setup.log" 2>&1 \
+      || { cat "$out/gate_setup.log"; cannot_run "no cell library or named flip-flops for $design"; }
+    ;;
+  *)
+    cannot_run "mode $mode is neither rtl nor netlist"
+    ;;
+esac
+
+# runs
+failed=0
+for test in "${tests[@]}"; do
+  log=$out/$test.log
+  start=$(date +%s.%N)
+  if [ "$mode" = rtl ]; then
+    timeout "$timeout_seconds" "$out/verilator/Vlrc_r2_tb" +test="$test" +period_ns="$GRADE_PERIOD" > "$log" 2>&1
+  else
+    timeout "$timeout_seconds" $SIM --threads 1 --build-threads "$jobs" --top lrc_r2_tb +define+"$GRADE_DEFINE" \
+      +define+R2_GATES +incdir+"$out/gates" "$out/gates/cells.v" -f "$out/gates/models.f" "$design" "$bench" \
+      +test="$test" +period_ns="$GRADE_PERIOD" > "$log" 2>&1
+  fi
+  status=$?
+  seconds=$(printf "%.2f" "$(echo "$(date +%s.%N) - $start" | bc)")
+  if [ $status -eq 0 ] && grep -qx "R2 PASS $test (.*)" "$log" && ! grep -q "^R2 FAIL" "$log"; then
+    echo "PASS $test ($seconds s)"
+  else
+    [ $status -eq 124 ] && echo "error: $test ran past $timeout_seconds s" >> "$log"
+    echo "FAIL $test ($seconds s, exit $status), see $log"
+    grep -m 3 '^ERROR' "$log" | sed 's/^/  /'
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$(( ${#tests[@]} - failed )) passed, $failed failed ($mode, $design)"
+[ $failed -eq 0 ]
