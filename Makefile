@@ -16,7 +16,7 @@ export GRADE
 BUILD    := build/$(GRADE)
 CONFIG   := signoff/$(TOP).toml -D grade=$(GRADE)
 
-.PHONY: all help lint ci ci-grade ci-signoff own-checks signoff clean
+.PHONY: all help lint ci ci-grade ci-signoff own-checks own-cases signoff clean
 
 all: place
 
@@ -46,6 +46,7 @@ help:
 -include mk/eco_r1.mk
 -include mk/r1_tests.mk
 -include mk/eco_r2.mk
+-include mk/r2_tests.mk
 -include tools/backend.mk
 
 lint:
@@ -58,11 +59,17 @@ ci-signoff:
 ci:
 	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
 
-ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early r1-ci
+ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early r2-ci
 
 # the whole sign-off at the release bars from a clean checkout, then the project's own checks;
-# then revision 1, whatever the base's exit status, which gathers both
+# then revision 1 and revision 2, each whatever the one before gave, with every exit status
+# gathered
 own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
+
+# each own check's bad inputs; the figure and power cases read the release run, so they follow it
+own-cases: verify-cases check-floorplan-cases drc-windows-case liberty-ports-case views-compare-case \
+  clock-figures-cases worst-paths-cases power-breakdown-case model-cases bench-cases \
+  bench-power-cases bench-power-cases-new power-check-case
 
 signoff: layout
 	status=0; \
@@ -70,9 +77,11 @@ signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D workload=test=sparse -D load=sparse \
 	  --only design,bench,placement,power,ir,slack,goals --out $(BUILD)/signoff/ir_sparse || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-cases || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-cases || status=1; \
 	$(MAKE) r1-signoff || status=1; \
+	$(MAKE) r2-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -21,14 +21,30 @@ vt-mix:
 	@mkdir -p $(VERIFY_DIR)
 	python3 scripts/vt_mix.py $(VT_DESIGN) --limit $(VT_LIMIT_PCT) --report $(VERIFY_DIR)/vt_mix.rpt
 
-# each check must reject its bad input with exit 1, not pass and not fail to run
+# each check must reject its bad input with exit 1, not pass and not fail to run. The short chain
+# must fail on the shift, which measures one flop more than the file lists. The only other error
+# allowed is the left-out flop on no chain.
+SCAN_SHORT_CHAIN := 3
+SCAN_SHORT_POSITION := 406
+SCAN_SHORT_CHAINS ?= $(VERIFY_DIR)/cases/scan_chain_short.txt
+
 verify-cases:
 	@mkdir -p $(VERIFY_DIR)/cases
 	@failed=0; \
-	sed -f tests/cases/scan_chain_short.sed $(SCAN_CHAINS) > $(VERIFY_DIR)/cases/scan_chains.txt; \
-	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(VERIFY_DIR)/cases/scan_chains.txt \
+	rm -f $(VERIFY_DIR)/cases/scan_chain_short.txt; \
+	python3 tests/cases/scan_chain_short.py $(SCAN_CHAINS) $(VERIFY_DIR)/cases/scan_chain_short.txt \
+	  --chain $(SCAN_SHORT_CHAIN) --position $(SCAN_SHORT_POSITION) || failed=1; \
+	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_SHORT_CHAINS) \
 	  --out $(VERIFY_DIR)/cases/scan_shift > $(VERIFY_DIR)/cases/scan_shift.log 2>&1; \
-	status=$$?; echo "scan_chain_short: exit $$status"; [ $$status -eq 1 ] || failed=1; \
+	status=$$?; echo "scan_chain_short: exit $$status"; \
+	full=$$(grep -c '^$(SCAN_SHORT_CHAIN) ' $(SCAN_CHAINS)); \
+	reason="error: chain $(SCAN_SHORT_CHAIN): MISMATCH, file $$((full - 1)) flops inversion [01], shift $$full inversion [01]"; \
+	grep '^error' $(VERIFY_DIR)/cases/scan_shift.log; \
+	if [ $$status -ne 1 ] || ! grep -qx "$$reason" $(VERIFY_DIR)/cases/scan_shift.log \
+	  || [ $$(grep -c '^error' $(VERIFY_DIR)/cases/scan_shift.log) -ne 2 ] \
+	  || ! grep -q '^error: scan flop .* is on no chain$$' $(VERIFY_DIR)/cases/scan_shift.log; then \
+	  echo "missed: scan_chain_short, see $(VERIFY_DIR)/cases/scan_shift.log"; failed=1; \
+	else echo "caught: scan_chain_short"; fi; \
 	SIM="$(SIM4)" scripts/reset_x.sh $(VERIFY_DIR)/cases/reset_x tests/cases/reset_x_unreset_ready.v \
 	  > $(VERIFY_DIR)/cases/reset_x.log 2>&1; \
 	status=$$?; echo "reset_x_unreset_ready: exit $$status"; [ $$status -eq 1 ] || failed=1; \
