@@ -189,3 +189,16 @@ r2-views-compare:
 	    > $(BUILD)/r2_views_compare/$$corner.txt || exit 1; \
 	  echo "wrote $(BUILD)/r2_views_compare/$$corner.txt"; \
 	done
+
+# clock arrivals of revision 2 and of revision 1, with the leaf that the flag's flip-flop joined
+R2_FIGURES_RUN ?= $(BUILD)/signoff/r2_release
+R2_FIGURES_BASE ?= $(BUILD)/signoff/r1_release
+
+.PHONY: r2-clock-figures
+
+r2-clock-figures:
+	leaf=$$(awk '$$1 == "flag_leaf" { print $$2 }' $(R2_ECO)/eco_r2.rpt); test -n "$$leaf" || exit 1; \
+	FIGURES_LEAVES=$$leaf $(MAKE) --no-print-directory clock-figures FIGURES_DIR=$(BUILD)/r2_figures \
+	  FIGURES_RUN=$(R2_FIGURES_RUN) && \
+	FIGURES_LEAVES=$$leaf $(MAKE) --no-print-directory clock-figures FIGURES_DIR=$(BUILD)/r2_figures/r1 \
+	  FIGURES_RUN=$(R2_FIGURES_BASE)

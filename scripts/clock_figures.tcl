@@ -228,6 +228,30 @@ foreach {interface inputs outputs} $interfaces {
     }
   }
 }
+# sinks of named leaf nets, for a change that adds a sink to a leaf
+set leaves [setting FIGURES_LEAVES ""]
+if {$leaves ne ""} {
+  lappend lines {}
+  lappend lines "Leaves"
+  lappend lines [format "%-28s %6s %9s %9s %9s" leaf count least greatest skew]
+  foreach leaf $leaves {
+    set net [$block findNet $leaf]
+    if {$net eq "NULL"} {
+      fail "no leaf net $leaf"
+    }
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend times [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    if {![llength $times]} {
+      fail "leaf net $leaf has no sinks"
+    }
+    lappend lines [format "%-28s %6d %9.1f %9.1f %9.1f" $leaf {*}[spread $times]]
+  }
+}
+
 set output [open $report_file w]
 puts $output [join $lines \n]
 close $output
