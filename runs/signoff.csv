@@ -29,6 +29,21 @@ lrc_updater-g1125-r1,setup_slack_ns,0.063428
 lrc_updater-g1125-r1,synth_cells,32028
 lrc_updater-g1125-r1,timed_endpoints,28628
 lrc_updater-g1125-r1,wire_length_um,267070
+lrc_updater-g1125-r2,bench_cycles,2646
+lrc_updater-g1125-r2,bench_ingress_rate_pct,99.4
+lrc_updater-g1125-r2,cell_area_um2,5872.34
+lrc_updater-g1125-r2,core_area_um2,15279.2
+lrc_updater-g1125-r2,die_area_um2,15832
+lrc_updater-g1125-r2,excepted_endpoints,1304
+lrc_updater-g1125-r2,exceptions,14
+lrc_updater-g1125-r2,hold_slack_ns,0.009917
+lrc_updater-g1125-r2,max_delays_ns,0.8888
+lrc_updater-g1125-r2,period_ns,0.8888
+lrc_updater-g1125-r2,power_mw,44.0869
+lrc_updater-g1125-r2,setup_slack_ns,0.059448
+lrc_updater-g1125-r2,synth_cells,32057
+lrc_updater-g1125-r2,timed_endpoints,28632
+lrc_updater-g1125-r2,wire_length_um,267282
 lrc_updater-g1250,bench_cycles,2792
 lrc_updater-g1250,bench_ingress_rate_pct,99.4
 lrc_updater-g1250,cell_area_um2,5880.8
@@ -59,3 +74,18 @@ lrc_updater-g1250-r1,setup_slack_ns,0.029606
 lrc_updater-g1250-r1,synth_cells,32552
 lrc_updater-g1250-r1,timed_endpoints,28628
 lrc_updater-g1250-r1,wire_length_um,268524
+lrc_updater-g1250-r2,bench_cycles,2792
+lrc_updater-g1250-r2,bench_ingress_rate_pct,99.4
+lrc_updater-g1250-r2,cell_area_um2,5933.52
+lrc_updater-g1250-r2,core_area_um2,15279.2
+lrc_updater-g1250-r2,die_area_um2,15832
+lrc_updater-g1250-r2,excepted_endpoints,1304
+lrc_updater-g1250-r2,exceptions,14
+lrc_updater-g1250-r2,hold_slack_ns,0.007341
+lrc_updater-g1250-r2,max_delays_ns,0.8
+lrc_updater-g1250-r2,period_ns,0.8
+lrc_updater-g1250-r2,power_mw,45.649
+lrc_updater-g1250-r2,setup_slack_ns,0.030144
+lrc_updater-g1250-r2,synth_cells,32592
+lrc_updater-g1250-r2,timed_endpoints,28632
+lrc_updater-g1250-r2,wire_length_um,268740
