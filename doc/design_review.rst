@@ -10,7 +10,10 @@ were reviewed the same way and added L1. The plan for the faster speed grade,
 power recovery of release 1.4, skipped accumulator reads and clock gates on
 the wide register banks, was reviewed the same way and added P1 to P4.
 Revision 1, the saturating stall counter and the ``REVISION`` register made by
-an ECO on release 1.4's layouts, was reviewed the same way and added E1 to E5. Each
+an ECO on release 1.4's layouts, was reviewed the same way and added E1 to E5.
+Revision 2, ``ERROR`` bit 6 and ``REVISION`` 2 made in metal alone on revision
+1's layouts, and the re-issue of the timing models were reviewed the same way
+and added W1 to W5. Each
 fault below was shown with a failing case and is fixed in the specification; the last column names the test or run that covers it.
 E2 to E4 are fixed in revision 1's sign-off configuration and the scan-shift
 check instead. Runs are
@@ -313,3 +316,56 @@ model's test file, and the Murphi models are run by ``make model``.
        ``REVISION`` test. Done: the locked testbench passes all runs on the
        patched RTL in revision 1's sign-off of both grades, and the
        ``revision`` test reads 1 at 0x15 and 0x4C524304 at ``ID``.
+   * - W1
+     - ``read_data`` is enabled in a core reset and holds its value through a
+       write start behind a hold multiplexer. A read term of the flag and an
+       address-only ``ERROR`` decode loads bit 6 = 1 on a W1C write of 0x40
+       with the flag set, and on a read of ``ERROR`` that a core reset meets
+       before ``cfg_ack``, and ``equiv`` fails on ``read_data[6]``.
+     - serious
+     - The read term takes the direct-read qualifier of the read path (the
+       start of a direct read, no write), found by its function in revision
+       1's netlist with the ``ERROR`` address decode of bit 5's path; only the
+       gates that join them are spares. The path is timed in ``shift`` too.
+     - tests of ``cfg_rdata`` after a W1C write with the flag set and of a
+       read met by a core reset, on RTL and netlist; equivalence of revision
+       2; shift-mode setup. Done: ``write_read_data`` and ``read_meets_reset``
+       pass on the twice-patched RTL and on both grades' revision 2 netlists
+       and fail on revision 1's; the mutants that load bit 6 by the address
+       alone, on a write or in a reset are caught; ``equiv`` passes on both
+       grades; the slack check passes in both modes.
+   * - W2
+     - A stall at saturation lasts several cycles, because the bench cannot
+       drop ``ing_tvalid`` before acceptance. A clear-wins design clears at
+       the write, the next stall sets the flag one cycle later, and the test
+       that a W1C meeting a set leaves it set passes.
+     - serious
+     - The test deposits the named stall event register for the write's
+       single start cycle, with no ingress stall around it; the priority swap
+       is an own mutant.
+     - that test on RTL and netlist; own mutant with the priority swapped.
+       Done: ``stall_lost_priority`` passes on the twice-patched RTL and both
+       grades' revision 2 netlists and fails on revision 1's; the mutants
+       ``r2_clear_wins`` and ``r2_clear_wins_all_bits`` are caught by it
+       alone.
+   * - W3
+     - ``frozen`` did not count the four revision cells that drive nothing in
+       revision 1 (449 added against the stage's 453). Swapping bits 0 and 1
+       connects ``gen_bit[0].u_low`` and ``gen_bit[1].u_high`` and leaves
+       their partners open, so ``frozen`` may count two cells removed and two
+       added, failing the zero targets.
+     - serious
+     - ``frozen`` is run first on a scratch copy of revision 1's DEF with
+       only the swaps, and what it reports decides the ``except`` entries.
+     - the scratch run, recorded; revision 2's sign-off of both grades. Done:
+       on the scratch copy every kept item (``base_layers``, ``clock_tree``,
+       ``pins``, ``pin_order``, ``outline``) reports 0 changes on both grades,
+       while the figures read ``cells_added`` 2 and ``cells_removed`` 2, which
+       come from the netlist comparison (a tie cell with nothing connected is
+       left out of it). With ``netlist`` kept as well, the four revision cells
+       are reported as two added and two removed. Naming them in ``except``
+       with only the specified items kept fails the check's ``listed`` item
+       (names that match no change), so ``except`` names the flag's flip-flop
+       alone. Revision 2's ``frozen`` passes on both grades with the same
+       figures, 2 and 2, and 0 moved and 0 resized.
+

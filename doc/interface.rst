@@ -283,7 +283,9 @@ Address Name            Access Content
                                beat, bit 2 a flush is running, bit 3 descriptor queue
                                empty
 0x02    ``ERROR``       W1C    bit 0 ``profile``, bit 1 ``range``, bit 2 ``opcode``,
-                               bit 3 ``parity_set``, bit 4 ``tlast``, bit 5 ``commit``
+                               bit 3 ``parity_set``, bit 4 ``tlast``, bit 5 ``commit``,
+                               bit 6 ``stalls`` (a stall that the saturated ``STALLS``
+                               could not count)
 0x03    ``RESET_SEEN``  W1C    bit 0 is set while the core domain is in reset and stays
                                set until written with 1 (``cfg_clk`` domain)
 0x04    ``BEATS``       RO     ingress beats accepted, those of refused updates
@@ -304,12 +306,20 @@ Address Name            Access Content
 0x11    ``PROF_DATA1``  RO     bits 63:32
 0x12    ``PROF_DATA2``  RO     bits 95:64
 0x13    ``PROF_DATA3``  RO     bits 127:96
-0x15    ``REVISION``    RO     bits 3:0, the layout revision (1 in revision 1)
+0x15    ``REVISION``    RO     bits 3:0, the layout revision (2 in revision 2)
 ======= =============== ====== =========================================================
 
-The table is that of revision 1. In release 1.4 ``STALLS`` wraps like
-``BEATS`` and ``ROWS``, and 0x15 is an unused address that reads zero. ``ID``
-is the same in both.
+The table is that of revision 2. In revision 1 ``ERROR`` bit 6 reads zero and
+``REVISION`` reads 1. In release 1.4 ``STALLS`` also wraps like ``BEATS`` and
+``ROWS``, and 0x15 is an unused address that reads zero. ``ID`` is the same in
+all three.
+
+``ERROR`` bit 6 is set in a cycle in which ``STALLS`` would have taken a stall
+event but is saturated, so that a count is lost. Like bits 5 to 0 it is
+cleared by a write of 1 or by a core reset. When a set and a write of 1 meet in
+one cycle the bit stays set. ``CONTROL`` bit 0 does not clear it, so software
+that clears the counters still sees that counts were lost before, and a
+register-port reset alone leaves it as it is.
 
 A commit writes the four parts to the word at ``PROF_ADDR`` only if
 ``PROF_ADDR`` and all four parts have been written since the last commit or

@@ -16,7 +16,8 @@ standard cells after synthesis, closed at 1.125 GHz at the SS corner (0.63 V,
 100 C) with 5% on-chip variation, and checked for hold at the FF corner as
 well. A second speed grade of the same source closes at 1.25 GHz on the same
 die with the same pins (see Speed grades). Revision 1 of both grades is made by
-a functional ECO on release 1.4's routed layouts (see Revisions). It has no hardened partitions. Everything visible at the ports and
+a functional ECO on release 1.4's routed layouts, and revision 2 by a change in
+metal alone on revision 1's (see Revisions). It has no hardened partitions. Everything visible at the ports and
 registers is defined in the interface document; this document describes how
 the block provides it and derives its main sizes and margins.
 
@@ -399,7 +400,9 @@ reset clears it. Its event is masked when byte 3 is all ones and the three
 lower flags are set, ahead of all four carries, so no byte gate of the counter
 opens at saturation. Masking only the carry into byte 0 is not enough, because
 the carries into bytes 1 to 3 are formed from the event and the flags and
-would wrap the upper bytes to zero.
+would wrap the upper bytes to zero. In revision 2 a stall event that the
+saturated counter masks sets ``ERROR`` bit 6, which is sticky and, unlike
+``STALLS``, is not cleared by ``CONTROL`` bit 0.
 
 In revision 1 the read data multiplexer also returns ``REVISION`` (0x15),
 whose bits 3:0 come from the revision cells described under Revisions and
@@ -502,6 +505,44 @@ drives nothing. In revision 1 bit 0 is driven by its tie-high cell and bits
 The ECO places 36 spare clusters (432 cells) in each grade, 9 of them on the
 denser column over the control logic, and adds 453 cells in all, of which 13
 are the change's logic and 8 the revision cells (run record "Revision 1").
+
+Revision 1's layouts of both grades are treated as taped out in their turn.
+Revision 2 is made in metal alone on each grade's routed revision 1 database.
+No cell is added, removed, moved or resized, the filler stays, and only the
+wires of the nets whose pins change are drawn again. It uses the spare cells
+below, found by their names, and the nets that it joins are found by their
+function in revision 1's netlist: the stall event and the saturation term of
+revision 1's logic, the core reset, write strobe and data bit of the ``ERROR``
+clear, and the direct-read qualifier and address decode of the read path of
+``ERROR`` bit 5. The same cells and clusters serve both grades.
+
+=========== ================================ ==============================================
+Cluster     Cells used                       Function
+=========== ================================ ==============================================
+spare_c34   scan flip-flop, 2 NOR2, inverter the flag, on the leaf of the ungated core
+                                             clock that clocks most ``ERROR`` bits (bits
+                                             0, 2, 3 and 4 in g1125, bits 0, 1, 3 and 4 in
+                                             g1250) and stitched into the nearest core
+                                             clock chain; the clear and hold terms of its
+                                             next state
+spare_c24   2 NOR2                           the lost-stall term and the OR of the next
+                                             state
+spare_c33   2 NOR2, NAND2, XOR2, inverter    the core reset of the next state, and the
+                                             read term of bit 6
+=========== ================================ ==============================================
+
+The flag's next state is the stall event ANDed with the saturation term, ORed
+with the flag ANDed with the inverse of the clear (the strobe of a write of
+``ERROR`` ANDed with data bit 6), and held low in a core reset, so that a set
+wins over a clear in the same cycle. Bit 6 of the read data register takes the
+flag ANDed with the read path's own direct-read qualifier and ``ERROR`` address
+decode, so a write or a core reset between a read and its acknowledge never
+loads it. Because the read multiplexer gives bit 6 as zero whenever that term
+is true, one XOR2 joins the term to the multiplexer's output and adds one gate
+to the read data path. Revision bit 0 moves to its tie-low cell and bit 1 to
+its tie-high cell, so ``REVISION`` reads 2. The change uses 11 spare cells of
+each grade and leaves 35 spare flip-flops, 36 of each of the other kinds but
+69 inverters, 71 NAND2, 65 NOR2 and 35 XOR2.
 
 A later change in metal alone can use these cells. It sets another revision by
 moving the connection of each bit that changes to the other cell of its pair,
