@@ -3,6 +3,8 @@ TOP      := lrc_updater
 ENGINES  ?= 4
 THREADS  ?= 8
 SIGNOFF  ?= signoff
+# the drawing scripts read layouts with the klayout module
+PYTHON_EXE ?= python3
 
 # speed grade: g1125 (core clock 888.8 ps, release 1.2's block) or g1250 (800 ps), each
 # with a build folder of its own; the constraints, synthesis and the layout read GRADE

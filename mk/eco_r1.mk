@@ -154,9 +154,10 @@ r1-drc-windows:
 
 # a target box outside the die must stop the script
 r1-drc-windows-case:
-	@if $(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 --targets tests/cases/drc_targets_outside_die.txt \
-	  $(BUILD)/signoff/r1_release; then echo "missed: drc_targets_outside_die"; exit 1; \
-	else echo "caught: drc_targets_outside_die"; fi
+	@$(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 --targets tests/cases/drc_targets_outside_die.txt \
+	  $(BUILD)/signoff/r1_release > $(BUILD)/r1_drc_windows_case.log 2>&1; status=$$?; cat $(BUILD)/r1_drc_windows_case.log; \
+	if [ $$status -eq 1 ] && grep -q '^error: .*box outside the die' $(BUILD)/r1_drc_windows_case.log; then \
+	  echo "caught: drc_targets_outside_die"; else echo "missed: drc_targets_outside_die (exit $$status)"; exit 1; fi
 
 # the views check and its bad inputs on revision 1's views, layout and sign-off run
 r1_views_args = VIEWS=views/$(GRADE)-r1 VIEWS_CHECK_DIR=$(BUILD)/r1_views_check \

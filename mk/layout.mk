@@ -45,10 +45,12 @@ check-floorplan-cases: $(LAYOUT_OUT)/4_placed.odb
 	@passed=0; failed=0; \
 	for case in $(CHECK_CASES); do \
 	  name=$$(basename $$case .tcl); \
-	  if $(layout_env) CHECK_CASE=$$case openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/case_$$name.log 2>&1; then \
-	    echo "missed: $$name"; failed=$$((failed + 1)); \
-	  else \
+	  $(layout_env) CHECK_CASE=$$case openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/case_$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL' $(LAYOUT_OUT)/case_$$name.log; then \
 	    echo "caught: $$name: $$(grep -m1 '^FAIL' $(LAYOUT_OUT)/case_$$name.log)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "missed: $$name (exit $$status)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -65,9 +65,10 @@ drc-windows:
 drc-windows-case:
 	@mkdir -p $(VERIFY_DIR)/cases/drc_windows/drc
 	$(PYTHON_EXE) tests/cases/drc_windows_two_windows.py $(VERIFY_DIR)/cases/drc_windows/drc/window0.gds
-	@if $(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 $(VERIFY_DIR)/cases/drc_windows; then \
-	  echo "missed: drc_windows_two_windows"; exit 1; \
-	else echo "caught: drc_windows_two_windows"; fi
+	@$(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 $(VERIFY_DIR)/cases/drc_windows \
+	  > $(VERIFY_DIR)/cases/drc_windows.log 2>&1; status=$$?; cat $(VERIFY_DIR)/cases/drc_windows.log; \
+	if [ $$status -eq 1 ] && grep -q '^error: .*window0.gds: no clear window' $(VERIFY_DIR)/cases/drc_windows.log; then \
+	  echo "caught: drc_windows_two_windows"; else echo "missed: drc_windows_two_windows (exit $$status)"; exit 1; fi
 # setup, hold and clock-to-output of the two Liberty views, by interface
 liberty-ports:
 	python3 scripts/liberty_ports.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
@@ -76,9 +77,10 @@ liberty-ports:
 liberty-ports-case:
 	@mkdir -p $(VERIFY_DIR)/cases
 	sed -f tests/cases/liberty_pin_cut.sed $(VIEWS)/$(TOP)_slow.lib > $(VERIFY_DIR)/cases/liberty_pin_cut.lib
-	@if python3 scripts/liberty_ports.py $(VERIFY_DIR)/cases/liberty_pin_cut.lib $(VIEWS)/$(TOP)_fast.lib; then \
-	  echo "missed: liberty_pin_cut"; exit 1; \
-	else echo "caught: liberty_pin_cut"; fi
+	@python3 scripts/liberty_ports.py $(VERIFY_DIR)/cases/liberty_pin_cut.lib $(VIEWS)/$(TOP)_fast.lib \
+	  > $(VERIFY_DIR)/cases/liberty_pin_cut.log 2>&1; status=$$?; cat $(VERIFY_DIR)/cases/liberty_pin_cut.log; \
+	if [ $$status -eq 1 ] && grep -q '^error: .*the file ends inside pin(cfg_req)' $(VERIFY_DIR)/cases/liberty_pin_cut.log; then \
+	  echo "caught: liberty_pin_cut"; else echo "missed: liberty_pin_cut (exit $$status)"; exit 1; fi
 
 # every grade has g1125's outline and pins, so that one abstract serves the DPU for both
 LEF_REFERENCE := views/g1125/$(TOP).lef
@@ -95,6 +97,7 @@ lef-compare-case:
 	sed -f tests/cases/lef_pin_moved.sed $(LEF_REFERENCE) > $(VERIFY_DIR)/cases/lef_pin_moved.lef
 	@if cmp -s $(LEF_REFERENCE) $(VERIFY_DIR)/cases/lef_pin_moved.lef; then \
 	  echo "error: the case changed nothing"; exit 1; fi
-	@if python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VERIFY_DIR)/cases/lef_pin_moved.lef; then \
-	  echo "missed: lef_pin_moved"; exit 1; \
-	else echo "caught: lef_pin_moved"; fi
+	@python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VERIFY_DIR)/cases/lef_pin_moved.lef \
+	  > $(VERIFY_DIR)/cases/lef_pin_moved.log 2>&1; status=$$?; cat $(VERIFY_DIR)/cases/lef_pin_moved.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL pin dsc_ready' $(VERIFY_DIR)/cases/lef_pin_moved.log; then \
+	  echo "caught: lef_pin_moved"; else echo "missed: lef_pin_moved (exit $$status)"; exit 1; fi
