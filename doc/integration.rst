@@ -799,3 +799,112 @@ The views check leaves these open items on revision 1's views: the 12 late
 reset-to-output arcs of each grade and the 18 egress clock-to-output arcs of
 ``g1125`` described above for release 1.4, unchanged. The ``dsc_valid`` arcs
 of ``g1250`` pass.
+
+Output stages of the timing models
+----------------------------------
+
+Every output of the block is driven by a buffer that stands at its pin, so
+the port's net has a near capacitance of a few hundredths of a femtofarad at
+the buffer and nearly all of its capacitance behind the wire, at the load.
+Sign-off's timer takes the buffer's effective capacitance from the net's pi
+model, and once the near capacitance is under a thousandth of the far one it
+drops it and takes the far one whole. The model writer's timer keeps the full
+pi model at every load. The two agree within 0.12 ps up to 11.52 fF, and
+above that the buffer is later in sign-off's timer. On ``egr_tuser[0]`` of
+``g1125`` at SS, 80 ps and 46.08 fF (pi model 0.044 fF, 116.7 ohm and
+46.26 fF), the writer's timer takes 44.77 fF and gives the buffer 150.19 ps,
+while sign-off's timer gives it 152.58 ps. The wire after the buffer is
+5.65 ps in both.
+
+The views stage therefore moves each late output table of both models after
+the model is written. It times the output stage of every port, which is the
+buffer and its wire, in both timers on the hand-off parasitics at each load
+index of the tables, and adds the difference to the late tables of that port
+and edge. The difference does not depend on the transition at the block's
+pins. It is at most 1.0 ps at 23.04 fF, 2.4 ps at 46.08 fF, 5.1 ps at
+92.16 fF and 10.6 ps at 184.32 fF. The early tables keep the writer's
+figures, which lie on the safe side for hold. At 80 ps and 46.08 fF they are
+up to 2.7 ps earlier than the layout. A table interpolates linearly between
+its load indices, while sign-off's timer steps where it drops the near
+capacitance, so a load between two indices can be pessimistic by up to the
+step. ``cfg_ack`` of ``g1250``, whose late table has no index at 46.08 fF, is
+1.7 ps later than the layout there.
+
+The setup of an input edge whose worst path runs through a cell arc that
+starts at an output pin is put on the port's wire before every model is
+written (Revision 1). Release 1.4's models of ``g1250`` now carry it too, so
+the setup of ``dsc_valid`` falling is 11.9 ps (SS) and 5.6 ps (FF) higher
+than in the models first issued with release 1.4.
+
+The models of ``views/GRADE/`` and ``views/GRADE-r1/`` were re-issued with
+these changes. The abstract, the pin order, the constraints and the scan
+files are unchanged byte for byte. ``make views-check`` on release 1.4's
+layouts (reports ``build/GRADE/views_check/report.txt``) and the same check
+on revision 1's layouts against the sign-off run ``r1_record``
+(``build/GRADE/r1_views_check/report.txt``) find every one of the 13,368 arcs
+of each grade within its allowance, and the check's bad inputs fail as they
+must. Against the first issue, 1,217 arcs of ``g1125`` and 946 of ``g1250``
+change in release 1.4's models, and 1,219 and 942 in revision 1's. The arcs
+that were beyond their allowance, as model minus layout in ps before and
+after the re-issue, from release 1.4's check of each grade (negative: the
+model is optimistic for setup):
+
+``g1125``, 80 ps and 46.08 fF:
+
+========================================== ====== =============== ===============
+Arc                                        Edge   SS              FF
+========================================== ====== =============== ===============
+``egr_tdata[27]``, late                    fall   -2.50 → -0.12   -2.41 → -0.06
+``egr_tdata[31]``, late                    fall   -2.48 → -0.12   -2.41 → -0.05
+``egr_tdata[50]``, late                    fall   -2.48 → -0.11   -2.35 → -0.01
+``egr_tdata[67]``, late                    fall   -2.51 → -0.12   -2.39 → -0.04
+``egr_tdata[85]``, late                    fall   -2.54 → -0.14   -2.42 → -0.05
+``egr_tdata[87]``, late                    fall   -2.50 → -0.12   -2.40 → -0.03
+``egr_tdata[90]``, late                    fall   -2.47 → -0.10   -2.38 → -0.04
+``egr_tdata[111]``, late                   fall   -2.49 → -0.13   -2.40 → -0.06
+``egr_tuser[0]``, late                     fall   -2.62 → -0.23   -2.44 → -0.09
+``egr_tuser[15]``, late                    fall   -2.44 → -0.06   -2.39 → -0.03
+``egr_tuser[24]``, late                    fall   -2.49 → -0.12   -2.37 → -0.04
+``core_rst_n`` to ``dsc_ready``            fall   -2.00 → +0.03   -2.03 → -0.61
+``core_rst_n`` to ``egr_tvalid``           fall   -2.01 → -0.03   -2.01 → -0.04
+``core_rst_n`` to ``egr_tvalid``           rise   -2.02 → -0.21   -1.77 → +0.06
+``core_rst_n`` to ``ing_tready``           fall   -2.27 → -0.17   -2.17 → -0.04
+``core_rst_n`` to ``ing_tready``           rise   -2.18 → -0.21   -1.98 → +0.01
+``cfg_rst_n`` to ``cfg_ack``               fall   -1.83 → -0.18   -1.64 → -0.01
+========================================== ====== =============== ===============
+
+``g1250``:
+
+========================================== ====== =============== ===============
+Arc                                        Edge   SS              FF
+========================================== ====== =============== ===============
+``dsc_valid``, setup, 20 ps and 5 fF       fall   -11.89 → +0.04  -5.60 → +0.04
+``dsc_valid``, setup, 80 ps and 46.08 fF   fall   -11.86 → +0.06  -5.61 → +0.03
+``core_rst_n`` to ``dsc_ready``            fall   -2.62 → -0.14   -2.59 → -0.80
+``core_rst_n`` to ``dsc_ready``            rise   -2.39 → -0.07   -2.35 → +0.04
+``core_rst_n`` to ``egr_tvalid``           fall   -2.48 → -0.05   -2.46 → +0.03
+``core_rst_n`` to ``egr_tvalid``           rise   -2.26 → +0.02   -2.27 → +0.09
+``core_rst_n`` to ``ing_tready``           fall   -2.32 → -0.04   -2.30 → +0.02
+``core_rst_n`` to ``ing_tready``           rise   -2.04 → +0.08   -2.10 → +0.11
+========================================== ====== =============== ===============
+
+The reset-to-output rows are late arcs at 80 ps and 46.08 fF. Revision 1's
+models move the same arcs to within 0.02 ps of these figures; their
+``dsc_valid`` arcs passed before and do not change. Of the other changed
+arcs, the largest moves and what they leave, in ps:
+
+========= ====== ================================= ====== ===============
+Grade     Corner Arc, 80 ps and 46.08 fF           Edge   Before → after
+========= ====== ================================= ====== ===============
+``g1125`` SS     ``egr_tuser[15]``, late           fall   -2.44 → -0.06
+``g1125`` SS     ``egr_tuser[0]``, late            rise   -2.45 → -0.34
+``g1125`` SS     ``scan_out[9]``, late             fall   -1.01 → +0.61
+``g1250`` SS     ``ing_tready``, late              fall   -2.03 → +0.29
+``g1250`` FF     ``dsc_ready``, late               fall   -2.51 → -0.72
+``g1250`` FF     ``cfg_ack``, late                 rise   +0.21 → +1.72
+========= ====== ================================= ====== ===============
+
+At 20 ps and 5 fF no delay arc moves by more than 0.12 ps (``scan_out[4]``
+rising at SS in ``g1125``, -0.10 → -0.21). The figures and tables of Port timing,
+and the open items on these arcs under Changes in release 1.4 and Revision 1,
+describe the models as first issued.

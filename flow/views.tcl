@@ -1,4 +1,6 @@
 source flow/settings.tcl
+# two threads, so that two corners can run side by side
+set thread_count 2
 set views_dir $backend_dir/views
 file mkdir $views_dir
 
@@ -21,8 +23,10 @@ source flow/stage.tcl
 read_spef $backend_dir/handoff.spef
 
 # the timer's own settings for the models, kept with the tools
+set view_timer_settings none
 if {[info exists ::env(VIEW_TIMER_SETTINGS)]} {
-  source $::env(VIEW_TIMER_SETTINGS)
+  set view_timer_settings $::env(VIEW_TIMER_SETTINGS)
+  source $view_timer_settings
 }
 
 # each view of the hand-off names its generator in its first line, in place of the line
@@ -71,8 +75,45 @@ read_sdc $view_sdc
 if {$view_mode == "func"} {
   set cell_name $design
   set library_name ${design}_$view_corner
-  write_timing_model -library_name $library_name -cell_name $cell_name $views_dir/$library_name.lib
-  mark_generated $views_dir/$library_name.lib
+  set model $views_dir/$library_name.lib
+  write_timing_model -library_name $library_name -cell_name $cell_name $model
+  mark_generated $model
+
+  # Sign-off's timer drops the near capacitance of a port's net once it is under a thousandth
+  # of the far one, as at the tables' heavy loads, and then gives the output buffer more delay
+  # than the writer's timer, which keeps the full pi model at every load. Each late output table
+  # is moved by the two timers' difference on the buffer and its wire, measured at the table's
+  # load indices on the same parasitics. Early tables keep the writer's figures, which are the
+  # safe side for hold.
+  set ::env(STAGE_CORNER) $view_corner
+  set ::env(STAGE_NETLIST) $backend_dir/final.v
+  set ::env(STAGE_SPEF) $backend_dir/handoff.spef
+  set ::env(STAGE_SDC) $view_sdc
+  set ::env(STAGE_TRANSITION) 20
+  if {[catch {exec python3 scripts/views_output_fix.py --lib $model --loads 2>@1} loads]} {
+    puts $loads
+    file delete $model
+    exit 1
+  }
+  set ::env(STAGE_LOADS) $loads
+  set stages {}
+  foreach {timer command settings} [list writer [info nameofexecutable] $view_timer_settings \
+                                      signoff "openroad -no_init -no_splash" none] {
+    set ::env(STAGE_TIMER_SETTINGS) $settings
+    set ::env(STAGE_OUT) $views_dir/stages_${view_corner}_$timer.txt
+    if {[catch {exec {*}$command -exit scripts/views_output_stage.tcl >& $views_dir/stages_${view_corner}_$timer.log}]} {
+      puts "error: views: the output stages in the $timer's timer failed, see $views_dir/stages_${view_corner}_$timer.log"
+      file delete $model
+      exit 1
+    }
+    lappend stages --$timer $::env(STAGE_OUT)
+  }
+  if {[catch {exec python3 scripts/views_output_fix.py --lib $model {*}$stages 2>@1} result]} {
+    puts $result
+    file delete $model
+    exit 1
+  }
+  puts $result
 }
 
 # the handed-off constraints have their drivers again

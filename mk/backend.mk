@@ -1,5 +1,7 @@
 BACKEND := $(BUILD)/backend
 LAYOUT_DB := $(BUILD)/layout/4_placed.odb
+# the views stage times each port's output stage in both timers to correct the late tables
+VIEW_STAGE_SCRIPTS := scripts/views_output_stage.tcl scripts/views_output_fix.py
 BACKEND_SCRIPTS := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS) $(GRADE_HOOKS)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -50,7 +52,7 @@ $(BACKEND)/handoff.spef: $(BACKEND)/final.def flow/extract.tcl flow/settings.tcl
 	grep '^extract:' $(BACKEND)/extract.log
 
 # each corner and mode in a session of its own
-$(BACKEND)/views/$(TOP).lef: $(BACKEND)/final.def $(BACKEND)/handoff.spef flow/views.tcl $(VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
+$(BACKEND)/views/$(TOP).lef: $(BACKEND)/final.def $(BACKEND)/handoff.spef flow/views.tcl $(VIEW_STAGE_SCRIPTS) $(VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
 	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_slow_func)
 	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_fast_func)
 	VIEW_CORNER=slow VIEW_MODE=shift VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call backend_stage,views,_slow_shift)

@@ -65,10 +65,9 @@ $(R1_ECO)/handoff.spef: $(R1_ECO)/final.def flow/extract.tcl flow/settings.tcl
 	  || { tail -20 $(R1_ECO)/extract.log; exit 1; }
 	grep '^extract:' $(R1_ECO)/extract.log
 
-# the views stage of release 1.4 on the changed layout, with the view writer's settings of
-# revision 1
-R1_VIEW_TIMER_SETTINGS ?= tools/views_timer_r1.tcl
-$(R1_ECO)/views/$(TOP).lef: $(R1_ECO)/final.def $(R1_ECO)/handoff.spef flow/views.tcl $(R1_VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
+# the views stage of release 1.4 on the changed layout, with the view writer's shared settings
+R1_VIEW_TIMER_SETTINGS ?= $(VIEW_TIMER_SETTINGS)
+$(R1_ECO)/views/$(TOP).lef: $(R1_ECO)/final.def $(R1_ECO)/handoff.spef flow/views.tcl $(VIEW_STAGE_SCRIPTS) $(R1_VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
 	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_slow_func,$(R1_ECO))
 	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_fast_func,$(R1_ECO))
 	VIEW_CORNER=slow VIEW_MODE=shift VIEW_TIMER_SETTINGS=$(R1_VIEW_TIMER_SETTINGS) $(call r1_stage,views,_slow_shift,$(R1_ECO))

@@ -71,7 +71,7 @@ $(R2_ECO)/handoff.spef: $(R2_ECO)/final.def flow/extract.tcl flow/settings.tcl
 	grep '^extract:' $(R2_ECO)/extract.log
 
 # the views stage on the changed layout, with the chain order of revision 2
-$(R2_ECO)/views/$(TOP).lef: $(R2_ECO)/final.def $(R2_ECO)/handoff.spef flow/views.tcl $(VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
+$(R2_ECO)/views/$(TOP).lef: $(R2_ECO)/final.def $(R2_ECO)/handoff.spef flow/views.tcl $(VIEW_STAGE_SCRIPTS) $(VIEW_TIMER_SETTINGS) $(BACKEND_SCRIPTS)
 	VIEW_CORNER=slow VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call r2_stage,views,_slow_func,$(R2_ECO),$(R2_ECO))
 	VIEW_CORNER=fast VIEW_MODE=func VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call r2_stage,views,_fast_func,$(R2_ECO),$(R2_ECO))
 	VIEW_CORNER=slow VIEW_MODE=shift VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call r2_stage,views,_slow_shift,$(R2_ECO),$(R2_ECO))

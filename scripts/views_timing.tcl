@@ -39,8 +39,8 @@ foreach file $inputs {
 }
 file mkdir [file dirname $report_file]
 
-# libraries, netlist and parasitics
-set_thread_count 4
+# libraries, netlist and parasitics, one thread a session since four run side by side
+set_thread_count 1
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
