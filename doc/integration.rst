@@ -908,3 +908,19 @@ At 20 ps and 5 fF no delay arc moves by more than 0.12 ps (``scan_out[4]``
 rising at SS in ``g1125``, -0.10 → -0.21). The figures and tables of Port timing,
 and the open items on these arcs under Changes in release 1.4 and Revision 1,
 describe the models as first issued.
+
+Revision 2
+----------
+
+Revision 2 changes the block in metal alone (specification, Revisions). Its
+views are written by the same views stage, with the output-stage correction
+above, and pass the views check on both grades. Its abstract equals release
+1.4's byte for byte. Against revision 1's re-issued models at 20 ps and 5 fF,
+every port arc of both grades and both corners is within 0.3 ps, but the core
+reset's setup arc of ``g1250`` at SS, which is 0.5 ps shorter (244.1 against
+243.6 ps). The scan chain of the core clock that takes the flag's flip-flop is
+one flop longer and no longer inverting: chain 13 of both grades, 418 flops
+(``lrc_updater_scan_chains.txt`` and ``lrc_updater_scan_order.txt`` of
+``views/GRADE-r2``). The DPU's scan patterns
+for revision 2 must use these files. The port registers' insertion delay and
+skew are within 0.4 ps of revision 1's at SS and FF (run record "Revision 2").

@@ -169,8 +169,9 @@ r2-drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --die 157.626 100.44 --targets $(R2_ECO)/eco_r2_shapes.txt $(R2_DRC_RUNS)
 
 # the views check and its bad inputs on revision 2's views, layout and sign-off run
+R2_VIEWS_CHECK_RUN ?= $(BUILD)/signoff/r2_release
 r2_views_args = VIEWS=views/$(GRADE)-r2 VIEWS_CHECK_DIR=$(BUILD)/r2_views_check \
-  VIEWS_CHECK_RUN=$(BUILD)/signoff/r2_release VIEWS_CHECK_NETLIST=$(R2_ECO)/final.v \
+  VIEWS_CHECK_RUN=$(R2_VIEWS_CHECK_RUN) VIEWS_CHECK_NETLIST=$(R2_ECO)/final.v \
   VIEWS_CHECK_DEF=$(R2_ECO)/final.def VIEWS_CHECK_WRITER_SPEF=$(R2_ECO)/handoff.spef
 
 .PHONY: r2-views-check r2-views-check-cases r2-views-compare
