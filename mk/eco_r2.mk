@@ -129,9 +129,11 @@ r2-own-checks: r2-scan-shift r2-scan-shift-unfiltered r2-tests r2-tests-netlist 
 # every chain shifts with the flag's flip-flop on its chain; the 35 unused spare flip-flops are
 # left out by their prefix, and without the prefix the check fails on them alone
 r2-scan-shift:
-	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(R2_ECO)/final.v --chains $(R2_ECO)/scan_chains.txt \
-	  --exclude-prefix $(R1_SPARE_PREFIX) --out $(R2_SCAN_DIR)/scan_shift | tee $(R2_SCAN_DIR).log
-	grep -qx "35 scan flops on no chain left out by prefix $(R1_SPARE_PREFIX)" $(R2_SCAN_DIR).log
+	@mkdir -p $(R2_SCAN_DIR)
+	@SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(R2_ECO)/final.v --chains $(R2_ECO)/scan_chains.txt \
+	  --exclude-prefix $(R1_SPARE_PREFIX) --out $(R2_SCAN_DIR)/scan_shift > $(R2_SCAN_DIR)/scan_shift.log 2>&1; \
+	status=$$?; cat $(R2_SCAN_DIR)/scan_shift.log; test $$status -eq 0 && \
+	grep -qx "35 scan flops on no chain left out by prefix $(R1_SPARE_PREFIX)" $(R2_SCAN_DIR)/scan_shift.log
 
 r2-scan-shift-unfiltered:
 	@mkdir -p $(R2_SCAN_DIR)
