@@ -362,3 +362,35 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 5,934; SIGNOFF PASS for both, ``lock`` passed; 45.65 mW full, 35.97 mW sparse; views check lists 16 and 12 arcs
+   * - ``r2_record``, working build, ``g1125``
+     - revision 2 in metal alone on revision 1's layout; full sign-off with ``--record``
+     - +59.4
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 5,872; SIGNOFF PASS, 30 passed; 11 spare cells used, 27 nets rerouted
+   * - ``r2_record``, working build, ``g1250``
+     - the same
+     - +30.1
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 5,934; SIGNOFF PASS, 30 passed
+   * - ``release_1_6``, commit 9691c3e, fresh clone beside the working checkout, ``g1125``
+     - ``make signoff``: release 1.4's layout, revision 1, revision 2, ``--release``; the release run
+     - +59.4
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 5,872; SIGNOFF PASS for all three, ``lock`` passed; 44.09 mW full, 35.30 mW sparse; views check passes on all three
+   * - ``release_1_6``, commit 9691c3e, fresh clone beside the working checkout, ``g1250``
+     - ``make signoff GRADE=g1250``: the same
+     - +30.1
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 5,934; SIGNOFF PASS for all three, ``lock`` passed; 45.65 mW full, 35.97 mW sparse; views check passes on all three

@@ -44,10 +44,24 @@ takes the `dsc_valid` input-arc remedy that revision 1 alone had, so the
 project's views check passes on all six configurations and `make signoff`
 can exit 0 (integration notes, "Output stages of the timing models").
 
-Revision 2's working-build sign-off (runs `r2_record` and `r2_ir_sparse`,
-the layout that the release rebuilds): `SIGNOFF PASS lrc_updater-g1125-r2: 30
-passed` and `SIGNOFF PASS lrc_updater-g1250-r2: 30 passed` with `--record`.
-The release runs are recorded in [runs/release_1_6.rst](runs/release_1_6.rst).
+Release 1.6 is commit 9691c3e. One `make signoff` a grade from a fresh clone
+with an empty build folder signed off release 1.4's layout, then revision 1,
+then revision 2, with `--release`:
+
+```
+SIGNOFF PASS lrc_updater-g1125: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1125-r1: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1125-r2: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1250: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1250-r1: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS lrc_updater-g1250-r2: 31 passed; not applicable: antenna, levels, faults
+```
+
+Both targets exited 0 (6,998 s and 7,016 s side by side at `THREADS=7`): the
+project's own checks, their bad inputs and the views check passed on every
+configuration, so the block is signed off on both grades. The runs, the figures of revision 1 against revision 2, the
+frozen figures and the views' sizes and SHA-256 sums, old and re-issued, are
+in [runs/release_1_6.rst](runs/release_1_6.rst).
 
 ![revision 2](runs/layout_r2.png)
 
@@ -73,6 +87,7 @@ Release 1.4 is commit 7635d0c: power recovery on both grades
 | 1.3 | 5c5864d | speed grade `g1250` at 1.25 GHz on the same die and pins, beside `g1125` (release 1.2's layout byte for byte) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 7635d0c | power recovery on both grades: skipped accumulator reads and clock gates on the wide register banks, 44.1 and 45.6 mW on the full-encode workload against 54.3 and 56.4; same die, pins and abstract | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.5 | 1610b84 | revision 1 of both grades by a functional ECO on release 1.4's layouts: saturating `STALLS`, `REVISION` register, 432 spare cells; no start cell moved; release 1.4 still built and signed off first | [runs/release_1_5.rst](runs/release_1_5.rst) |
+| 1.6 | 9691c3e | revision 2 of both grades in metal alone on revision 1's layouts: `ERROR` bit 6 for stalls lost at saturation, `REVISION` 2, 11 spare cells rewired, no cell added, moved or resized; timing models of every configuration re-issued, views check passing on all six | [runs/release_1_6.rst](runs/release_1_6.rst) |
 
 Release 1.4 and revision 1 are built by the head too: `make layout` and
 `make r1-layout` rebuild their layouts byte for byte (`build/GRADE/backend/`,
@@ -108,13 +123,13 @@ builds the faster one in `build/g1250/`, and sign-off takes it as
 `-D grade=g1250`. Its layout is pictured in
 [runs/layout_g1250.png](runs/layout_g1250.png).
 
-Targets of revision 2, from the working build's recording runs `r2_record`
-and `r2_ir_sparse` (the release runs of release 1.6 are compared in its
-record), with revision 1's recording runs in parentheses:
+Targets of revision 2, from the release runs `r2_release` and `r2_ir_sparse`
+of release 1.6 (equal to the working build's recording runs), with revision
+1's release runs in parentheses:
 
 | Target (specification) | Limit | `g1125` | `g1250` |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` under `--release` | pass, 30 passed with `--record` (pass, 31 with `lock` at release 1.5) | pass, 30 passed with `--record` (pass, 31) |
+| sign-off | `SIGNOFF PASS` under `--release` | pass, 31 passed with `lock` (pass, 31) | pass, 31 passed with `lock` (pass, 31) |
 | frozen start: revision 1's final layout | base layers, clock tree, pins, pin order, outline kept; no cell added, removed, moved or resized | passes; 0 moved, 0 resized, 27 nets rerouted; `cells_added` 2 and `cells_removed` 2 are the revision cells whose bits moved (see below); `spare_c34_flop` excepted as a new clock sink | the same |
 | power, full-encode workload, SS (goal `power_mw`) | 49.9 mW; 51.9 mW | 44.09 mW (44.09) | 45.65 mW (45.65) |
 | power, sparse workload, SS (goal of the sparse run) | 41.1 mW; 42.5 mW | 35.30 mW (35.30) | 35.97 mW (35.97) |
