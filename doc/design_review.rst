@@ -369,3 +369,34 @@ model's test file, and the Murphi models are run by ``make model``.
        alone. Revision 2's ``frozen`` passes on both grades with the same
        figures, 2 and 2, and 0 moved and 0 resized.
 
+   * - W4
+     - A single wire delay cannot follow an output table's load axis: the
+       egress gap is about 0.45 ps at 5 fF and 2.62 ps at 46.08 fF, so a delay
+       that clears the heavy point leaves the light-load late arc about 6.5 ps
+       pessimistic and lifts the early arc about 5.5 ps beyond its allowance.
+     - serious
+     - The cause is sought first in the output stage of the two timers; a
+       correction by load index of the late tables is the fallback, with the
+       early arcs checked at both points; tried on release 1.4's views first,
+       at most three remedies.
+     - the views check of all three configurations of both grades. Done:
+       both timers use the same delay calculation and pi model, but sign-off's
+       drops a port net's near capacitance once it is under a thousandth of
+       the far one and the writer's keeps it (``egr_tuser[0]``, ``g1125``, SS,
+       46.08 fF: 152.58 against 150.19 ps on the buffer). A writer setting
+       with the near capacitance zeroed changed nothing (remedy 1), so the
+       views stage corrects each late output table by the two timers'
+       output-stage difference at the tables' load indices (remedy 2). The
+       views check passes on all six configurations with no arc beyond
+       (integration notes, "Output stages of the timing models").
+   * - W5
+     - Revision 1's ``dsc_valid`` remedy lives only in revision 1's writer
+       settings, so release 1.4's ``g1250`` views keep their four listed
+       ``dsc_valid`` fall arcs, and ``make signoff GRADE=g1250`` still exits
+       2 even if every output arc is mended.
+     - serious
+     - The input-arc remedy moves into the writer settings shared by every
+       configuration; release 1.4's ``g1250`` models are re-issued.
+     - release 1.4's ``g1250`` views check. Done: the four arcs are within
+       0.06 ps of the layout, and ``make signoff GRADE=g1250`` of release 1.6
+       exited 0.
