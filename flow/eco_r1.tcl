@@ -334,110 +334,16 @@ foreach {bit register high low} $revision_cells_by_bit {
   $low setPlacementStatus PLACED
 }
 
-# spare clusters on a grid over the core rows outside the memories and their halos, and
-# between its columns, at half the pitch in y, where the control logic holds at least half of
-# the cell area within a pitch around the point
-set spare_pitch 20.0
-set spare_control_share 0.5
-set control_patterns {u_cfg_regs/* u_cfg_port/* u_dispatch/* u_hazard/* u_flush/* u_egress/*}
-set spare_kinds {
-  inv0 INVx1 inv1 INVx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
-  aoi AOI22x1 oai OAI22x1 xor XOR2x1 buf BUFx4 flop SDFHx1
-}
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set pitch [expr {round($spare_pitch * $dbu)}]
-set keep_out {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
-    lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-proc in_keep_out {x y} {
-  foreach box $::keep_out {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set x0 [expr {[$core xMin] + $pitch / 2}]
-set y0 [expr {[$core yMin] + $pitch / 2}]
-set spare_points {}
-for {set y $y0} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x $x0} {$x < [$core xMax]} {incr x $pitch} {
-    if {![in_keep_out $x $y]} {
-      lappend spare_points $x $y base
-    }
-  }
-}
-
-# share of the control logic in the cell area of the square of one pitch around a point
-set cells_for_share {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [is_fill $inst]} continue
-  set control 0
-  foreach pattern $control_patterns {
-    if {[string match $pattern [plain_name $inst]]} {
-      set control 1
-      break
-    }
-  }
-  lassign [$inst getLocation] ix iy
-  lappend cells_for_share $ix $iy [expr {double([$master getWidth]) * [$master getHeight]}] $control
-}
-proc control_share {x y} {
-  set half [expr {$::pitch / 2}]
-  set total 0.0
-  set control 0.0
-  foreach {ix iy area is_control} $::cells_for_share {
-    if {abs($ix - $x) <= $half && abs($iy - $y) <= $half} {
-      set total [expr {$total + $area}]
-      if {$is_control} {
-        set control [expr {$control + $area}]
-      }
-    }
-  }
-  return [expr {$total > 0 ? $control / $total : 0.0}]
-}
-for {set y [expr {$y0 - $pitch / 2}]} {$y < [$core yMax]} {incr y [expr {$pitch / 2}]} {
-  for {set x [expr {$x0 + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    if {$y > [$core yMin] && ![in_keep_out $x $y] && [control_share $x $y] >= $spare_control_share} {
-      lappend spare_points $x $y control
-    }
-  }
-}
-
+# spare clusters at revision 1's own pitch and share, whatever the settings give
+source flow/spare_rule.tcl
 set spare_cells {}
 set spare_ties {}
+set spare_grid {}
 set cluster 0
-foreach {x y grid} $spare_points {
-  set prefix [format "spare_c%02d" $cluster]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1$cell_suffix] ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_low]
-  [$tie findITerm L] connect $tie_net
-  lappend spare_ties $tie_net
-  set members [list $tie]
-  foreach {kind master_name} $spare_kinds {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name$cell_suffix] ${prefix}_$kind]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $tie_net
-      }
-    }
-    lappend members $inst
-  }
-  foreach inst $members {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+foreach item [create_spare_clusters [spare_points 20.0 0.5]] {
+  lassign $item prefix grid x y tie_net members
   lappend spare_cells {*}$members
+  lappend spare_ties $tie_net
   lappend spare_grid $prefix $grid
   incr cluster
 }

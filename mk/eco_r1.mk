@@ -46,7 +46,7 @@ r1-extract: $(R1_ECO)/handoff.spef
 r1-views: $(R1_ECO)/views/$(TOP).lef
 r1-layout: r1-synth r1-gds r1-views
 
-$(R1_ECO)/final.def: $(BACKEND)/final.def flow/eco_r1.tcl $(BACKEND_SCRIPTS)
+$(R1_ECO)/final.def: $(BACKEND)/final.def flow/eco_r1.tcl flow/spare_rule.tcl $(BACKEND_SCRIPTS)
 	mkdir -p $(R1_ECO)
 	$(call r1_stage,eco_r1,,$(BACKEND))
 	grep -h '^eco_r1:' $(R1_ECO)/eco_r1.log
