@@ -1,5 +1,5 @@
 SYNTH_OUT := $(BUILD)/synth
-EQUIV_OUT := $(BUILD)/equiv
+EQUIV_OUT ?= $(BUILD)/equiv
 RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*[#+/]' rtl/files.f)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
@@ -23,18 +23,26 @@ synth-engines:
 	  cat $(SYNTH_OUT)/engines_$$engines/reports/summary.txt; \
 	done
 
-# equivalence of the last netlist of the layout flow, else of synthesis, with the RTL;
-# the checker refuses paths through links, so it runs in the real folder
+# equivalence of the last netlist of the layout flow, else of synthesis, with the RTL of
+# EQUIV_FILES; the stages of the synthesis run in EQUIV_STAGES guide the proof, and make
+# brings that run's netlist up to date first. The checker refuses paths through links, so it
+# runs in the real folder
 EQUIV_NETLIST ?= $(or $(shell ls -t $(BUILD)/layout/*.v 2>/dev/null | head -1),$(SYNTH_OUT)/$(TOP).v)
+EQUIV_FILES ?= rtl/files.f
+EQUIV_STAGES ?= $(SYNTH_OUT)/stages
+EQUIV_SYNTH ?= $(patsubst %/stages,%,$(EQUIV_STAGES))/$(TOP).v
 
-equiv: $(SYNTH_OUT)/$(TOP).v
+# models of the kit cells that the RTL instantiates, such as revision 1's tie cells
+EQUIV_MODELS ?=
+
+equiv: $(EQUIV_SYNTH)
 	rm -rf $(EQUIV_OUT)
 	mkdir -p $(EQUIV_OUT)/in
-	$(call equiv_reference,$(EQUIV_OUT)/in/ref.v) > $(EQUIV_OUT)/reference.log 2>&1 \
+	$(call equiv_reference,$(EQUIV_OUT)/in/ref.v,$(EQUIV_FILES),$(EQUIV_MODELS)) > $(EQUIV_OUT)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_OUT)/reference.log; exit 1; }
-	$(call equiv_prepare,$(EQUIV_NETLIST),$(SYNTH_OUT)/stages,$(EQUIV_OUT))
+	$(call equiv_prepare,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_OUT))
 	@echo "equivalence of $(EQUIV_NETLIST) with the RTL"
-	@if [ $(EQUIV_NETLIST) -ot $(SYNTH_OUT)/$(TOP).v ]; then \
+	@if [ $(EQUIV_NETLIST) -ot $(EQUIV_SYNTH) ]; then \
 	  echo "note: $(EQUIV_NETLIST) is older than the synthesized netlist"; fi
 	cd $$(realpath $(EQUIV_OUT)) && $(equiv_run) > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status

@@ -6,6 +6,7 @@ SCAN_CHAINS ?= $(BUILD)/layout/scan_chains.txt
 VT_DESIGN ?= $(or $(firstword $(wildcard $(BUILD)/backend/final.def $(BUILD)/layout/4_placed.def)),$(BUILD)/synth/$(TOP).v)
 VT_LIMIT_PCT := 25
 RESET_X_SOURCES ?= -f rtl/files.f $(wildcard tb/models/*.v)
+RESET_X_DIR ?= $(VERIFY_DIR)/reset_x
 
 .PHONY: verify scan-shift reset-x vt-mix verify-cases
 
@@ -15,7 +16,7 @@ scan-shift:
 	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(VERIFY_DIR)/scan_shift
 
 reset-x:
-	SIM="$(SIM4)" scripts/reset_x.sh $(VERIFY_DIR)/reset_x $(RESET_X_SOURCES)
+	SIM="$(SIM4)" scripts/reset_x.sh $(RESET_X_DIR) $(RESET_X_SOURCES)
 
 vt-mix:
 	@mkdir -p $(VERIFY_DIR)
@@ -101,3 +102,27 @@ lef-compare-case:
 	  > $(VERIFY_DIR)/cases/lef_pin_moved.log 2>&1; status=$$?; cat $(VERIFY_DIR)/cases/lef_pin_moved.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL pin dsc_ready' $(VERIFY_DIR)/cases/lef_pin_moved.log; then \
 	  echo "caught: lef_pin_moved"; else echo "missed: lef_pin_moved (exit $$status)"; exit 1; fi
+
+# pins by edge and rank alone, for an abstract of another outline; LEF_RANK_CANDIDATE must be
+# named, so that the target has nothing to pass on by default
+LEF_RANK_REFERENCE ?= views/g1125/$(TOP).lef
+LEF_RANK_CANDIDATE ?=
+LEF_RANK_CASES ?= $(VERIFY_DIR)/cases
+
+.PHONY: lef-compare-rank lef-compare-rank-case
+
+lef-compare-rank:
+	@if [ -z "$(LEF_RANK_CANDIDATE)" ]; then echo "error: LEF_RANK_CANDIDATE names no abstract"; exit 2; fi
+	python3 scripts/lef_compare.py --by-rank $(LEF_RANK_REFERENCE) $(LEF_RANK_CANDIDATE)
+
+# two neighbouring pins of the south edge with their names exchanged must fail on their rank
+lef-compare-rank-case:
+	@mkdir -p $(LEF_RANK_CASES)
+	sed -f tests/cases/lef_pins_swapped.sed $(LEF_REFERENCE) > $(LEF_RANK_CASES)/lef_pins_swapped.lef
+	@if cmp -s $(LEF_REFERENCE) $(LEF_RANK_CASES)/lef_pins_swapped.lef; then \
+	  echo "error: the case changed nothing"; exit 1; fi
+	@python3 scripts/lef_compare.py --by-rank $(LEF_REFERENCE) $(LEF_RANK_CASES)/lef_pins_swapped.lef \
+	  > $(LEF_RANK_CASES)/lef_pins_swapped.log 2>&1; status=$$?; cat $(LEF_RANK_CASES)/lef_pins_swapped.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL pin egr_tdata\[[34]\]: rank ' $(LEF_RANK_CASES)/lef_pins_swapped.log \
+	  && ! grep '^FAIL' $(LEF_RANK_CASES)/lef_pins_swapped.log | grep -v -q '^FAIL pin egr_tdata\[[34]\]: '; then \
+	  echo "caught: lef_pins_swapped"; else echo "missed: lef_pins_swapped (exit $$status)"; exit 1; fi
