@@ -18,6 +18,28 @@ export GRADE
 BUILD    := build/$(GRADE)
 CONFIG   := signoff/$(TOP).toml -D grade=$(GRADE)
 
+# VARIANT=compact selects the compact derivative of g1125: revision 2's function laid out anew
+# in an outline of its own, from the twice-patched RTL, in a build folder of its own
+VARIANT  ?=
+ifeq ($(VARIANT),compact)
+ifneq ($(GRADE),g1125)
+$(error the compact derivative is one of g1125, not of $(GRADE))
+endif
+BUILD    := build/$(GRADE)-compact
+CONFIG   := signoff/compact.toml
+LAYOUT_NETLIST := $(BUILD)/r2/synth/$(TOP).v
+PLACED_DB := 4_3_spares
+export LAYOUT_VARIANT := compact
+# judged against the twice-patched RTL, with revision 1's tie-cell models
+EQUIV_FILES := $(BUILD)/r2/rtl/files.f
+EQUIV_STAGES := $(BUILD)/r2/synth/stages
+EQUIV_MODELS := $(wildcard eco/r1/models/*.v)
+RESET_X_SOURCES = $(R2_SOURCES)
+else ifneq ($(VARIANT),)
+$(error VARIANT is $(VARIANT), not compact)
+endif
+PLACED_DB ?= 4_placed
+
 .PHONY: all help lint ci ci-grade ci-signoff own-checks own-cases signoff clean
 
 all: place
@@ -28,6 +50,7 @@ help:
 	@echo "         model model-test synth floorplan place picture"
 	@echo "         check-floorplan equiv early cts route eco gds views layout"
 	@echo "         own-checks views-check ci signoff clean"
+	@echo "         compact-layout compact-signoff (the compact derivative of g1125)"
 
 -include mk/grade.mk
 -include tools/tools.mk
@@ -49,6 +72,7 @@ help:
 -include mk/r1_tests.mk
 -include mk/eco_r2.mk
 -include mk/r2_tests.mk
+-include mk/compact.mk
 -include tools/backend.mk
 
 lint:
@@ -69,7 +93,7 @@ ci-grade: ci-signoff bench-power power-check model-test place check-floorplan eq
 own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
 
 # each own check's bad inputs; the figure and power cases read the release run, so they follow it
-own-cases: verify-cases check-floorplan-cases drc-windows-case liberty-ports-case views-compare-case \
+own-cases: verify-cases check-floorplan-cases drc-windows-case liberty-ports-case views-compare-case lef-compare-rank-case \
   clock-figures-cases worst-paths-cases power-breakdown-case model-cases bench-cases \
   bench-power-cases bench-power-cases-new power-check-case
 
@@ -84,6 +108,7 @@ signoff: layout
 	$(MAKE) views-check-cases || status=1; \
 	$(MAKE) r1-signoff || status=1; \
 	$(MAKE) r2-signoff || status=1; \
+	$(if $(filter g1125,$(GRADE)),$(MAKE) compact-signoff GRADE=g1125 || status=1;) \
 	exit $$status
 
 clean:

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 # slow corner for setup, fast corner for hold
-set stage_input $layout_dir/4_placed.odb
+set stage_input $layout_dir/$placed_db.odb
 set stage_corners {slow fast}
 set stage_constraints 1
 source flow/stage.tcl

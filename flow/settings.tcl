@@ -74,6 +74,8 @@ set south_pin_layer M5
 set west_pin_layer M4
 set pin_depth 0.24
 set pin_width 0.024
+# a lane's pins stand at least this many tracks apart
+set lane_pin_tracks 3
 
 # routing layers
 set signal_layers M2-M7
@@ -106,6 +108,9 @@ set ir_limit_pct 2.0
 set place_density 0.62
 set setup_margin 0.0
 
+# database that the clock tree starts from
+set placed_db 4_placed
+
 # setup slack that the layout keeps at SS for a later ECO, in ps by grade; the repairs after
 # the tree aim a little above it, since the flow's extraction reads close to sign-off's
 set setup_kept [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1250" ? 18 : 25}]
@@ -127,3 +132,8 @@ set core_clock_port core_clk
 set cfg_clock_port cfg_clk
 set reset_sync_patterns {*reset_sync/stage_one* *reset_sync/stage_two*}
 set sync_first_patterns {*_sync/meta*}
+
+# the compact derivative of g1125 overrides the floorplan, grid, placement and spare settings
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) eq "compact"} {
+  source flow/settings_compact.tcl
+}

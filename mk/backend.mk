@@ -1,5 +1,5 @@
 BACKEND := $(BUILD)/backend
-LAYOUT_DB := $(BUILD)/layout/4_placed.odb
+LAYOUT_DB := $(BUILD)/layout/$(PLACED_DB).odb
 # the views stage times each port's output stage in both timers to correct the late tables
 VIEW_STAGE_SCRIPTS := scripts/views_output_stage.tcl scripts/views_output_fix.py
 BACKEND_SCRIPTS := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS) $(GRADE_HOOKS)

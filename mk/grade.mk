@@ -10,9 +10,10 @@ GRADE_MHZ := $(GRADE_MHZ_$(GRADE))
 GRADE_DEFINE := LRC_GRADE=$(GRADE_MHZ)
 
 # committed hand-off views of the grade
-VIEWS := views/$(GRADE)
+VIEWS := views/$(GRADE)$(if $(VARIANT),-$(VARIANT))
 
 # picture of the final layout for the README
 PICTURE_g1125 := runs/layout.png
 PICTURE_g1250 := runs/layout_g1250.png
-PICTURE := $(PICTURE_$(GRADE))
+PICTURE_g1125-compact := runs/layout_compact.png
+PICTURE := $(PICTURE_$(GRADE)$(if $(VARIANT),-$(VARIANT)))

@@ -2,7 +2,7 @@ LAYOUT_OUT ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_OUT)/$(TOP).v
 layout_env = LAYOUT_DIR=$(LAYOUT_OUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST)
 LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(GRADE_HOOKS)
-CHECK_CASES := $(wildcard tests/cases/*.tcl)
+CHECK_CASES := $(wildcard tests/cases/*.tcl $(if $(VARIANT),tests/cases/$(VARIANT)/*.tcl))
 
 .PHONY: floorplan place ir-estimate check-floorplan check-floorplan-cases
 
@@ -35,17 +35,17 @@ ir-estimate: $(LAYOUT_OUT)/4_placed.odb flow/ir_estimate.tcl
 	grep -h -E 'Net  |Total power|Percentage drop' $(LAYOUT_OUT)/ir_estimate.log
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(LAYOUT_OUT)/4_placed.odb
-	$(layout_env) openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/check_floorplan.log 2>&1; \
+check-floorplan: $(LAYOUT_OUT)/$(PLACED_DB).odb
+	$(layout_env) CHECK_PLACED_DEF=$(LAYOUT_OUT)/$(PLACED_DB).def openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|utilization|scan|check_floorplan|Error)' $(LAYOUT_OUT)/check_floorplan.log; \
 	  exit $$status
 
 # each case must make the check fail
-check-floorplan-cases: $(LAYOUT_OUT)/4_placed.odb
+check-floorplan-cases: $(LAYOUT_OUT)/$(PLACED_DB).odb
 	@passed=0; failed=0; \
 	for case in $(CHECK_CASES); do \
 	  name=$$(basename $$case .tcl); \
-	  $(layout_env) CHECK_CASE=$$case openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/case_$$name.log 2>&1; \
+	  $(layout_env) CHECK_PLACED_DEF=$(LAYOUT_OUT)/$(PLACED_DB).def CHECK_CASE=$$case openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_OUT)/case_$$name.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q '^FAIL' $(LAYOUT_OUT)/case_$$name.log; then \
 	    echo "caught: $$name: $$(grep -m1 '^FAIL' $(LAYOUT_OUT)/case_$$name.log)"; passed=$$((passed + 1)); \

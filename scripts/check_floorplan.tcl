@@ -298,7 +298,10 @@ foreach name $tail {
   lappend south [list $name -1]
 }
 
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $south_pin_layer]]
+set m5_pitch [um [lindex [$m5_grid getGridPatternX 0] 2]]
 set previous -1
+set previous_lane -1
 set previous_box {}
 foreach item $south {
   lassign $item name lane
@@ -319,7 +322,12 @@ foreach item $south {
     fail "pin $name breaks the west-to-east order"
   }
   check_pin_grid $block $name $box $previous_box
+  if {$lane >= 0 && $lane == $previous_lane && $x - $previous < $lane_pin_tracks * $m5_pitch - 1e-6} {
+    fail [format "pin %s is %.3f um from its neighbour in lane %d, less than %d %s tracks" \
+      $name [expr {$x - $previous}] $lane $lane_pin_tracks $south_pin_layer]
+  }
   set previous $x
+  set previous_lane $lane
   set previous_box $box
   if {$lane >= 0 && ($x < $core_x0 + $lane * $lane_width || $x > $core_x0 + ($lane + 1) * $lane_width)} {
     fail "pin $name is not under lane $lane"
@@ -548,6 +556,47 @@ if {[llength $plain_flops] > 0} {
   fail "[llength $plain_flops] flops outside the reset synchronizers have no scan: [lrange $plain_flops 0 4]"
 }
 
+# spare flip-flops of a spare stage stand on no chain, as many as its report gives
+set spare_flops {}
+if {[info exists spare_pitch]} {
+  set spare_report $layout_dir/spares.rpt
+  if {[info exists ::env(CHECK_SPARE_REPORT)]} {
+    set spare_report $::env(CHECK_SPARE_REPORT)
+  }
+  if {[catch {open $spare_report} report]} {
+    fail "no spare report $spare_report"
+  } else {
+    set reported -1
+    while {[gets $report line] >= 0} {
+      if {[regexp {^spare_flops (\d+)$} $line -> count]} {
+        set reported $count
+      } elseif {[regexp {^spare (\S+) (SDF\S+) } $line -> name master]} {
+        set inst [$block findInst $name]
+        if {$inst == "NULL" || ![dict exists $scan_flops $inst]} {
+          fail "spare flip-flop $name of the report is not a scan flop of the design"
+        } else {
+          dict unset scan_flops $inst
+          dict set spare_flops $inst 1
+        }
+      }
+    }
+    close $report
+    if {$reported < 0 || $reported != [dict size $spare_flops]} {
+      fail "the spare report gives $reported spare flip-flops, [dict size $spare_flops] are in the design"
+    }
+    set unlisted 0
+    dict for {inst value} $scan_flops {
+      if {[string match spare_* [$inst getName]]} {
+        incr unlisted
+      }
+    }
+    if {$unlisted > 0} {
+      fail "$unlisted spare scan flops are not in the spare report"
+    }
+    puts "scan: [dict size $spare_flops] spare flip-flops on no chain, by the spare report"
+  }
+}
+
 set visited {}
 set chain_lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -615,7 +664,7 @@ while {[llength $pending] > 0} {
 }
 set unenabled 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] != "NULL" && ![dict exists $enabled $inst]} {
+  if {[$inst findITerm SE] != "NULL" && ![dict exists $enabled $inst] && ![dict exists $spare_flops $inst]} {
     incr unenabled
   }
 }

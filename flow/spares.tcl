@@ -1,0 +1,108 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+set stage_input 4_placed
+source flow/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+foreach name {spare_pitch spare_control_share} {
+  if {![info exists $name]} {
+    puts "error: $name is not set, and the spare stage has no default for it"
+    exit 1
+  }
+}
+source flow/spare_rule.tcl
+
+# clusters that the rule gives at other pitches on this placement
+set candidates {}
+foreach pitch {20 18 16 15 14 13 12 10} {
+  set count [expr {[llength [spare_points $pitch $spare_control_share]] / 3}]
+  lappend candidates $pitch $count
+  puts "spares: pitch $pitch um gives $count clusters"
+}
+
+set clusters [create_spare_clusters [spare_points $spare_pitch $spare_control_share]]
+set spare_cells {}
+set spare_flops {}
+foreach item $clusters {
+  lassign $item prefix grid x y tie_net members
+  $tie_net setDoNotTouch 1
+  foreach inst $members {
+    $inst setDoNotTouch 1
+    lappend spare_cells $inst
+    if {[[$inst getMaster] getName] eq "SDFHx1$spare_suffix"} {
+      lappend spare_flops $inst
+    }
+  }
+}
+puts "spares: [llength $clusters] clusters, [llength $spare_cells] cells at pitch $spare_pitch um"
+
+# the spare flip-flops are clocked by nothing, so the tree builder finds no sink in them
+set clocked {}
+foreach inst $spare_flops {
+  if {[llength [get_property [get_pins [$inst getName]/CLK] clocks]] > 0} {
+    lappend clocked [$inst getName]
+  }
+}
+if {[llength $clocked] > 0} {
+  puts "error: [llength $clocked] spare flip-flops have a clock: [lrange $clocked 0 9]"
+  exit 1
+}
+
+# every other cell is locked while the spares are legalized
+set spare_names [dict create]
+foreach inst $spare_cells {
+  dict set spare_names [$inst getName] 1
+}
+set locked {}
+set places [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $spare_names [$inst getName]]} continue
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  puts "error: $moved cells other than the spares moved in their legalization"
+  exit 1
+}
+puts "spares: legalized with [llength $locked] cells locked, none of them moved"
+
+write_db $layout_dir/4_3_spares.odb
+write_def $layout_dir/4_3_spares.def
+
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+set report [open $layout_dir/spares.rpt w]
+puts $report "spare_pitch $spare_pitch"
+puts $report "spare_control_share $spare_control_share"
+puts $report "spare_clusters [llength $clusters]"
+puts $report "spare_cells [llength $spare_cells]"
+puts $report "spare_flops [llength $spare_flops]"
+foreach {pitch count} $candidates {
+  puts $report "pitch_candidate $pitch $count"
+}
+foreach item $clusters {
+  lassign $item prefix grid x y
+  puts $report "cluster $prefix $grid [microns $x] [microns $y]"
+}
+foreach inst $spare_cells {
+  lassign [$inst getLocation] x y
+  puts $report "spare [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]"
+}
+close $report
