@@ -14,6 +14,21 @@ lrc_updater-g1125,setup_slack_ns,0.062347
 lrc_updater-g1125,synth_cells,32059
 lrc_updater-g1125,timed_endpoints,28628
 lrc_updater-g1125,wire_length_um,266627
+lrc_updater-g1125-compact,bench_cycles,2646
+lrc_updater-g1125-compact,bench_ingress_rate_pct,99.4
+lrc_updater-g1125-compact,cell_area_um2,5890.83
+lrc_updater-g1125-compact,core_area_um2,12987.2
+lrc_updater-g1125-compact,die_area_um2,13498.5
+lrc_updater-g1125-compact,excepted_endpoints,1304
+lrc_updater-g1125-compact,exceptions,14
+lrc_updater-g1125-compact,hold_slack_ns,0.008127
+lrc_updater-g1125-compact,max_delays_ns,0.8888
+lrc_updater-g1125-compact,period_ns,0.8888
+lrc_updater-g1125-compact,power_mw,44.1587
+lrc_updater-g1125-compact,setup_slack_ns,0.053739
+lrc_updater-g1125-compact,synth_cells,32057
+lrc_updater-g1125-compact,timed_endpoints,28632
+lrc_updater-g1125-compact,wire_length_um,256363
 lrc_updater-g1125-r1,bench_cycles,2646
 lrc_updater-g1125-r1,bench_ingress_rate_pct,99.4
 lrc_updater-g1125-r1,cell_area_um2,5872.34
