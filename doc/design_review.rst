@@ -13,7 +13,8 @@ Revision 1, the saturating stall counter and the ``REVISION`` register made by
 an ECO on release 1.4's layouts, was reviewed the same way and added E1 to E5.
 Revision 2, ``ERROR`` bit 6 and ``REVISION`` 2 made in metal alone on revision
 1's layouts, and the re-issue of the timing models were reviewed the same way
-and added W1 to W5. Each
+and added W1 to W5. The compact derivative of ``g1125`` was reviewed the same
+way and added A1 to A7. Each
 fault below was shown with a failing case and is fixed in the specification; the last column names the test or run that covers it.
 E2 to E4 are fixed in revision 1's sign-off configuration and the scan-shift
 check instead. Runs are
@@ -400,3 +401,95 @@ model's test file, and the Murphi models are run by ``make model``.
      - release 1.4's ``g1250`` views check. Done: the four arcs are within
        0.06 ps of the layout, and ``make signoff GRADE=g1250`` of release 1.6
        exited 0.
+   * - A1
+     - On a die about 90 um tall the released bump alignment keeps VDD rows
+       at y = 12 and 52 um only, so the accumulator row (y 56 to 90 um) lies
+       north of every VDD point and the VDD drop about doubles.
+     - serious
+     - The derivative's alignment on the bump array is chosen so that each
+       rail has a row of points within about 20 um of the memories, and
+       stated for the DPU; straps over the row are the other lever; grid
+       estimate on the first floorplan.
+     - grid estimate of the first floorplan, both rails; sign-off drop of both
+       workloads. Done: the die sits 4 um lower on the array (VDD rows at 8,
+       48 and 88 um, VSS at 28 and 68 um); estimate VDD 1.90% and VSS 3.00%
+       against 4.01% and 2.77% at the released alignment; sign-off 0.99% and
+       1.18% full encode, 0.86% and 0.98% sparse (runs ``record``,
+       ``ir_sparse``); placement rule in the integration notes.
+   * - A2
+     - At 13,000 um2 the block starts near 63% and the band near 60%, above
+       the placement density of 0.62; the floorplan check fails the band
+       against 46 within 2, and only core heights of 98.28 - 2.16k um pass
+       its macro-row rule.
+     - serious
+     - Goal 13,500 um2; the derivative's own band target with the 2-point
+       tolerance, core height 87.48 or 89.64 um, placement density derived;
+       the departure from 46% stated as the point of area recovery.
+     - the floorplan check on the placed design; region figures of
+       ``scripts/region_utilization.tcl``. Done: core 89.64 um, band target
+       57.5% (check: 57.5%, block 56.8%), density 0.70, block 59.7% placed and
+       63.7% routed.
+   * - A3
+     - If the area goal cannot be met, the smallest outline that signs off
+       fails ``goals``, so no ``--release`` run of the derivative passes and
+       ``make signoff`` of ``g1125`` fails with the released layouts passing.
+     - serious
+     - The goal is never raised; a missed ``die_area_um2`` stands in
+       ``signoff/pending`` with its figure and cause, the derivative's verdict
+       is reported apart, and the README says so.
+     - the derivative's ``--release`` run; ``make signoff`` with the gathered
+       statuses. Done: die 13,498.5 um2 against the goal of 13,500 in
+       ``signoff/compact.toml``, which was not changed; nothing pending.
+   * - A4
+     - With the profile store at the east edge of an 89.64 um core, 89 of the
+       232 east-end pins (``egr_tdata[71]`` to ``[127]``, ``egr_tuser``) lie
+       under the store, which comes within 5.4 um of the south edge, so the
+       egress FIFO cannot sit above them.
+     - serious
+     - The floorplan chooses and derives output registers in the rows under
+       the store with inputs routed under it, or a tighter east-end pitch west
+       of the store.
+     - placed and routed layout: egress paths, pin access, ``egr_*`` budgets.
+       Done: the egress output stage in the 16 rows under the store
+       (``make compact-egress``: 44 of the 89 port registers under it, the
+       rest just west of it, every port buffer under it); no router
+       violation; egress outputs +110.8 ps at SS and +58.5 ps hold at FF.
+   * - A5
+     - Revision 1's spare rule gives about 21 clusters on the compact core at
+       its 20 um pitch, not 36, and lives only inline in revision 1's ECO
+       script; a spare flip-flop before scan stitching stops the stitcher,
+       and the floorplan check counts chain flops.
+     - serious
+     - Pitch derived for about 36 clusters; the count is the spare stage's
+       report and the checks read it; a spare stage after placement and
+       stitching, before the clock tree, with the rule in a file that
+       revision 1's script also sources; revision 1's and 2's DEFs
+       byte-identical after the move.
+     - the spare stage's report; scan-shift check with the prefix; revision 1
+       and 2 DEF hashes. Done: ``flow/spare_rule.tcl``; 16 um pitch, 39
+       clusters of 468 cells after repair; the floorplan check and
+       ``make compact-scan-shift`` take the 39 spare flip-flops from
+       ``spares.rpt`` (case ``spare_flop_removed``); revision 1's and 2's
+       final DEFs of both grades equal release 1.6's.
+   * - A6
+     - The equivalence reference and the four-state reset sources default to
+       ``rtl/``, so on the derivative they would judge release 1.4's RTL.
+     - serious
+     - Both targets take a source list; the derivative is judged against the
+       twice-patched RTL; its placed netlist's equivalence runs in CI.
+     - CI equivalence of the derivative; reset check on the twice-patched
+       sources. Done: ``EQUIV_FILES``, ``EQUIV_MODELS`` and
+       ``RESET_X_SOURCES`` set by the derivative's build; equivalent (exit 0)
+       on the placed netlist; reset check passes on the twice-patched
+       sources; revision 1's netlist against them is not equivalent.
+   * - A7
+     - The abstract check compares the outline and every pin's shapes
+       exactly, so the derivative's abstract would give hundreds of failures.
+     - serious
+     - A mode that compares each pin's name, direction, layer, edge and rank
+       along the edge with release 1.4's abstract, with a bad input of two
+       swapped pins.
+     - that mode on the derivative's views and on its bad input. Done:
+       ``lef_compare.py --by-rank`` passes the derivative's abstract (872
+       pins, 0 differences) and fails on ``egr_tdata[3]`` and ``[4]``
+       swapped (``make lef-compare-rank-case``).

@@ -292,3 +292,202 @@ global route estimate               21.0% of the tracks, no overflow
 =================================== ================================
 
 Placed timing is recorded in the run records.
+
+Compact derivative
+------------------
+
+The compact derivative ``lrc_updater-g1125-compact`` is grade ``g1125`` with
+revision 2's function in a smaller outline, laid out anew from the
+twice-patched RTL. Its die is at most 13,500 um2, 85% of the released
+15,832 um2, and every other target of ``g1125`` holds. Its settings
+(``flow/settings_compact.tcl``, sourced after the released ones when the
+build's ``VARIANT`` is ``compact``) override only the numbers derived below,
+so the released layouts keep their DEFs byte for byte.
+
+The derivative departs on purpose from the 46% starting utilization that
+sized the released outline. Raising the utilization is what recovers the
+area, so the lane band has a target of its own, derived here.
+
+Outline
+~~~~~~~
+
+The profile store (16.72 x 84 um, R0 only, because MY turns its pins towards
+the die edge) sets the least core height, 84 um plus a halo. The macro-grid
+rule allows core heights of 98.28 - 2.16k um, so 87.48 or 89.64 um.
+
+============================ ================== ==================
+Item                         89.64 um core      87.48 um core
+============================ ================== ==================
+die height                   91.80 um           89.64 um
+widest die at 13,500 um2     147.06 um          150.60 um
+aspect ratio                 1.60               1.68
+rows under the profile store 16 (4.40 um)       8 (2.24 um)
+============================ ================== ==================
+
+The 89.64 um core is chosen. It is nearest to 1.6:1, and its 16 rows under the
+profile store can hold the egress output stage (see Pins). The core is 2,683
+sites wide (144.882 um), which gives a die of 147.042 x 91.80 um, 13,498.5 um2.
+
+Regions
+~~~~~~~
+
+=========================== ========================================= ===========================
+Region                      Contents                                  Extent (um, core origin)
+=========================== ========================================= ===========================
+lane band                   ``gen_lane[*]``, ``gen_engine[*]``,       x 0 to 101.41,
+                            ``u_local`` (stages 0 to 2)               y 0 to 54.08
+accumulator row             eight ``fakeregfile_128x64`` in four      x 0 to 101.41,
+                            pairs, merge and write registers in the   y 55.08 to 89.64
+                            channels
+east                        descriptor queue, dispatcher, egress      x 101.41 to 128.14,
+                            FIFO, dirty state and flush engine        y 0 to 89.64
+under the profile store     egress output stage of the 89 pins under  x 128.14 to 144.86,
+                            the store                                 y 0 to 4.40
+profile store               ``fakeram_256x128`` on the east edge      x 128.14 to 144.86,
+                                                                      y 5.40 to 89.40
+=========================== ========================================= ===========================
+
+The south-east region of the released floorplan, under the profile store,
+disappears: the store reaches to 5.4 um above the core's south edge, so the
+descriptor queue, dispatcher and egress FIFO move west of it, beside the
+dirty-state memory and the flush engine.
+
+Lane band and block
+~~~~~~~~~~~~~~~~~~~
+
+The band keeps 70% of the core width and reaches from the south edge to one
+halo below the accumulator row: 101.41 x 54.08 um, 5,484 um2. It holds the
+same 3,155 um2 of standard cells in the scan netlist as the released band, so
+it starts at 57.5%, which is the derivative's band target (within the released
+tolerance of 2 points). The block average starts at 56.8% (5,255 um2 of cells
+in the 9,248 um2 that the macros leave free) by the floorplan check's count of
+the scan netlist. By the region script (``scripts/region_utilization.tcl``,
+cells by their place), the placed design with repair buffers and spares holds
+59.7% of the block and 65.7% of the band, and the routed design 63.7% and
+69.9%, against 47.3% and 54.6%, then 50.4% and 58.1% in the released layout.
+
+The placement density rises from 0.62 to 0.70. After repair, the block holds
+about 60% and the band about 66%, so 0.70 leaves the placer room to cluster
+each lane under its pins, and keeps the same margin over the band that 0.62
+gave the released layout at 55%.
+
+Accumulator row
+~~~~~~~~~~~~~~~
+
+Four pairs of 16.784 um and five channels must fit in the band's 101.41 um,
+so a channel is at most (101.41 - 4 x 16.784) / 5 = 6.85 um wide. The
+channel width is set to 6.8 um:
+
+============================= =========
+Item                          Width (um)
+============================= =========
+channel                       6.80
+pair {window 0, half 0}       16.78
+channel                       6.81
+pair {window 0, half 1}       16.78
+centre channel                7.03
+pair {window 1, half 0}       16.78
+channel                       6.81
+pair {window 1, half 1}       16.78
+channel                       6.81
+============================= =========
+
+A 6.8 um channel leaves 4.8 um of rows between the halos, 161 um2 over the
+row's 33.6 um, which holds about 113 um2 of cells at the placement density.
+In the released layout the channels held 11, 45, 134, 108 and 75 um2 (west to
+east) in 6 um of rows. The centre channel, over the stage 2 root, is the one
+that no longer holds all of its registers. The routed derivative holds 92, 103,
+114, 107 and 96 um2, and 265 of the 432 accumulator registers (against 283).
+The centre channel holds 106 accumulator registers against 135, and the
+registers that no longer fit stand in the 10 um of band rows just under the
+row, which hold 153 accumulator registers against 141.
+
+Pins
+~~~~
+
+The pins keep their edges, layers and order, and only their positions change.
+The lane band's 16 slices are 6.338 um wide, so each lane's 33 pins stand
+0.192 um apart, 4 M5 tracks, and never closer than 3 tracks, which the
+floorplan check holds. The 232 pins east of the band share 43.47 um, 0.187 um
+apart. The west edge's 112 pins share the 89.64 um core height, 0.80 um apart.
+
+With the profile store at the east edge, 89 of the east-end pins
+(``egr_tdata[71]`` to ``egr_tdata[127]`` and ``egr_tuser``) fall under it. The
+derivative keeps their pitch and places the egress output stage in the 16 rows
+under the store (73.6 um2). Each of these pins is driven by a port buffer
+(``BUFx2``) and the output inverter of its port register, which take about
+10 um2 of those rows, and the placer may pull the port register itself
+(``SDFHx1``, 0.36 um2) into the rest. The FIFO's inputs to them route under the store on M2 to M4 and over
+it on M5 to M7. A tighter pitch west of the store, 232 pins in 25.7 um, would
+put the pins 2.3 M5 tracks apart, next to the region whose logic already
+crowds the tracks. In the routed layout 44 of the 89 port registers stand in
+the rows under the store and 45 just west of it (``make compact-egress``,
+which also draws the corner), and every egress pin is reached without a router
+violation.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the released layers, widths and mesh rule. On the released
+alignment on the DPU's bump array (VDD at (10 + 40i, 12 + 40j) um) the
+91.8 um die would keep VDD rows at y = 12 and 52 um only, both south of the
+accumulator row (y 56.16 to 89.76 um in die coordinates). The derivative
+therefore sits 4 um lower on the array, VDD at (10 + 40i, 8 + 40j) um and VSS
+at (30 + 40i, 28 + 40j) um. The VDD row at y = 88 um and the VSS row at
+y = 68 um lie over the accumulator row, and the VDD row at 48 um lies 8 um
+south of it. That gives 12 VDD and 6 VSS points (the VSS column at x = 150 um
+lies beyond the die). The points are listed in ``signoff/compact.toml``.
+
+The grid estimate on the first floorplan (``make ir-estimate``, uniform
+activity, every memory clock edge charged) gives:
+
+========================================= ========== ==========
+Grid estimate, placed design              VDD drop   VSS drop
+========================================= ========== ==========
+released ``g1125``                        1.73%      2.96%
+derivative, released alignment (y 12)     4.01%      2.77%
+derivative, chosen alignment (y 8)        1.90%      3.00%
+========================================= ========== ==========
+
+The estimate is a bound and exceeds 2% on the released layout too. Sign-off's
+drops are given in the integration notes.
+
+Spares
+~~~~~~
+
+The spare clusters follow revision 1's rule (``flow/spare_rule.tcl``): a grid
+over the core rows, clear of the macros by their halo and 1 um more, and a
+denser set at half the pitch in y between the grid's columns where the control
+logic holds at least half the cell area within a pitch. Each cluster has
+revision 1's contents, 12 cells with a tie-low cell. The spare stage places
+them after placement, stitching and repair and before the clock tree, and
+reports the clusters that each pitch would give on the placed design:
+
+============ ==== ==== ==== ==== ==== ==== ==== ====
+Pitch (um)   20   18   16   15   14   13   12   10
+============ ==== ==== ==== ==== ==== ==== ==== ====
+clusters     31   41   39   50   67   64   75   115
+============ ==== ==== ==== ==== ==== ==== ==== ====
+
+A pitch of 16 um gives 39 clusters, the count nearest to revision 1's 36, so
+468 spare cells, 1.2% of the placed cells. The floorplan check and the
+scan-shift check take the count of spare flip-flops from the stage's report
+(``spares.rpt``).
+
+Results
+~~~~~~~
+
+From the derivative's layout signed off in run ``record``, against the
+released ``g1125`` layout:
+
+=================================== ====================== ======================
+Figure                              Derivative             Released ``g1125``
+=================================== ====================== ======================
+lane band starting utilization      57.5%                  46.2%
+block average starting utilization  56.8%                  45.5%
+placed, block and band by place     59.7%, 65.7%           47.3%, 54.6%
+routed, block and band by place     63.7%, 69.9%           50.4%, 58.1%
+placement estimate of the tracks    22.6%, no overflow     19.3%, no overflow
+global route of the routing stage   24.0%, no overflow     20.1%, no overflow
+spare clusters                      39 (before the tree)   36 (revision 1)
+=================================== ====================== ======================

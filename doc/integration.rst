@@ -924,3 +924,84 @@ one flop longer and no longer inverting: chain 13 of both grades, 418 flops
 ``views/GRADE-r2``). The DPU's scan patterns
 for revision 2 must use these files. The port registers' insertion delay and
 skew are within 0.4 ps of revision 1's at SS and FF (run record "Revision 2").
+
+Compact derivative
+------------------
+
+The compact derivative (``lrc_updater-g1125-compact``) is revision 2 of
+``g1125`` in a smaller outline, with its own views in
+``views/g1125-compact/``. Its ports, their behaviour, the port budgets, the
+register clock and scan shift are those of revision 2, so it can replace a
+``g1125`` instance wherever the DPU's floorplan gives it the new outline, pin
+positions and feed points. Its figures come from the runs
+``build/g1125-compact/signoff/record`` (full encode) and
+``build/g1125-compact/signoff/ir_sparse`` (sparse partial update), the clock
+figures and worst port paths of the first (``runs/figures/compact/``), and the
+views check against it.
+
+=================== ===================================== =====================================
+Item                ``g1125``                             compact derivative
+=================== ===================================== =====================================
+outline             157.626 x 100.44 um, 15,832 um2       147.042 x 91.80 um, 13,498 um2
+south pins          760 on M5 from x = 1.16 to 156.44 um  760 on M5 from x = 1.16 to 145.88 um
+west pins           112 on M4, 0.877 um apart             112 on M4, 0.80 um apart
+pin order, layers   release 1.4's                         release 1.4's
+VDD feed points     12, (10 + 40i, 12 + 40j) um           12, (10 + 40i, 8 + 40j) um
+VSS feed points     8, (30 + 40i, 32 + 40j) um            6, (30 + 40i, 28 + 40j) um, i = 0 to 2
+=================== ===================================== =====================================
+
+The pins keep their order along each edge and their layers, and only their
+positions change (``make compact-lef-compare`` compares each pin's name,
+direction, use, layer, edge and rank with release 1.4's abstract). The DPU's
+wires to the block must be drawn again.
+
+Placement rule for the DPU: the derivative must sit on the bump array with
+its die origin 4 um higher against the array than a released instance, so
+that the array's VDD points fall at (10 + 40i, 8 + 40j) um and its VSS
+points at (30 + 40i, 28 + 40j) um of the block. On the released alignment the
+die's height of 91.8 um would leave VDD no row of points over the accumulator
+row, and the grid estimate of the placed design gave 4.01% VDD drop against
+1.90% at the chosen alignment (floorplan document, "Compact derivative").
+
+Power and drop at SS, per instance:
+
+=================== ======= ======== ============== ============== ============== ==============
+Workload            Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
+=================== ======= ======== ============== ============== ============== ==============
+full encode         44.2 mW 70.1 mA  0.99%, 6.2 mV  1.18%, 7.4 mV  1.01%, 6.4 mV  0.82%, 5.2 mV
+sparse partial      35.4 mW 56.1 mA  0.86%, 5.4 mV  0.98%, 6.2 mV  1.14%, 7.2 mV  1.02%, 6.4 mV
+update
+=================== ======= ======== ============== ============== ============== ==============
+
+The power is within 0.1 mW of revision 2's (44.09 and 35.30 mW), because the
+logic is the same and the spares do not switch. The drops rise by 0.08 to 0.10
+points, since the same current spreads to fewer VSS points, so the DPU's grid
+may drop 0.1 points less under a derivative than under a released ``g1125``
+instance. The worst points lie at the north-west corner: the core clock leaf
+buffer ``clkbuf_leaf_8_core_clk`` at (29.92, 83.97) um for VDD and the clock
+buffer of the first accumulator memory at (6.05, 86.94) um for VSS.
+
+The timing models are the derivative's own and pass the views check. The
+main changes against release 1.4's ``g1125`` models, at SS with 20 ps
+transitions and 5 fF:
+
+============================== ========================= ======== ========
+Interface                      Figure                    g1125    compact
+============================== ========================= ======== ========
+ingress inputs                 setup                     145.0    126.8
+descriptor inputs              setup                     183.3    190.6
+egress outputs                 clock to output, greatest 374.4    389.3
+core reset input               setup                     243.5    330.7
+register port inputs           setup                     414.5    576.8
+register port outputs          clock to output, greatest 507.4    555.6
+clock tree ``cfg_clk``         greatest                  109.3    133.0
+clock tree ``core_clk``        greatest                  176.8    175.5
+============================== ========================= ======== ========
+
+Every port path meets its budget (worst ``core_clk`` port path at SS:
+``dsc_valid`` to ``dsc_ready_reg``, +57.5 ps). The register port's arcs grow
+because the ``cfg_clk`` tree has 10 buffers against 5 and its flops spread
+over the narrower west part of the core (skew 9.5 ps at SS against 1.4 ps);
+they stay far inside the register port's 2.2 ns. The port registers' insertion
+delay and skew against release 1.4's ``g1125`` are tabled in the run record
+"Release 1.7".

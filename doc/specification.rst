@@ -552,6 +552,35 @@ clock tree and a scan chain by metal. It adds a clock sink to its leaf and
 changes that leaf's skew, so the insertion delay of the port registers must be
 compared again before the change is released.
 
+Compact derivative
+------------------
+
+The compact derivative ``lrc_updater-g1125-compact`` is grade ``g1125`` with
+revision 2's function in another outline. Its RTL is revision 2's, so its
+registers, its ports and its behaviour at them are those of revision 2, and
+``REVISION`` reads 2. Its pins keep their edges, layers and order, its ten
+memories are the same, and every target of ``g1125`` holds, with a die of at
+most 13,500 um2.
+
+The released outline was sized for a lane band that starts at 46%
+utilization. The derivative departs from that on purpose, because raising the
+utilization is what recovers the area, and its band starts at 57.5%, with the
+released tolerance of 2 points.
+
+=========================== ================================= =================================
+Item                        ``g1125``                         compact derivative
+=========================== ================================= =================================
+die                         157.63 x 100.44 um, 15,832 um2     147.04 x 91.80 um, 13,498 um2
+core                        155.47 x 98.28 um                 144.88 x 89.64 um
+lane band at the start      46% within 2 points               57.5% within 2 points
+placement density           0.62                              0.70
+feed points (die, um)       VDD (10 + 40i, 12 + 40j)          VDD (10 + 40i, 8 + 40j)
+spare clusters              36, added by revision 1's ECO     39, placed before the clock tree
+=========================== ================================= =================================
+
+The floorplan document derives these numbers, and the integration notes give
+what differs for the DPU.
+
 Rate and latency
 ----------------
 

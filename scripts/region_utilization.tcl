@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  lappend cells [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getName]]
+  set accumulator_register [expr {[$master isSequential] && [matches_any [$inst getName] [list $accumulator_pattern]]}]
+  lappend cells [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $accumulator_register]
 }
 if {[llength $cells] == 0 || [llength $macros] != 10} {
   puts "error: [llength $cells] cells and [llength $macros] macros in $::env(UTIL_DEF)"
@@ -43,12 +44,14 @@ if {[llength $cells] == 0 || [llength $macros] != 10} {
 # cell area whose centre lies in a box, over the box less the macros in it
 proc region {label x0 y0 x1 y1} {
   set area 0.0
+  set registers 0
   foreach cell $::cells {
-    lassign $cell cx0 cy0 cx1 cy1
+    lassign $cell cx0 cy0 cx1 cy1 accumulator_register
     set x [expr {($cx0 + $cx1) / 2}]
     set y [expr {($cy0 + $cy1) / 2}]
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
       set area [expr {$area + ($cx1 - $cx0) * ($cy1 - $cy0)}]
+      incr registers $accumulator_register
     }
   }
   set free [expr {($x1 - $x0) * ($y1 - $y0)}]
@@ -60,8 +63,8 @@ proc region {label x0 y0 x1 y1} {
       set free [expr {$free - $ox * $oy}]
     }
   }
-  puts [format "region %-16s %8.1f um2 of cells in %8.1f um2, %5.1f%%  (x %.2f to %.2f, y %.2f to %.2f)" \
-    $label $area $free [expr {$free > 0 ? 100.0 * $area / $free : 0.0}] $x0 $x1 $y0 $y1]
+  puts [format "region %-16s %8.1f um2 of cells in %8.1f um2, %5.1f%%, %4d accumulator registers  (x %.2f to %.2f, y %.2f to %.2f)" \
+    $label $area $free [expr {$free > 0 ? 100.0 * $area / $free : 0.0}] $registers $x0 $x1 $y0 $y1]
 }
 
 set core [$block getCoreArea]
@@ -97,3 +100,7 @@ lappend edges $band_x1
 foreach {x0 x1} $edges index {0 1 2 3 4} {
   region channel_$index $x0 $row_y $x1 $core_y1
 }
+
+# the rows just under the accumulator row, where the registers that the channels no longer
+# hold are placed
+region under_row_10um $core_x0 [expr {$band_y1 - 10.0}] $band_x1 $band_y1
