@@ -84,6 +84,7 @@ ci-signoff:
 
 ci:
 	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
+	$(MAKE) compact-ci
 
 ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early r2-ci
 
