@@ -27,8 +27,9 @@ Landing checks
 --------------
 
 ``bash .ci/run`` is the test command of every landing. It runs ``make ci``,
-which takes about 17 minutes at 8 threads for both grades (a fresh clone with
-an empty ``HOME`` at commit d1b27ae, 1,036 s). Each mutant removes its
+which takes about 18.5 minutes at 8 threads for both grades and the compact
+derivative (a fresh clone with an empty ``HOME`` at commit db06b86, 1,108 s;
+1,036 s without the derivative at commit d1b27ae). Each mutant removes its
 simulator build once it is judged, because revision 1's 26 builds of about
 150 MB each once filled the landing machine's disk.
 
@@ -43,6 +44,12 @@ simulator build once it is judged, because revision 1's 26 builds of about
 - revision 2's ``design``, ``bench`` and ``coverage``, its tests on the
   twice-patched RTL and its own mutants.
 
+Then, for the compact derivative (``make compact-ci``): revision 2's synthesis
+in its own build folder, the flow to the spare stage, the floorplan check, the
+equivalence of the placed netlist with the twice-patched RTL and the early
+sign-off of the placed design. No earlier configuration's step moved out of
+CI for it.
+
 Revision 1's mutants run in ``make signoff``.
 
 Sign-off
@@ -53,7 +60,13 @@ the sparse-workload IR run, the project's own checks (floorplan, scan shift,
 four-state reset, Vt mix, the abstract against ``g1125``'s), every own
 check's bad inputs (``make own-cases``), the views check and its bad inputs.
 It then runs ``make r1-signoff`` and ``make r2-signoff``, each on whatever the
-step before gave, and all three are in the exit status. Release 1.4 and
+step before gave, and for ``g1125`` ``make compact-signoff``, and every one is
+in the exit status. ``make compact-signoff`` builds the derivative in
+``build/g1125-compact/`` and runs its sign-off with ``--release``, the sparse
+run, its own checks (floorplan, scan shift with the spare flip-flops left out
+as many as the spare stage reports, four-state reset on the twice-patched
+sources, Vt mix, the abstract by pin rank against release 1.4's), their bad
+inputs, the views check and its bad inputs. Release 1.4 and
 revision 1 are built by the head too: ``make layout`` and ``make r1-layout``
 rebuild their layouts byte for byte (``build/GRADE/backend/``,
 ``build/GRADE/eco_r1/``).

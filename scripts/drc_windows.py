@@ -14,6 +14,8 @@ import numpy
 
 WINDOW_UM = 10.0
 MARGIN_UM = 0.6
+# half a database unit, since a shape that starts on the margin's edge reads a hair beyond it
+EDGE_UM = 0.0005
 TAP_SHAPES = 50
 
 
@@ -52,10 +54,10 @@ def window_of(path, die):
     misses = {}
     for column in range(columns):
         for line in range(lines):
-            left = die.left + column * pitch_x - MARGIN_UM
-            bottom = die.bottom + line * pitch_y - MARGIN_UM
-            right = left + pitch_x + 2 * MARGIN_UM
-            top_edge = bottom + pitch_y + 2 * MARGIN_UM
+            left = die.left + column * pitch_x - MARGIN_UM - EDGE_UM
+            bottom = die.bottom + line * pitch_y - MARGIN_UM - EDGE_UM
+            right = left + pitch_x + 2 * (MARGIN_UM + EDGE_UM)
+            top_edge = bottom + pitch_y + 2 * (MARGIN_UM + EDGE_UM)
             touching = ((boxes[:, 0] <= right) & (boxes[:, 2] >= left)
                         & (boxes[:, 1] <= top_edge) & (boxes[:, 3] >= bottom))
             misses[(column, line)] = int(len(boxes) - touching.sum())
