@@ -296,3 +296,35 @@ Open at release 1.6
   insertion delay again, as ``make r2-clock-figures`` does for this one.
 - ``g1125``'s static VDD drop did not fall with its power (0.91% against
   0.90% in release 1.3). Its worst point is a core clock leaf buffer.
+
+Release 1.7
+-----------
+
+Commit b343289 adds the compact derivative of ``g1125``
+(``lrc_updater-g1125-compact``): revision 2's function laid out anew from
+the twice-patched RTL in a die of 147.042 x 91.80 um (13,498.5 um2, 85% of
+the released die), with the pins in release 1.4's order on the same edges and
+layers, the same ten memories, a lane band that starts at 57.5% by design, the
+die 4 um lower on the DPU's bump array, and 39 spare clusters placed by a
+spare stage before the clock tree. ``make signoff`` of ``g1125`` builds and
+signs it off after revision 2. The release 1.4, revision 1 and revision 2
+layouts of both grades are unchanged, byte for byte. The floorplan document
+derives the derivative's numbers, the integration notes give what differs for
+the DPU, and the run records "Compact derivative: floorplans" and "Release
+1.7" give the runs and figures.
+
+Open at release 1.7
+~~~~~~~~~~~~~~~~~~~
+
+Every item open at release 1.6 stands. The derivative adds:
+
+- The DPU has not accepted the derivative's outline, pin positions or its
+  placement rule on the bump array.
+- The deck check drew 106 of the derivative's 150 windows in its first run and
+  seeds 1 to 6, all clean; the other 44 were not checked by the deck.
+- Its register clock skew is 9.5 ps at SS (release 1.4: 1.4 ps) and its core
+  clock flop skew 25.7 ps (16.3 ps). Every port budget is met and the views
+  check passes, but the DPU sees a wider spread of register port arrivals.
+- ``make ir-estimate VARIANT=compact``, the grid stage's bound, exits 1 on the
+  derivative's placed design (VDD 1.90%, VSS 3.00%), as it does on release
+  1.4's (1.73%, 2.96%). Sign-off's drops on both workloads hold 2%.
