@@ -162,7 +162,8 @@ The deck check draws 36 of the derivative's 150 windows a run. The first run
 106 of them, 70.7% of the die, and 44 were not drawn. The count comes from
 ``make drc-windows`` as of commit 94772a3, whose window script takes a shape
 on a window margin's edge within half a database unit; at b343289 the script
-stopped on the first run's window 19 for a shape 4 fm beyond that edge. The grid estimate
+stopped on the first run's window 19, whose shapes start exactly on that edge
+and read beyond it after floating-point rounding. The grid estimate
 (``make ir-estimate VARIANT=compact``), a bound with every memory clock edge
 charged, exits 1 on the derivative (VSS 3.00%) as it does on release 1.4's
 layout (2.96%). The DPU has not accepted the derivative's outline, pin
