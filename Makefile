@@ -91,10 +91,11 @@ ci-grade: ci-signoff bench-power power-check model-test place check-floorplan eq
 # the whole sign-off at the release bars from a clean checkout, then the project's own checks;
 # then revision 1 and revision 2, each whatever the one before gave, with every exit status
 # gathered
-own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case
+own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case readme-tables
 
 # each own check's bad inputs; the figure and power cases read the release run, so they follow it
-own-cases: verify-cases check-floorplan-cases drc-windows-case liberty-ports-case views-compare-case lef-compare-rank-case \
+own-cases: verify-cases check-floorplan-cases drc-windows-case undrawn-windows-case readme-tables-case liberty-ports-case \
+  views-compare-case lef-compare-rank-case \
   clock-figures-cases worst-paths-cases power-breakdown-case model-cases bench-cases \
   bench-power-cases bench-power-cases-new power-check-case
 

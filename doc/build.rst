@@ -119,7 +119,19 @@ Design and release 1.4's layout
        and port budget, from a sign-off run's database and parasitics
    * - ``make drc-windows DRC_RUNS=...``
      - the windows of the die that the deck check drew over several sign-off
-       runs
+       runs (with ``VARIANT=compact``, the derivative's run ``record`` and
+       its ``drc_seedN`` runs)
+   * - ``make undrawn-windows``, ``make undrawn-windows-case``
+     - the windows that no run drew, from the map committed as
+       ``runs/figures/GRADE/drc_windows.txt`` (``compact`` for the
+       derivative), with the region that covers most of each and its count of
+       signal wire shapes in the final DEF; and its bad input, a map one
+       column short
+   * - ``make readme-tables``, ``make readme-tables-case``
+     - every pipe table of the README renders as a table with all its rows,
+       by markdown-it with the GitHub table rule (the system Python's
+       ``python3-markdown-it``); and its bad input, a delimiter row of one
+       cell too many
    * - ``make liberty-ports``
      - setup, hold and clock-to-output of the timing models by interface
    * - ``make views-check``, ``make views-check-cases``

@@ -9,6 +9,9 @@ BACKEND_SCRIPTS += flow/settings_compact.tcl
 SPARE_REPORT := $(LAYOUT_OUT)/spares.rpt
 SPARE_PREFIX := spare_
 COMPACT_SCAN_DIR := $(BUILD)/verify/scan_shift_spares
+# the deck check's windows over the recording run and the seeds, and the committed map of them
+DRC_RUNS = $(BUILD)/signoff/record $(shell ls -d $(BUILD)/signoff/drc_seed* 2>/dev/null | sort -V)
+DRC_MAP = runs/figures/compact/drc_windows.txt
 
 .PHONY: spares compact-signoff-run compact-own-checks compact-own-cases compact-scan-shift \
   compact-scan-shift-unfiltered compact-lef-compare compact-ci-run
@@ -46,7 +49,7 @@ compact-lef-compare:
 
 compact-own-checks: check-floorplan compact-scan-shift compact-scan-shift-unfiltered reset-x vt-mix compact-lef-compare
 
-compact-own-cases: check-floorplan-cases lef-compare-rank-case
+compact-own-cases: check-floorplan-cases lef-compare-rank-case undrawn-windows-case
 
 compact-signoff-run: layout
 	status=0; \

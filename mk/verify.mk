@@ -70,6 +70,26 @@ drc-windows-case:
 	  > $(VERIFY_DIR)/cases/drc_windows.log 2>&1; status=$$?; cat $(VERIFY_DIR)/cases/drc_windows.log; \
 	if [ $$status -eq 1 ] && grep -q '^error: .*window0.gds: no clear window' $(VERIFY_DIR)/cases/drc_windows.log; then \
 	  echo "caught: drc_windows_two_windows"; else echo "missed: drc_windows_two_windows (exit $$status)"; exit 1; fi
+# the windows that no deck-check run drew, with the region and the signal wire shapes of each,
+# from a map of drawn windows that make drc-windows printed (committed under runs/figures)
+DRC_MAP ?= runs/figures/$(GRADE)/drc_windows.txt
+DRC_SETTINGS = flow/settings.tcl $(if $(filter compact,$(VARIANT)),flow/settings_compact.tcl)
+MACRO_LEFS = $(foreach master,fakeregfile_128x64 fakeram_256x128 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+UNDRAWN_ARGS = --def $(BACKEND)/final.def --lef $(MACRO_LEFS) --settings $(DRC_SETTINGS)
+
+.PHONY: undrawn-windows undrawn-windows-case
+
+undrawn-windows:
+	$(PYTHON_EXE) scripts/undrawn_windows.py --map $(DRC_MAP) $(UNDRAWN_ARGS) --label $(notdir $(BUILD))
+
+# a map one column short of the die's grid must stop the script
+undrawn-windows-case:
+	@mkdir -p $(VERIFY_DIR)/cases
+	sed 's/^\([#.To]*\)[#.To]$$/\1/' $(DRC_MAP) > $(VERIFY_DIR)/cases/drc_map_short.txt
+	@$(PYTHON_EXE) scripts/undrawn_windows.py --map $(VERIFY_DIR)/cases/drc_map_short.txt $(UNDRAWN_ARGS) \
+	  > $(VERIFY_DIR)/cases/undrawn_windows.log 2>&1; status=$$?; cat $(VERIFY_DIR)/cases/undrawn_windows.log; \
+	if [ $$status -eq 1 ] && grep -q '^error: .*the die.s grid is' $(VERIFY_DIR)/cases/undrawn_windows.log; then \
+	  echo "caught: drc_map_short"; else echo "missed: drc_map_short (exit $$status)"; exit 1; fi
 # setup, hold and clock-to-output of the two Liberty views, by interface
 liberty-ports:
 	python3 scripts/liberty_ports.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
@@ -126,3 +146,20 @@ lef-compare-rank-case:
 	if [ $$status -eq 1 ] && grep -q '^FAIL pin egr_tdata\[[34]\]: rank ' $(LEF_RANK_CASES)/lef_pins_swapped.log \
 	  && ! grep '^FAIL' $(LEF_RANK_CASES)/lef_pins_swapped.log | grep -v -q '^FAIL pin egr_tdata\[[34]\]: '; then \
 	  echo "caught: lef_pins_swapped"; else echo "missed: lef_pins_swapped (exit $$status)"; exit 1; fi
+
+# every pipe table of the README renders as a table (markdown-it with the GitHub table rule,
+# from the python3-markdown-it package of the system's Python)
+MARKDOWN_PYTHON ?= /usr/bin/python3
+.PHONY: readme-tables readme-tables-case
+
+readme-tables:
+	$(MARKDOWN_PYTHON) scripts/readme_tables.py README.md
+
+# a delimiter row with a cell more than its header must stop the check
+readme-tables-case:
+	@mkdir -p $(VERIFY_DIR)/cases
+	awk '/^\|[-|]+\|$$/ && !done {print $$0 "---|"; done = 1; next} {print}' README.md > $(VERIFY_DIR)/cases/readme_delimiter.md
+	@$(MARKDOWN_PYTHON) scripts/readme_tables.py $(VERIFY_DIR)/cases/readme_delimiter.md > $(VERIFY_DIR)/cases/readme_tables.log 2>&1; \
+	status=$$?; cat $(VERIFY_DIR)/cases/readme_tables.log; \
+	if [ $$status -eq 1 ] && grep -q 'does not render as a table' $(VERIFY_DIR)/cases/readme_tables.log; then \
+	  echo "caught: readme_delimiter"; else echo "missed: readme_delimiter (exit $$status)"; exit 1; fi
