@@ -159,11 +159,14 @@ Not run or open
 
 The deck check draws 36 of the derivative's 150 windows a run. The first run
 (``record``) and seeds 1 to 6 (``build/g1125-compact/signoff/drc_seedN``, each clean) drew
-106 of them, 70.7% of the die, and 44 were not drawn. The count comes from
+106 of them at the release, 70.7% of the die. The count comes from
 ``make drc-windows`` as of commit 94772a3, whose window script takes a shape
 on a window margin's edge within half a database unit; at b343289 the script
 stopped on the first run's window 19, whose shapes start exactly on that edge
-and read beyond it after floating-point rounding. The grid estimate
+and read beyond it after floating-point rounding. Seeds 7 to 37, run after the
+release on the same layout, brought the count to 137 of 150, all clean; the
+run record "Deck-check windows after release 1.7" gives them and the windows
+that no run drew on this and release 1.4's layouts. The grid estimate
 (``make ir-estimate VARIANT=compact``), a bound with every memory clock edge
 charged, exits 1 on the derivative (VSS 3.00%) as it does on release 1.4's
 layout (2.96%). The DPU has not accepted the derivative's outline, pin

@@ -7,6 +7,20 @@ with an empty build folder. This page gives what each release changed and
 the figures it was released with. The run record of each release holds its
 runs, verdicts, layout hashes and view checksums.
 
+Building an earlier release
+---------------------------
+
+Release 1.4 and revision 1 are built by the head too, since ``make layout``
+and ``make r1-layout`` rebuild their layouts byte for byte. An earlier
+release is built from its commit with an empty build folder: ``git checkout
+b343289`` for release 1.7 or ``9691c3e`` for release 1.6, then ``make
+signoff`` and ``make signoff GRADE=g1250``, which sign off release 1.4 and
+revisions 1 and 2 of each grade (and at 1.7 the compact derivative after
+``g1125``'s). ``git checkout 1610b84`` for release 1.5, then the same two
+commands (its own models, whose views check exits 2 on the arcs that its
+``signoff/pending`` lists). Releases 1.4 and 1.3 build the same way from
+7635d0c and 5c5864d.
+
 RTL freeze
 ----------
 
@@ -278,7 +292,8 @@ Open at release 1.6
 - The deck check draws windows of 10 um. The release run of release 1.4 and
   29 further seeds drew 145 (``g1125``) and 147 (``g1250``) of the 176
   windows and found no violation. The other 31 and 29 windows were not
-  checked by the deck (maps in the release 1.4 record). Of the windows that
+  checked by the deck (maps in the release 1.4 record; by region in the run
+  record "Deck-check windows after release 1.7"). Of the windows that
   hold revision 1's new cells and changed wires, 66 of 69 (``g1125``) and 75
   of 81 (``g1250``) were drawn, all clean. Not drawn were (14,1) and (15,1)
   in both grades, (12,10) in ``g1125`` and (2,3), (14,2), (14,9) and (14,10)
@@ -320,8 +335,11 @@ Every item open at release 1.6 stands. The derivative adds:
 
 - The DPU has not accepted the derivative's outline, pin positions or its
   placement rule on the bump array.
-- The deck check drew 106 of the derivative's 150 windows in its first run and
-  seeds 1 to 6, all clean; the other 44 were not checked by the deck.
+- The deck check drew 137 of the derivative's 150 windows in its first run and
+  seeds 1 to 37, all clean; the other 13, all over the accumulators and the
+  profile store, were not checked by the deck (run record "Deck-check windows
+  after release 1.7", which lists the undrawn windows of all three base
+  layouts by region).
 - Its register clock skew is 9.5 ps at SS (release 1.4: 1.4 ps) and its core
   clock flop skew 25.7 ps (16.3 ps). Every port budget is met and the views
   check passes, but the DPU sees a wider spread of register port arrivals.

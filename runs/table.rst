@@ -5,7 +5,9 @@ One row for each run that decided something. WNS and TNS are setup figures
 of mode ``func`` at the SS corner; hold is the worst of SS and FF where the
 stage reaches the clock tree, else the SS estimate with ideal clocks. Area is
 the standard-cell area; utilization is given where it was the point of the
-run. Each row names the record that explains it.
+run. Each row names the record that explains it, by its file name in
+``runs/`` (``compact_floorplan`` is ``runs/compact_floorplan.rst``). A figure
+that the record does not keep reads "not recorded".
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +396,83 @@ run. Each row names the record that explains it.
      - none
      - 0
      - 5,934; SIGNOFF PASS for all three, ``lock`` passed; 45.65 mW full, 35.97 mW sparse; views check passes on all three
+   * - ``compact_floorplan``, floorplan 1 of the compact derivative, working build
+     - placement, with the placement stage's global route
+     - +2.3 (ideal clocks)
+     - 0
+     - not recorded
+     - none (22.6% of tracks; 3.6% of the die above 100%)
+     - 
+     - not recorded; die 147.042 x 91.80 um, 13,498.5 um2; lane band 57.5%, block 56.8% before the clock tree
+   * - ``compact_floorplan``, floorplan 1
+     - clock tree and the routing stage's global route
+     - +28.7 (after the clock tree)
+     - 0
+     - not recorded
+     - none (24.0% of tracks, 333,467 um)
+     - 
+     - not recorded
+   * - ``compact_floorplan``, floorplan 1
+     - routing, after route repair
+     - +39.7
+     - 0
+     - +5.2
+     - none
+     - 0 router, 0 antenna
+     - not recorded
+   * - ``compact_floorplan``, floorplan 1
+     - ECO stage
+     - +46.1
+     - 0
+     - +8.3
+     - not recorded
+     - not recorded
+     - not recorded
+   * - ``compact_floorplan``, trial without spares
+     - routing of the same placed design without the spare stage
+     - +44.7
+     - 0
+     - +7.4
+     - not recorded
+     - 0 router
+     - not recorded
+   * - ``compact_floorplan``, run ``record``, working build
+     - floorplan 1 with spares; full sign-off with ``--record``
+     - +53.7
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 5,891; SIGNOFF PASS, 29 passed; die 13,498.5 um2; lane band 69.9%, block 63.7% routed
+   * - ``release_1_7``, commit b343289, fresh clone beside the working checkout, ``g1125``
+     - ``make signoff``: release 1.4's layout, revisions 1 and 2, then the compact derivative, ``--release``; the release run
+     - +59.4 (revision 2); +62.3 (release 1.4)
+     - 0
+     - +9.9
+     - none
+     - 0
+     - not recorded (final DEFs equal to release 1.6's); SIGNOFF PASS for all four, ``lock`` passed; exit 0 in 7,004 s
+   * - ``release_1_7``, the same run, compact derivative
+     - sign-off with ``--release``, ``record`` passed against the run ``record``
+     - +53.7
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 5,891 (final DEF equal to the run ``record``'s); SIGNOFF PASS, 30 passed; 44.16 mW full, 35.36 mW sparse; die 13,498.5 um2
+   * - ``release_1_7``, commit b343289, fresh clone beside the working checkout, ``g1250``
+     - ``make signoff GRADE=g1250``: release 1.4's layout, revisions 1 and 2, ``--release``; the release run
+     - +30.1 (revision 2)
+     - 0
+     - +7.3
+     - none
+     - 0
+     - not recorded (final DEFs equal to release 1.6's); SIGNOFF PASS for all three, ``lock`` passed; exit 0 in 5,507 s
+   * - ``drc_windows``, working build of the compact derivative, seeds 7 to 37
+     - deck check alone (``--only drc --seed N``) on release 1.7's layout
+     - 
+     - 
+     - 
+     - 
+     - 0 in each of the 31 runs
+     - 137 of 150 windows drawn over ``record`` and seeds 1 to 37
