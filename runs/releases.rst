@@ -13,10 +13,10 @@ Building an earlier release
 Release 1.4 and revision 1 are built by the head too, since ``make layout``
 and ``make r1-layout`` rebuild their layouts byte for byte. An earlier
 release is built from its commit with an empty build folder: ``git checkout
-b343289`` for release 1.7 or ``9691c3e`` for release 1.6, then ``make
-signoff`` and ``make signoff GRADE=g1250``, which sign off release 1.4 and
-revisions 1 and 2 of each grade (and at 1.7 the compact derivative after
-``g1125``'s). ``git checkout 1610b84`` for release 1.5, then the same two
+4d6826d`` for release 1.8, ``b343289`` for release 1.7 or ``9691c3e`` for
+release 1.6, then ``make signoff`` and ``make signoff GRADE=g1250``, which
+sign off release 1.4 and revisions 1 and 2 of each grade (and from 1.7 on the
+compact derivative after ``g1125``'s). ``git checkout 1610b84`` for release 1.5, then the same two
 commands (its own models, whose views check exits 2 on the arcs that its
 ``signoff/pending`` lists). Releases 1.4 and 1.3 build the same way from
 7635d0c and 5c5864d.
@@ -346,3 +346,17 @@ Every item open at release 1.6 stands. The derivative adds:
 - ``make ir-estimate VARIANT=compact``, the grid stage's bound, exits 1 on the
   derivative's placed design (VDD 1.90%, VSS 3.00%), as it does on release
   1.4's (1.73%, 2.96%). Sign-off's drops on both workloads hold 2%.
+
+Release 1.8
+-----------
+
+Commit 4d6826d changes no design file, and every final DEF equals release
+1.7's. It adds the runs-table rows of the compact derivative and of release
+1.7, the derivative's deck windows over seeds 1 to 37 (137 of 150 drawn), the
+windows that no run drew on the three base layouts by region (run record
+"Deck-check windows after release 1.7"), the checks ``make undrawn-windows``
+and ``make readme-tables`` with their bad inputs, and a README whose tables
+all render (run record "Release 1.8").
+
+Every item open at release 1.7 stands, with the derivative's deck count now
+137 of 150 windows.

@@ -476,3 +476,19 @@ that the record does not keep reads "not recorded".
      - 
      - 0 in each of the 31 runs
      - 137 of 150 windows drawn over ``record`` and seeds 1 to 37
+   * - ``release_1_8``, commit 4d6826d, fresh clone beside the working checkout, ``g1125``
+     - ``make signoff``: release 1.4's layout, revisions 1 and 2, then the compact derivative, ``--release``; the release run
+     - +59.4 (revision 2); +62.3 (release 1.4); +53.7 (derivative)
+     - 0
+     - +9.9 (derivative +8.1)
+     - none
+     - 0
+     - final DEFs equal to release 1.7's; SIGNOFF PASS for all four, ``lock`` passed; exit 0 in 8,710 s
+   * - ``release_1_8``, commit 4d6826d, fresh clone beside the working checkout, ``g1250``
+     - ``make signoff GRADE=g1250``: release 1.4's layout, revisions 1 and 2, ``--release``; the release run
+     - +30.1 (revision 2)
+     - 0
+     - +7.3
+     - none
+     - 0
+     - final DEFs equal to release 1.7's; SIGNOFF PASS for all three, ``lock`` passed; exit 0 in 7,000 s

@@ -25,7 +25,7 @@ the south edge, the clusters whose spares revision 2 uses ringed in yellow.
 
 ## Targets
 
-From the release runs of release 1.7 (commit b343289): `r2_release` and
+From the release runs of release 1.8 (commit 4d6826d): `r2_release` and
 `r2_ir_sparse` of each grade, `release` and `ir_sparse` of the derivative.
 Release 1.4's and revision 1's figures are in
 [runs/releases.rst](runs/releases.rst).
@@ -55,13 +55,13 @@ Release 1.4's and revision 1's figures are in
 
 ## Status
 
-Closed: release 1.7 (commit b343289, the source of the figures above) is
+Closed: release 1.8 (commit 4d6826d, the source of the figures above) is
 signed off. From fresh clones, `make signoff` of each grade passed every
 configuration, release 1.4 and revisions 1 and 2 of both grades and the
 compact derivative of `g1125`, and exited 0
-([runs/release_1_7.rst](runs/release_1_7.rst)). The derivative meets its
-area goal and every target of `g1125`. The released layouts' DEFs equal
-release 1.6's byte for byte. CI takes 1,108 s at 8 threads.
+([runs/release_1_8.rst](runs/release_1_8.rst)). The derivative meets its
+area goal and every target of `g1125`. Every final DEF equals release 1.7's
+byte for byte. CI takes 1,228 s at 8 threads.
 
 Open:
 
@@ -95,6 +95,7 @@ also says how to build an earlier one from its commit.
 | 1.5 | 1610b84 | revision 1 of both grades by a functional ECO, 432 spare cells | [release_1_5](runs/release_1_5.rst) |
 | 1.6 | 9691c3e | revision 2 in metal alone, 11 spare cells rewired; models re-issued | [release_1_6](runs/release_1_6.rst) |
 | 1.7 | b343289 | compact derivative of `g1125` in 13,498 um2 | [release_1_7](runs/release_1_7.rst) |
+| 1.8 | 4d6826d | hand-off records: runs table, deck windows by region; same layouts | [release_1_8](runs/release_1_8.rst) |
 
 ## Building and testing
 
