@@ -144,7 +144,7 @@ if {$shift} {
 set crossing_bound $grade_period
 set request_sync [get_pins u_cfg_regs/u_request_sync/meta*/D]
 set ack_sync [get_pins u_cfg_port/u_ack_sync/meta*/D]
-set core_reset_sync [get_pins u_cfg_port/u_core_reset_sync/meta*/D]
+set core_init_sync [get_pins u_cfg_port/u_core_init_sync/meta*/D]
 set busy_sync [get_pins u_cfg_port/u_busy_sync/meta*/D]
 set held_request [get_pins {u_cfg_port/write_held*/CLK u_cfg_port/address_held*/CLK u_cfg_port/data_held*/CLK}]
 set read_data [get_pins u_cfg_regs/read_data*/CLK]
@@ -171,10 +171,10 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] 
 # the busy level is unrelated to cfg_clk, so hold is not checked at the synchronizer
 set_false_path -hold -from [get_clocks core_clk] -to $busy_sync
 
-# the synchronized core reset enters the cfg_clk synchronizer behind RESET_SEEN and cfg_ack
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $core_reset_sync
-# the core reset state is unrelated to cfg_clk, so hold is not checked at the synchronizer
-set_false_path -hold -from [get_clocks core_clk] -to $core_reset_sync
+# the core's initializing level enters the cfg_clk synchronizer behind RESET_SEEN
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $core_init_sync
+# the initializing level is unrelated to cfg_clk, so hold is not checked at the synchronizer
+set_false_path -hold -from [get_clocks core_clk] -to $core_init_sync
 
 # read data is loaded at the edge that raises the core acknowledge, and the register
 # port takes it one cfg_clk edge after the acknowledge leaves its synchronizer

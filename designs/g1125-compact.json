@@ -1,27 +1,27 @@
 {
   "top": "lrc_updater",
   "files": [
-    "build/g1125-compact/r2/rtl/lrc_reset_sync.v",
-    "build/g1125-compact/r2/rtl/lrc_sync.v",
-    "build/g1125-compact/r2/rtl/lrc_icg.v",
-    "build/g1125-compact/r2/rtl/lrc_revision.v",
-    "build/g1125-compact/r2/rtl/lrc_acc_ram.v",
-    "build/g1125-compact/r2/rtl/lrc_profile_ram.v",
-    "build/g1125-compact/r2/rtl/lrc_dirty_ram.v",
-    "build/g1125-compact/r2/rtl/lrc_gf_mul.v",
-    "build/g1125-compact/r2/rtl/lrc_lane.v",
-    "build/g1125-compact/r2/rtl/lrc_engine.v",
-    "build/g1125-compact/r2/rtl/lrc_local_xor.v",
-    "build/g1125-compact/r2/rtl/lrc_init.v",
-    "build/g1125-compact/r2/rtl/lrc_dispatch.v",
-    "build/g1125-compact/r2/rtl/lrc_profile_loader.v",
-    "build/g1125-compact/r2/rtl/lrc_hazard.v",
-    "build/g1125-compact/r2/rtl/lrc_accumulator.sv",
-    "build/g1125-compact/r2/rtl/lrc_flush.v",
-    "build/g1125-compact/r2/rtl/lrc_egress_fifo.v",
-    "build/g1125-compact/r2/rtl/lrc_cfg_regs.v",
-    "build/g1125-compact/r2/rtl/lrc_cfg_port.v",
-    "build/g1125-compact/r2/rtl/lrc_updater.v"
+    "rtl/lrc_reset_sync.v",
+    "rtl/lrc_sync.v",
+    "rtl/lrc_icg.v",
+    "rtl/lrc_revision.v",
+    "rtl/lrc_acc_ram.v",
+    "rtl/lrc_profile_ram.v",
+    "rtl/lrc_dirty_ram.v",
+    "rtl/lrc_gf_mul.v",
+    "rtl/lrc_lane.v",
+    "rtl/lrc_engine.v",
+    "rtl/lrc_local_xor.v",
+    "rtl/lrc_init.v",
+    "rtl/lrc_dispatch.v",
+    "rtl/lrc_profile_loader.v",
+    "rtl/lrc_hazard.v",
+    "rtl/lrc_accumulator.sv",
+    "rtl/lrc_flush.v",
+    "rtl/lrc_egress_fifo.v",
+    "rtl/lrc_cfg_regs.v",
+    "rtl/lrc_cfg_port.v",
+    "rtl/lrc_updater.v"
   ],
   "inc": [],
   "clocks": [

@@ -4,6 +4,7 @@
     "rtl/lrc_reset_sync.v",
     "rtl/lrc_sync.v",
     "rtl/lrc_icg.v",
+    "rtl/lrc_revision.v",
     "rtl/lrc_acc_ram.v",
     "rtl/lrc_profile_ram.v",
     "rtl/lrc_dirty_ram.v",

@@ -13,14 +13,14 @@ module lrc_cfg_port (
   output reg  [31:0] data_held,
   input  wire        core_ack,
   input  wire        core_busy,
-  input  wire        core_in_reset,
+  input  wire        core_initializing,
   input  wire [31:0] core_read_data
 );
 
   wire reset_n;
   wire ack_synced;
   wire busy_synced;
-  wire core_reset_synced;
+  wire core_initializing_synced;
   reg  reset_seen;
 
   lrc_reset_sync u_reset_sync (
@@ -47,13 +47,15 @@ module lrc_cfg_port (
     .data_out (busy_synced)
   );
 
+  // the core's initialization lasts at least 128 core cycles from any core reset, so every
+  // reset is long enough to be seen on the register clock
   lrc_sync #(
     .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  ) u_core_init_sync (
     .clock    (cfg_clk),
     .reset_n  (reset_n),
-    .data_in  (core_in_reset),
-    .data_out (core_reset_synced)
+    .data_in  (core_initializing),
+    .data_out (core_initializing_synced)
   );
 
   // request capture
@@ -97,7 +99,7 @@ module lrc_cfg_port (
     if (!reset_n) begin
       reset_seen <= 1'b1;
     end else begin
-      reset_seen <= core_reset_synced | (reset_seen & !clear_seen);
+      reset_seen <= core_initializing_synced | (reset_seen & !clear_seen);
     end
   end
 

@@ -50,7 +50,9 @@ module lrc_cfg_regs #(
   );
 
   // registers
-  reg [5:0]  errors;
+  // revision 2: ERROR bit 6 records a stall that the saturated stall counter could not count
+  reg [6:0]  errors;
+  wire       stall_lost;
   wire [31:0] beats;
   wire [31:0] rows;
   wire [31:0] stalls;
@@ -139,10 +141,10 @@ module lrc_cfg_regs #(
 
   always @(posedge clock) begin
     if (!reset_n) begin
-      errors <= 6'd0;
+      errors <= 7'd0;
       written <= 5'd0;
     end else begin
-      errors <= (errors & ~((write_now && (cfg_addr == 8'h02)) ? cfg_wdata[5:0] : 6'd0)) | {commit & start & !commit_ok, error_tlast, error_parity_set, error_opcode, error_range, error_profile};
+      errors <= (errors & ~((write_now && (cfg_addr == 8'h02)) ? cfg_wdata[6:0] : 7'd0)) | {stall_lost, commit & start & !commit_ok, error_tlast, error_parity_set, error_opcode, error_range, error_profile};
       if (write_now && (cfg_addr == 8'h08)) begin
         written[0] <= 1'b1;
       end
@@ -203,7 +205,11 @@ module lrc_cfg_regs #(
 
   // a flag per counter byte records that the byte is all ones, so that the carry
   // into a byte is a short AND and not a chain through every lower bit
-  wire [2:0] events = {stall_event, row_event, beat_event};
+  // revision 1: the stall counter saturates; its event is masked when the counter is all
+  // ones (byte 3 all ones and the three lower flags set), ahead of all four carries, so
+  // that no byte gate opens at saturation
+  wire       stalls_saturated;
+  wire [2:0] events = {stall_event & !stalls_saturated, row_event, beat_event};
 
   genvar which;
   genvar byte_index;
@@ -266,6 +272,19 @@ module lrc_cfg_regs #(
   assign beats = gen_counter[0].counter;
   assign rows = gen_counter[1].counter;
   assign stalls = gen_counter[2].counter;
+  assign stalls_saturated = (&gen_counter[2].counter[31:24]) & (&gen_counter[2].full);
+
+  // revision 2: a stall event that the saturated counter masks sets ERROR bit 6; the bit
+  // is cleared like bits 5 to 0, by a write of 1 or a core reset, and a set wins over a clear
+  // in the same cycle
+  assign stall_lost = stall_event & stalls_saturated;
+
+  // revision 1: the layout revision, from a pair of tie cells a bit
+  wire [3:0] revision;
+
+  lrc_revision u_revision (
+    .revision (revision)
+  );
 
   // read data, kept through a core reset so that a performed access can still be acknowledged
   reg [31:0] register_value;
@@ -274,7 +293,7 @@ module lrc_cfg_regs #(
     case (cfg_addr)
       8'h00: register_value = IDENTITY;
       8'h01: register_value = {28'd0, queue_empty, flush_running, update_open, initialized};
-      8'h02: register_value = {26'd0, errors};
+      8'h02: register_value = {25'd0, errors};
       8'h04: register_value = beats;
       8'h05: register_value = rows;
       8'h06: register_value = stalls;
@@ -284,6 +303,7 @@ module lrc_cfg_regs #(
       8'h0B: register_value = part[2];
       8'h0C: register_value = part[3];
       8'h0D: register_value = {27'd0, written};
+      8'h15: register_value = {28'd0, revision};
       default: register_value = 32'd0;
     endcase
   end

@@ -58,8 +58,8 @@ module lrc_egress_fifo (
     end
   end
 
-  // the port slices load only while a beat is on the port or one is ready to refill it;
-  // the data of an idle port therefore stays at the last beat sent
+  // the port slices load only while a beat is on the port or one is ready to refill it, so
+  // the data of an idle port is not held at the last beat sent and has no meaning
   wire port_clock;
 
   lrc_icg u_port_gate (

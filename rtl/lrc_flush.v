@@ -248,7 +248,12 @@ module lrc_flush (
   wire in_flight = tag0_valid | tag1_valid;
   wire final_marker = head_marker & head[W_LAST_FLUSH];
   wire finish_ready = !in_flight & !(held_valid & held_last) & (held_valid | (credit != 3'd0));
-  wire issue_row = head_valid & !head_marker & (credit != 3'd0);
+
+  // the last row of a half waits for the zero write of its dirty word to be granted, because
+  // that row clears the half for later beats, whose write-back must read the zeroed word
+  wire zero_waiting = (fetch_state == FETCH_ZERO) & !dirty_grant;
+  wire clears_half = last_row & head[W_LAST_HALF];
+  wire issue_row = head_valid & !head_marker & (credit != 3'd0) & !(clears_half & zero_waiting);
   wire row_word_done = issue_row & last_row;
   wire marker_done = head_marker & (!head[W_LAST_FLUSH] | finish_ready);
   wire word_pop = row_word_done | marker_done;

@@ -266,7 +266,7 @@ module lrc_hazard (
       if (queue_push) begin
         summary[beat_block] <= 1'b1;
       end
-      if (flush_grant && !flush_write) begin
+      if (flush_grant && flush_write) begin
         summary[flush_address] <= 1'b0;
       end
     end

@@ -499,7 +499,7 @@ module lrc_updater #(
     .data_held      (data_held),
     .core_ack       (core_ack),
     .core_busy      (core_busy),
-    .core_in_reset  (!reset_n),
+    .core_initializing (!initialized),
     .core_read_data (core_read_data)
   );
 

@@ -1,6 +1,6 @@
-# the compact derivative of g1125: revision 2's function laid out anew from the twice-patched
-# RTL in an outline of its own, with the grade's goals and power files, its own feed points
-# and its own die area goal; -D load=sparse selects the sparse workload's power goal
+# the compact derivative of g1125: the same RTL laid out in an outline of its own, with the
+# grade's goals and power files, its own feed points and its own die area goal; -D load=sparse
+# selects the sparse workload's power goal
 include = ["signoff/lrc_updater.limits.toml", "signoff/grade_g1125.toml", "signoff/power_g1125-$load.toml"]
 name = "lrc_updater-g1125-compact"
 design = "designs/g1125-compact.json"
@@ -10,9 +10,9 @@ patience = 3
 workload = "test=workload"
 load = "full"
 
-# the twice-patched RTL synthesized by release 1.4's synthesis script, and the derivative's layout
+# the synthesized RTL and the derivative's layout
 [files]
-synth = "build/g1125-compact/r2/synth/lrc_updater.v"
+synth = "build/g1125-compact/synth/lrc_updater.v"
 def = "build/g1125-compact/backend/final.def"
 gds = "build/g1125-compact/backend/final.gds"
 
@@ -67,8 +67,8 @@ reason = "the core's busy level, returned to the register clock to hold off a ne
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync/stage_two*"]
-reason = "core reset state, recorded in RESET_SEEN"
+from = ["u_init/initialized*"]
+reason = "the core's initialized flag, low from any core reset until initialization has ended (at least 128 core cycles, over 100 ns, against the 4 ns register clock), recorded in RESET_SEEN while low"
 
 [[crossing]]
 scheme = "qualified"

@@ -64,8 +64,8 @@ reason = "the core's busy level, returned to the register clock to hold off a ne
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync/stage_two*"]
-reason = "core reset state, recorded in RESET_SEEN"
+from = ["u_init/initialized*"]
+reason = "the core's initialized flag, low from any core reset until initialization has ended (at least 128 core cycles, over 100 ns, against the 4 ns register clock), recorded in RESET_SEEN while low"
 
 [[crossing]]
 scheme = "qualified"

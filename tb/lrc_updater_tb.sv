@@ -1159,6 +1159,7 @@ module lrc_updater_tb;
 
   task automatic test_flush();
     int offset;
+    int beats;
     int other_pass = other_set_pass();
     int gap_cycles;
     load_profile(0, 4'hF, 16'hFFFF, quarter_groups());
@@ -1236,6 +1237,42 @@ module lrc_updater_tb;
     $display("flush: longest egress gap %0d cycles", gap_cycles);
     if (gap_cycles > 2)
       fail($sformatf("back-to-back flushes left %0d idle egress cycles, more than 2", gap_cycles));
+
+    // an update entering a half that a flush has just cleared, from the other half, its beats held
+    // back by 6 to 28 cycles
+    for (int last = 128; last < 136; last += 3)
+      for (int delay = 6; delay <= 28; delay++) begin
+        op_update(0, 0, 0, last, 1, 16'($urandom), 1'b0, 1'b0);
+        op_flush(0);
+        while (model.beat_queue.size() != 0)
+          @(posedge core_clk);
+        ing_enable = 1'b0;
+        op_update(0, 0, 0, 127, last - 126, 16'($urandom), 1'b0, 1'b0);
+        op_flush(0);
+        core_wait(delay);
+        ing_enable = 1'b1;
+        wait_idle("an update entering a half just cleared by a flush");
+      end
+
+    // short updates crowding two blocks, among flushes of their window
+    egr_ready_pct = 70;
+    ing_bubble_pct = 10;
+    for (int update = 0; update < 2000; update++) begin
+      beats = $urandom_range(3, 1);
+      offset = ($urandom_range(1) ? 8 * 12 : 8 * 31) + $urandom_range(7);
+      if (offset + beats > 256)
+        beats = 256 - offset;
+      op_update(0, 0, 0, offset, beats, 16'($urandom), 1'b0, 1'b0);
+      if ($urandom_range(5) == 0)
+        op_flush(0);
+      if ($urandom_range(24) == 0)
+        op_update(1, 0, 0, $urandom_range(249), $urandom_range(6, 1), 16'($urandom), 1'b0, 1'b0);
+    end
+    op_flush(0);
+    op_flush(1);
+    wait_idle("short updates among flushes", 40000);
+    ing_bubble_pct = 0;
+    egr_ready_pct = 100;
     check_errors("the flush test");
   endtask
 
@@ -1635,6 +1672,19 @@ module lrc_updater_tb;
     for (int delay = 0; delay < 30; delay += 3)
       reset_during_read(delay);
     check_errors("reads across core resets");
+
+    // core resets of one to three cycles, each recorded in RESET_SEEN
+    for (int length = 1; length <= 3; length++)
+      for (int trial = 0; trial < 16; trial++) begin
+        cfg_wr(REG_RESET_SEEN, 32'h1);
+        expect_reg(REG_RESET_SEEN, 32'h0, "RESET_SEEN after clearing");
+        core_wait($urandom_range(9));
+        core_reset_assert();
+        core_reset_release(length);
+        wait_init();
+        expect_reg(REG_RESET_SEEN, 32'h1, $sformatf("RESET_SEEN after a core reset of %0d cycles", length));
+      end
+    check_errors("short core resets");
 
     // reset between PROF_ADDR and the parts
     word = {$urandom, $urandom, $urandom, $urandom};
