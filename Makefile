@@ -18,8 +18,8 @@ export GRADE
 BUILD    := build/$(GRADE)
 CONFIG   := signoff/$(TOP).toml -D grade=$(GRADE)
 
-# VARIANT=compact selects the compact derivative of g1125: revision 2's function laid out anew
-# in an outline of its own, from the twice-patched RTL, in a build folder of its own
+# VARIANT=compact selects the compact derivative of g1125, laid out in an outline of its own,
+# in a build folder of its own
 VARIANT  ?=
 ifeq ($(VARIANT),compact)
 ifneq ($(GRADE),g1125)
@@ -27,18 +27,13 @@ $(error the compact derivative is one of g1125, not of $(GRADE))
 endif
 BUILD    := build/$(GRADE)-compact
 CONFIG   := signoff/compact.toml
-LAYOUT_NETLIST := $(BUILD)/r2/synth/$(TOP).v
-PLACED_DB := 4_3_spares
 export LAYOUT_VARIANT := compact
-# judged against the twice-patched RTL, with revision 1's tie-cell models
-EQUIV_FILES := $(BUILD)/r2/rtl/files.f
-EQUIV_STAGES := $(BUILD)/r2/synth/stages
-EQUIV_MODELS := $(wildcard eco/r1/models/*.v)
-RESET_X_SOURCES = $(R2_SOURCES)
 else ifneq ($(VARIANT),)
 $(error VARIANT is $(VARIANT), not compact)
 endif
-PLACED_DB ?= 4_placed
+
+# the clock tree starts from the spare stage's database
+PLACED_DB := 4_3_spares
 
 .PHONY: all help lint ci ci-grade ci-signoff own-checks own-cases signoff clean
 
@@ -50,6 +45,7 @@ help:
 	@echo "         model model-test synth floorplan place picture"
 	@echo "         check-floorplan equiv early cts route eco gds views layout"
 	@echo "         own-checks views-check ci signoff clean"
+	@echo "         revision-tests revision-tests-netlist revision-tests-synth revision-mutants revision-ci"
 	@echo "         compact-layout compact-signoff (the compact derivative of g1125)"
 
 -include mk/grade.mk
@@ -64,13 +60,10 @@ help:
 -include mk/layout.mk
 -include mk/backend.mk
 -include mk/verify.mk
--include mk/r1_scan.mk
 -include mk/figures.mk
 -include mk/views_check.mk
 -include mk/power.mk
--include mk/eco_r1.mk
 -include mk/r1_tests.mk
--include mk/eco_r2.mk
 -include mk/r2_tests.mk
 -include mk/compact.mk
 -include tools/backend.mk
@@ -86,12 +79,13 @@ ci:
 	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
 	$(MAKE) compact-ci
 
-ci-grade: ci-signoff bench-power power-check model-test place check-floorplan equiv early r2-ci
+ci-grade: ci-signoff bench-power power-check model-test spares check-floorplan equiv early revision-ci
 
-# the whole sign-off at the release bars from a clean checkout, then the project's own checks;
-# then revision 1 and revision 2, each whatever the one before gave, with every exit status
-# gathered
-own-checks: check-floorplan scan-shift reset-x vt-mix lef-compare lef-compare-case readme-tables
+# the whole sign-off at the release bars from a clean checkout, then the project's own checks,
+# and for g1125 the compact derivative, each whatever the one before gave, with every exit
+# status gathered
+own-checks: check-floorplan scan-shift scan-shift-unfiltered reset-x vt-mix lef-compare lef-compare-case \
+  readme-tables revision-tests revision-tests-netlist revision-tests-synth revision-mutants
 
 # each own check's bad inputs; the figure and power cases read the release run, so they follow it
 own-cases: verify-cases check-floorplan-cases drc-windows-case undrawn-windows-case readme-tables-case liberty-ports-case \
@@ -108,8 +102,6 @@ signoff: layout
 	$(MAKE) -k own-cases || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-cases || status=1; \
-	$(MAKE) r1-signoff || status=1; \
-	$(MAKE) r2-signoff || status=1; \
 	$(if $(filter g1125,$(GRADE)),$(MAKE) compact-signoff GRADE=g1125 || status=1;) \
 	exit $$status
 

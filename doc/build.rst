@@ -27,11 +27,10 @@ Landing checks
 --------------
 
 ``bash .ci/run`` is the test command of every landing. It runs ``make ci``,
-which takes about 18.5 minutes at 8 threads for both grades and the compact
-derivative (a fresh clone with an empty ``HOME`` at commit db06b86, 1,108 s;
-1,036 s without the derivative at commit d1b27ae). Each mutant removes its
-simulator build once it is judged, because revision 1's 26 builds of about
-150 MB each once filled the landing machine's disk.
+which takes about CI_MINUTES minutes at 8 threads for both grades and the compact
+derivative (CI_RECORD). Each mutant removes its simulator build once it is
+judged, because 26 builds of about 150 MB each once filled the landing
+machine's disk.
 
 ``make ci`` runs, for each grade:
 
@@ -39,43 +38,50 @@ simulator build once it is judged, because revision 1's 26 builds of about
   ``mutants``,
 - the power-recovery bench and the power check,
 - the reference model's tests,
-- synthesis to placement, the floorplan check, the equivalence of the placed
-  netlist with the RTL and the early sign-off of the placed design,
-- revision 2's ``design``, ``bench`` and ``coverage``, its tests on the
-  twice-patched RTL and its own mutants.
+- synthesis to the spare stage, the floorplan check, the equivalence of the
+  placed netlist with the RTL and the early sign-off of the placed design,
+- the register tests of ``STALLS``, ``ERROR`` bit 6 and ``REVISION`` on the
+  RTL and their own mutants (``make revision-ci``).
 
-Then, for the compact derivative (``make compact-ci``): revision 2's synthesis
-in its own build folder, the flow to the spare stage, the floorplan check, the
-equivalence of the placed netlist with the twice-patched RTL and the early
-sign-off of the placed design. No earlier configuration's step moved out of
-CI for it.
-
-Revision 1's mutants run in ``make signoff``.
+Then, for the compact derivative (``make compact-ci``): synthesis in its own
+build folder, the flow to the spare stage, the floorplan check, the
+equivalence of the placed netlist with the RTL and the early sign-off of the
+placed design.
 
 Sign-off
 --------
 
 ``make signoff`` runs ``make layout``, the whole sign-off with ``--release``,
-the sparse-workload IR run, the project's own checks (floorplan, scan shift,
-four-state reset, Vt mix, the abstract against ``g1125``'s), every own
-check's bad inputs (``make own-cases``), the views check and its bad inputs.
-It then runs ``make r1-signoff`` and ``make r2-signoff``, each on whatever the
-step before gave, and for ``g1125`` ``make compact-signoff``, and every one is
-in the exit status. ``make compact-signoff`` builds the derivative in
-``build/g1125-compact/`` and runs its sign-off with ``--release``, the sparse
-run, its own checks (floorplan, scan shift with the spare flip-flops left out
-as many as the spare stage reports, four-state reset on the twice-patched
-sources, Vt mix, the abstract by pin rank against release 1.4's), their bad
-inputs, the views check and its bad inputs. Release 1.4 and
-revision 1 are built by the head too: ``make layout`` and ``make r1-layout``
-rebuild their layouts byte for byte (``build/GRADE/backend/``,
-``build/GRADE/eco_r1/``).
+the sparse-workload IR run, the project's own checks (floorplan, scan shift
+with the spare flip-flops left out by their prefix, as many as the spare stage
+reports, and without the prefix, where it must fail on them alone; four-state
+reset, Vt mix, the abstract against ``g1125``'s, the README's tables, the
+register tests on the RTL, the synthesized and the routed netlist, and their
+own mutants), every own check's bad inputs (``make own-cases``), the views
+check and its bad inputs. For ``g1125`` it then runs ``make compact-signoff``
+on whatever the step before gave, and every step is in the exit status.
+``make compact-signoff`` builds the derivative in ``build/g1125-compact/`` and
+runs its sign-off with ``--release``, the sparse run, its own checks
+(floorplan, scan shift as above, four-state reset, Vt mix, the abstract by pin
+rank against ``g1125``'s), their bad inputs, the views check and its bad
+inputs.
+
+Revisions 1 and 2 were ECOs on release 1.4's and revision 1's layouts. Their
+scripts, patches and configurations stay in the tree (``eco/``,
+``mk/eco_r1.mk``, ``mk/eco_r2.mk``, ``mk/r1_scan.mk``, ``flow/eco_r1.tcl``,
+``flow/eco_r2.tcl``, ``scripts/eco_r2_find.py``, ``signoff/eco_r1.toml``,
+``signoff/eco_r2.toml``, ``tests/r1/run_cases.sh``, ``tests/r2/run_cases.sh``),
+but the Makefile includes none of them and CI runs none. They build and sign
+off release 1.4 and revisions 1 and 2 from a checkout of commit 4d6826d
+(release 1.8), as ``runs/releases.rst`` describes. Their configurations list
+the testbench's ``flush`` and ``reset_core`` runs as open in ``tb/pending``,
+because those revisions keep the two faults that revision 3 mends.
 
 Targets
 -------
 
-Design and release 1.4's layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Design and layout
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +146,8 @@ Design and release 1.4's layout
        by pin and by direction; the pins of every view against each other;
        the check's bad inputs
 
-Revision 1
-~~~~~~~~~~
+Register tests
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -149,75 +155,25 @@ Revision 1
 
    * - Command
      - What it does
-   * - ``make r1-rtl``, ``make r1-synth``
-     - the patched copy of the RTL for revision 1 in ``build/GRADE/r1/rtl``,
-       and its synthesis by release 1.4's script
-   * - ``make r1-eco``, ``make r1-layout``
-     - the revision 1 ECO on release 1.4's final database of the grade, then
-       its GDS, hand-off extraction and views, in ``build/GRADE/eco_r1``
-   * - ``make r1-signoff``
-     - revision 1's layout, its sign-off with ``--release`` and its
-       sparse-workload run (``signoff/eco_r1.toml``), its own checks (scan
-       shift with and without the spare prefix, the tests on RTL and netlist
-       with their bad inputs, own mutants, Vt mix, the abstract against
-       release 1.4's), the views check and its bad inputs
-   * - ``make r1-tests``, ``make r1-tests-netlist``, ``make r1-tests-cases``,
-       ``make r1-mutants``
-     - revision 1's tests (saturation by deposit, clears and resets at
-       saturation, wrapping counters, ``REVISION`` and ``ID``) on the patched
-       RTL and on a netlist, on release 1.4's design (must fail), and the own
-       mutants on the saturation mask and the revision read
-   * - ``make r1-base-equiv``
-     - release 1.4's final layout against the patched RTL; the equivalence
-       must fail on the stall counter and ``read_data[0]`` alone
-   * - ``make r1-drc-windows``, ``make r1-views-compare``,
-       ``make r1-picture``, ``make r1-ir-estimate``
-     - the deck check's windows that hold the ECO's cells and changed wires,
-       the models against release 1.4's, the picture with the spares ringed,
-       and the grid's drop bound on revision 1's layout
-
-Revision 2
-~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Command
-     - What it does
-   * - ``make r2-rtl``, ``make r2-synth``
-     - the twice-patched copy of the RTL for revision 2 in
-       ``build/GRADE/r2/rtl``, and its synthesis by release 1.4's script
-   * - ``make r2-find``, ``make r2-eco``, ``make r2-layout``
-     - the nets that revision 2 needs, found by function in revision 1's
-       netlist; the change in metal alone on revision 1's final database; its
-       GDS, hand-off extraction and views, in ``build/GRADE/eco_r2``
-   * - ``make r2-signoff``
-     - revision 2's layout, its sign-off with ``--release`` and its
-       sparse-workload run (``signoff/eco_r2.toml``), its own checks (scan
-       shift with and without the spare prefix, the tests on RTL and netlist
-       with their bad inputs, own mutants, Vt mix, the abstract against
-       release 1.4's), the views check and its bad inputs
-   * - ``make r2-tests``, ``make r2-tests-netlist``, ``make r2-tests-cases``,
-       ``make r2-mutants``
-     - revision 2's nine tests of ``ERROR`` bit 6, bits 5 to 0 and
-       ``REVISION`` on the twice-patched RTL and on a netlist, on revision 1's
-       design (must fail), and the 25 own mutants
-   * - ``make r2-base-equiv``
-     - revision 1's final layout against the twice-patched RTL, which must
-       fail on ``errors[6]``, ``read_data[6]`` and the ``REVISION`` bits alone
-   * - ``make r2-clock-figures``
-     - clock arrivals against revision 1's, with the flag's leaf
-   * - ``make r2-drc-windows``, ``make r2-picture``,
-       ``make r2-views-compare``
-     - the deck check's windows that hold the changed wires, the picture with
-       the used clusters ringed, and the models against revision 1's
+   * - ``make revision-tests``, ``make revision-tests-netlist``,
+       ``make revision-tests-synth``
+     - the tests of ``STALLS`` saturation, clears and resets at saturation,
+       the wrapping counters (``tests/r1``), ``ERROR`` bit 6, bits 5 to 0,
+       the read data and ``REVISION`` (``tests/r2``), on the RTL, on the
+       routed netlist and on the synthesized netlist (``make r1-tests``,
+       ``make r2-tests`` and their ``-netlist`` and ``-synth`` forms run one
+       set)
+   * - ``make revision-mutants``
+     - the own mutants of those registers (``tests/mutants/r1_*`` and
+       ``r2_*``), each planted in a copy of the RTL
+   * - ``make revision-ci``
+     - ``revision-tests`` and ``revision-mutants``, for CI
 
 Hand-off views
 --------------
 
 The hand-off views for integration are committed in ``views/``, one folder a
-grade and revision (``views/GRADE``, ``views/GRADE-r1``, ``views/GRADE-r2``).
+layout (``views/g1125``, ``views/g1250``, ``views/g1125-compact``).
 Each holds the abstract LEF, the SS and FF timing models, the pin order, the
 hand-off constraints of each mode, and the scan chain list and order.
 Sign-off holds them equal to the ones that ``make views`` rebuilds. The

@@ -77,17 +77,40 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_
   -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
 
 # markers between two macros' own obstructions come from the floorplan and are counted apart
-set drc_file [open $reports/route_drc.rpt]
-set drc_count 0
-set macro_markers 0
-foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc_file]] {
-  if {[regexp {net:} $sources]} {
-    incr drc_count
-  } else {
-    incr macro_markers
+proc count_markers {report} {
+  set drc_file [open $report]
+  set nets {}
+  set macro_markers 0
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc_file]] {
+    set named [regexp -all -inline {net:\S+} $sources]
+    if {[llength $named] > 0} {
+      foreach item $named {
+        lappend nets [string range $item 4 end]
+      }
+      lappend nets {}
+    } else {
+      incr macro_markers
+    }
   }
+  close $drc_file
+  return [list [llength [lsearch -all -exact $nets {}]] [lsort -unique [lsearch -all -inline -not -exact $nets {}]] $macro_markers]
 }
-close $drc_file
+lassign [count_markers $reports/route_drc.rpt] drc_count drc_nets macro_markers
+
+# a marker left on signal nets after the last iteration is mended by routing those nets
+# again on their global routes, up to twice
+for {set pass 1} {$drc_count > 0 && $pass <= 2} {incr pass} {
+  puts "route: pass $pass routes [llength $drc_nets] nets again for $drc_count markers: [lrange $drc_nets 0 9]"
+  foreach name $drc_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports/route_drc_pass$pass.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  lassign [count_markers $reports/route_drc_pass$pass.rpt] drc_count drc_nets macro_markers
+}
 if {$macro_markers > 0} {
   puts "warning: $macro_markers router markers lie between macro obstructions alone, see $reports/route_drc.rpt"
 }

@@ -108,8 +108,11 @@ set ir_limit_pct 2.0
 set place_density 0.62
 set setup_margin 0.0
 
-# database that the clock tree starts from
-set placed_db 4_placed
+# spares at revision 1's pitch and share, placed before the clock tree, which starts from
+# their database
+set spare_pitch 20.0
+set spare_control_share 0.5
+set placed_db 4_3_spares
 
 # setup slack that the layout keeps at SS for a later ECO, in ps by grade; the repairs after
 # the tree aim a little above it, since the flow's extraction reads close to sign-off's

@@ -10,7 +10,5 @@ set vdd_bump_origin {10.0 8.0}
 # placement
 set place_density 0.70
 
-# spares, placed before the clock tree
+# spares
 set spare_pitch 16.0
-set spare_control_share 0.5
-set placed_db 4_3_spares

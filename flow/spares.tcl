@@ -49,9 +49,55 @@ if {[llength $clocked] > 0} {
   exit 1
 }
 
-# every other cell is locked while the spares are legalized
+# the revision cell that drives nothing goes beside the other cell of its pair, so that a
+# later change in metal alone can swap them with a short wire
+set revision_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {u_revision\\?/gen_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit kind]} {
+    dict set revision_cells $bit $kind $inst
+  }
+}
+if {[dict size $revision_cells] != 4} {
+  puts "error: [dict size $revision_cells] revision bits found, 4 expected"
+  exit 1
+}
+set revision_moved {}
+dict for {bit pair} $revision_cells {
+  if {[dict size $pair] != 2} {
+    puts "error: revision bit $bit has [dict size $pair] cells, 2 expected"
+    exit 1
+  }
+  set driving {}
+  set idle {}
+  foreach kind {high low} {
+    set inst [dict get $pair $kind]
+    $inst setDoNotTouch 1
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend driving $inst
+    } else {
+      lappend idle $inst
+    }
+  }
+  if {[llength $driving] != 1} {
+    puts "error: revision bit $bit has [llength $driving] driving cells, 1 expected"
+    exit 1
+  }
+  set moved_cell [lindex $idle 0]
+  $moved_cell setLocation {*}[[lindex $driving 0] getLocation]
+  $moved_cell setPlacementStatus PLACED
+  lappend revision_moved $moved_cell
+}
+puts "spares: [llength $revision_moved] idle revision cells moved beside their pairs"
+
+# every other cell is locked while the spares and those revision cells are legalized
 set spare_names [dict create]
-foreach inst $spare_cells {
+foreach inst [concat $spare_cells $revision_moved] {
   dict set spare_names [$inst getName] 1
 }
 set locked {}
@@ -104,5 +150,12 @@ foreach item $clusters {
 foreach inst $spare_cells {
   lassign [$inst getLocation] x y
   puts $report "spare [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]"
+}
+dict for {bit pair} $revision_cells {
+  foreach kind {high low} {
+    set inst [dict get $pair $kind]
+    lassign [$inst getLocation] x y
+    puts $report "revision_cell $bit [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]"
+  }
 }
 close $report

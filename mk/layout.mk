@@ -29,6 +29,18 @@ $(LAYOUT_OUT)/4_placed.odb: $(LAYOUT_OUT)/4_2_stitched.odb flow/resize.tcl $(LAY
 	$(call layout_stage,resize)
 	grep -h '^place:' $(LAYOUT_OUT)/resize.log
 
+# spare clusters between placement and the clock tree
+SPARE_REPORT := $(LAYOUT_OUT)/spares.rpt
+SPARE_PREFIX := spare_
+
+.PHONY: spares
+
+spares: $(LAYOUT_OUT)/4_3_spares.odb
+
+$(LAYOUT_OUT)/4_3_spares.odb: $(LAYOUT_OUT)/4_placed.odb flow/spares.tcl flow/spare_rule.tcl $(LAYOUT_SCRIPTS)
+	$(call layout_stage,spares)
+	grep -h '^spares:' $(LAYOUT_OUT)/spares.log
+
 # static drop of the grid at a uniform activity (ACTIVITY, default 0.2)
 ir-estimate: $(LAYOUT_OUT)/4_placed.odb flow/ir_estimate.tcl
 	$(call layout_stage,ir_estimate)

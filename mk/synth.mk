@@ -32,8 +32,8 @@ EQUIV_FILES ?= rtl/files.f
 EQUIV_STAGES ?= $(SYNTH_OUT)/stages
 EQUIV_SYNTH ?= $(patsubst %/stages,%,$(EQUIV_STAGES))/$(TOP).v
 
-# models of the kit cells that the RTL instantiates, such as revision 1's tie cells
-EQUIV_MODELS ?=
+# models of the kit cells that the RTL instantiates, the revision cells' tie cells
+EQUIV_MODELS ?= $(wildcard tb/models/TIE*.v)
 
 equiv: $(EQUIV_SYNTH)
 	rm -rf $(EQUIV_OUT)

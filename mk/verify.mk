@@ -8,12 +8,29 @@ VT_LIMIT_PCT := 25
 RESET_X_SOURCES ?= -f rtl/files.f $(wildcard tb/models/*.v)
 RESET_X_DIR ?= $(VERIFY_DIR)/reset_x
 
-.PHONY: verify scan-shift reset-x vt-mix verify-cases
+.PHONY: verify scan-shift scan-shift-unfiltered reset-x vt-mix verify-cases
 
 verify: scan-shift reset-x vt-mix
 
+# every chain shifts; the spare flip-flops are left out by their prefix, as many as the spare
+# stage placed
 scan-shift:
-	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(VERIFY_DIR)/scan_shift
+	@mkdir -p $(VERIFY_DIR)
+	@flops=$$(awk '$$1 == "spare_flops" { print $$2 }' $(SPARE_REPORT)); test -n "$$flops" || exit 1; \
+	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --exclude-prefix $(SPARE_PREFIX) --out $(VERIFY_DIR)/scan_shift > $(VERIFY_DIR)/scan_shift.log 2>&1; \
+	status=$$?; cat $(VERIFY_DIR)/scan_shift.log; \
+	echo "spare stage report: $$flops spare flip-flops"; \
+	test $$status -eq 0 && grep -qx "$$flops scan flops on no chain left out by prefix $(SPARE_PREFIX)" $(VERIFY_DIR)/scan_shift.log
+
+# without the prefix the check must fail, on the spare flip-flops alone
+scan-shift-unfiltered:
+	@mkdir -p $(VERIFY_DIR)
+	@SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(VERIFY_DIR)/scan_shift_unfiltered > $(VERIFY_DIR)/scan_shift_unfiltered.log 2>&1; \
+	status=$$?; echo "scan shift without the spare prefix: exit $$status"; \
+	grep '^error' $(VERIFY_DIR)/scan_shift_unfiltered.log | head -3; \
+	[ $$status -eq 1 ] && ! grep '^error' $(VERIFY_DIR)/scan_shift_unfiltered.log | grep -v -q -e 'spare_c[0-9]*_flop' -e 'more scan flops'
 
 reset-x:
 	SIM="$(SIM4)" scripts/reset_x.sh $(RESET_X_DIR) $(RESET_X_SOURCES)
@@ -36,7 +53,7 @@ verify-cases:
 	python3 tests/cases/scan_chain_short.py $(SCAN_CHAINS) $(VERIFY_DIR)/cases/scan_chain_short.txt \
 	  --chain $(SCAN_SHORT_CHAIN) --position $(SCAN_SHORT_POSITION) || failed=1; \
 	SIM="$(SIM4)" python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_SHORT_CHAINS) \
-	  --out $(VERIFY_DIR)/cases/scan_shift > $(VERIFY_DIR)/cases/scan_shift.log 2>&1; \
+	  --exclude-prefix $(SPARE_PREFIX) --out $(VERIFY_DIR)/cases/scan_shift > $(VERIFY_DIR)/cases/scan_shift.log 2>&1; \
 	status=$$?; echo "scan_chain_short: exit $$status"; \
 	full=$$(grep -c '^$(SCAN_SHORT_CHAIN) ' $(SCAN_CHAINS)); \
 	reason="error: chain $(SCAN_SHORT_CHAIN): MISMATCH, file $$((full - 1)) flops inversion [01], shift $$full inversion [01]"; \

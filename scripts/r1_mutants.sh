@@ -1,10 +1,10 @@
 #!/bin/bash
-# usage: r1_mutants.sh PATCHED_RTL OUT_FOLDER MUTANT.sed...
-# plants each mutant in a copy of the patched RTL and runs the revision 1 tests on it, then the
+# usage: r1_mutants.sh RTL_FOLDER OUT_FOLDER MUTANT.sed...
+# plants each mutant in a copy of the RTL folder and runs the revision 1 tests on it, then the
 # locked testbench's runs if those all pass (on every mutant with R1_MUTANTS_BENCH=all); a mutant
 # is caught when a run fails or hangs
 set -u
-source_rtl=${1:?patched RTL folder required}
+source_rtl=${1:?RTL folder required}
 out=${2:?output folder required}
 shift 2
 parallel=${MUTANT_PARALLEL:-2}
@@ -22,7 +22,7 @@ fi
 locked_bench() {
   local dir=$1
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module lrc_updater_tb -Mdir "$dir/bench" \
-    -j "$R1_BUILD_JOBS" +define+"$GRADE_DEFINE" -f "$dir/rtl/files.f" tb/models/*.v eco/r1/models/*.v \
+    -j "$R1_BUILD_JOBS" +define+"$GRADE_DEFINE" -f "$dir/rtl/files.f" tb/models/*.v \
     tb/lrc_updater_tb.sv > "$dir/bench.log" 2>&1 || return 2
   local run log failing=""
   for run in "${bench_runs[@]}"; do
@@ -48,7 +48,7 @@ plant_one() {
   sed -i "s#^$source_rtl/#$dir/rtl/#" "$dir/rtl/files.f"
 
   if [ -z "$file" ] || [ ! -f "$dir/rtl/$file" ]; then
-    echo "$name error (no '# in FILE' line naming a file of the patched RTL)" > "$dir/result"
+    echo "$name error (no '# in FILE' line naming a file of $source_rtl)" > "$dir/result"
     return
   fi
   sed -i -f "$mutant" "$dir/rtl/$file"
@@ -56,7 +56,7 @@ plant_one() {
     echo "$name error (the sed changes nothing)" > "$dir/result"
     return
   fi
-  if grep -q "$source_rtl" "$dir/rtl/files.f"; then
+  if grep -q "^$source_rtl/" "$dir/rtl/files.f"; then
     echo "$name error (the copy's file list still names $source_rtl)" > "$dir/result"
     return
   fi

@@ -1,9 +1,9 @@
 #!/bin/bash
-# usage: r2_mutants.sh PATCHED_RTL OUT_FOLDER MUTANT.sed...
-# plants each mutant in a copy of the twice-patched RTL and runs the revision 2 tests on it; a
-# mutant is caught when one of them fails or hangs
+# usage: r2_mutants.sh RTL_FOLDER OUT_FOLDER MUTANT.sed...
+# plants each mutant in a copy of the RTL folder and runs the revision 2 tests on it; a mutant is
+# caught when one of them fails or hangs
 set -u
-source_rtl=${1:?patched RTL folder required}
+source_rtl=${1:?RTL folder required}
 out=${2:?output folder required}
 shift 2
 parallel=${MUTANT_PARALLEL:-2}
@@ -28,7 +28,7 @@ plant_one() {
   sed -i "s#^$source_rtl/#$dir/rtl/#" "$dir/rtl/files.f"
 
   if [ -z "$file" ] || [ ! -f "$dir/rtl/$file" ]; then
-    echo "$name error (no '# in FILE' line naming a file of the patched RTL)" > "$dir/result"
+    echo "$name error (no '# in FILE' line naming a file of $source_rtl)" > "$dir/result"
     return
   fi
   sed -i -f "$mutant" "$dir/rtl/$file"
@@ -36,7 +36,7 @@ plant_one() {
     echo "$name error (the sed changes nothing)" > "$dir/result"
     return
   fi
-  if grep -q "$source_rtl" "$dir/rtl/files.f"; then
+  if grep -q "^$source_rtl/" "$dir/rtl/files.f"; then
     echo "$name error (the copy's file list still names $source_rtl)" > "$dir/result"
     return
   fi

@@ -55,7 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--models", nargs="+", default=["tb/models", "eco/r1/models"])
+    parser.add_argument("--models", nargs="+", default=["tb/models"])
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/verilog/stdcell"))
     args = parser.parse_args()

@@ -2,20 +2,17 @@
 // include r1_gates.svh; without it the RTL's counter registers are used
 module lrc_r1_tb;
 
-  localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h01;
   localparam logic [7:0] REG_BEATS = 8'h04;
   localparam logic [7:0] REG_ROWS = 8'h05;
   localparam logic [7:0] REG_STALLS = 8'h06;
   localparam logic [7:0] REG_CONTROL = 8'h07;
-  localparam logic [7:0] REG_REVISION = 8'h15;
 
   localparam int COUNTER_BEATS = 0;
   localparam int COUNTER_ROWS = 1;
   localparam int COUNTER_STALLS = 2;
 
   localparam logic [31:0] SATURATED = 32'hFFFF_FFFF;
-  localparam logic [31:0] IDENTITY = 32'h4C52_4304;
   localparam int WATCHDOG_CYCLES = 40000;
 
   // clocks
@@ -595,24 +592,6 @@ module lrc_r1_tb;
     expect_register(REG_STALLS, SATURATED, "STALLS after the beats and rows");
   endtask
 
-  task automatic test_revision();
-    expect_register(REG_REVISION, 32'h1, "REVISION");
-    expect_register(REG_ID, IDENTITY, "ID");
-    cfg_write_register(REG_REVISION, 32'hFFFF_FFFF);
-    expect_register(REG_REVISION, 32'h1, "REVISION after a write of all ones");
-    cfg_write_register(REG_REVISION, 32'h0);
-    expect_register(REG_REVISION, 32'h1, "REVISION after a write of zero");
-    expect_register(8'h14, 32'h0, "register 0x14");
-    expect_register(8'h16, 32'h0, "register 0x16");
-    expect_register(8'h35, 32'h0, "register 0x35");
-    expect_register(8'h95, 32'h0, "register 0x95");
-    expect_register(REG_ID, IDENTITY, "ID after the writes");
-    core_reset(8);
-    expect_register(REG_REVISION, 32'h1, "REVISION after a core reset");
-    cfg_reset(4);
-    expect_register(REG_REVISION, 32'h1, "REVISION after a register port reset");
-  endtask
-
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "stalls_saturate";
@@ -628,7 +607,6 @@ module lrc_r1_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "beats_rows_wrap": test_beats_rows_wrap();
-      "revision": test_revision();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

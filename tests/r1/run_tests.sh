@@ -30,7 +30,7 @@ mkdir -p "$out"
 case $mode in
   rtl)
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module lrc_r1_tb -Mdir "$out/verilator" \
-      -j "$jobs" +define+"$GRADE_DEFINE" -f "$design" tb/models/*.v eco/r1/models/*.v "$bench" \
+      -j "$jobs" +define+"$GRADE_DEFINE" -f "$design" tb/models/*.v "$bench" \
       > "$out/verilator.log" 2>&1 || { tail -n 30 "$out/verilator.log"; cannot_run "the bench does not build, see $out/verilator.log"; }
     ;;
   netlist)

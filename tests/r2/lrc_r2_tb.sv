@@ -26,7 +26,7 @@ module lrc_r2_tb;
 
   localparam logic [31:0] SATURATED = 32'hFFFF_FFFF;
   localparam logic [31:0] IDENTITY = 32'h4C52_4304;
-  localparam logic [31:0] REVISION = 32'h2;
+  localparam logic [31:0] REVISION = 32'h3;
   localparam int WATCHDOG_CYCLES = 40000;
 
   // clocks

@@ -33,7 +33,7 @@ case $mode in
     # quarter of the time
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module lrc_r2_tb -Mdir "$out/verilator" \
       -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" +define+"$GRADE_DEFINE" \
-      -f "$design" tb/models/*.v eco/r1/models/*.v "$bench" \
+      -f "$design" tb/models/*.v "$bench" \
       > "$out/verilator.log" 2>&1 || { tail -n 30 "$out/verilator.log"; cannot_run "the bench does not build, see $out/verilator.log"; }
     ;;
   netlist)

@@ -1,3 +1,0 @@
-# REVISION bit 0 high
-# in lrc_revision.v
-s/assign revision = {low\[3\], low\[2\], high\[1\], low\[0\]};/assign revision = {low[3], low[2], high[1], high[0]};/
