@@ -255,7 +255,7 @@ model's test file, and the Murphi models are run by ``make model``.
      - power-recovery bench: ``test=p4_after_flush``, ``test=p4_clean_rows``
        (clean rows in blocks whose summary bit is set),
        ``test=p4_forwarding`` (beats of one row at distances 1 to 6 among
-       clean rows), ``test=p4_random``, and the pipeline's Murphi model with its two broken variants
+       clean rows), ``test=p4_random``, and the pipeline's Murphi model with its broken variants
        (``make model``, ``make model-cases``)
    * - E1
      - The stall counter saturated by masking only the carry into byte 0. The

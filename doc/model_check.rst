@@ -18,13 +18,26 @@ receiver. A message that its receiver does not expect is an error. The
 pipeline model steps the update pipeline one ``core_clk`` cycle at a time,
 with stages 0 to 5, the merge and its forward paths, the accumulator, the
 current-block dirty register, the write-back queue and the flush engine on
-the shared dirty-state port. A read of a row on the edge that writes it
-returns an undefined value there, and merging it is an error. A beat skips
-its array read when a forward will supply its row or when the block summary
-and the current-block register show the row clean, and its merge then takes
-zero below the forwards. Stage 0 holds
-only for an uncleared half, a full write-back queue or a profile that is not
-loaded. The states and run times in the table are those of ``make model`` on
+the shared dirty-state port. The write-back queue takes the port before the
+flush engine, and each write-back takes a read cycle and a write cycle. A
+read of a row on the edge that writes it returns an undefined value there,
+and merging it is an error. A beat skips its array read when a forward will
+supply its row or when the block summary and the current-block register show
+the row clean, and its merge then takes zero below the forwards. Stage 0
+holds only for an uncleared half, a full write-back queue or a profile that
+is not loaded.
+
+The flush engine of the pipeline model reads a half's dirty word on the port.
+It then reads each dirty row and zeroes it on the next cycle, while the zero
+write of the dirty word waits for the port behind the write-back queue. The
+zero write clears the block's summary bit. The read of the half's last row
+releases the half to later beats, and it waits until the zero write has the
+port, so the zero lands before any later write-back of the word reads it. The
+engine reads the next dirty word only after the zero write of the one before.
+With ``RELEASE_AFTER_ZERO`` false, the read of the last row releases the half
+at once and the summary bit is cleared at the dirty-word read.
+
+The states, rules and run times in the table are those of ``make model`` on
 the models as committed.
 
 ============================ ======================== ========================
@@ -38,8 +51,9 @@ run                          4 descriptors            3 beats and 2 flushes
 descriptor queue             2                        not modeled
 write-back queue             2                        2
 flush queue                  2                        2
-states explored              5,735,881                5,369,526
-run time on two threads      118 s                    80 s
+states explored              5,735,881                5,616,552
+rules fired                  18,360,186               10,963,630
+run time on two threads      87 s                     62 s
 ============================ ======================== ========================
 
 Properties
@@ -52,10 +66,13 @@ ownership       No beat, dirty register or write-back entry names a half
                 while the flush engine holds it.
 data            Every flushed row is the XOR of exactly the updates accepted
                 since the previous flush of its window and carries the
-                parity set that the flush copied. Every written row equals
-                the reference in every slot, touched or not.
-zero            A half is zero and clean when its flush releases it, and no
-                clean row holds a nonzero value.
+                parity set that the flush copied. A flush finds dirty
+                exactly the rows that the reference marks dirty. Every
+                written row equals the reference in every slot, touched or
+                not.
+zero            A half is zero and clean when its flush releases it in the
+                message model, and before a later beat reads it in the
+                pipeline model. No clean row holds a nonzero value.
 order           Flushes leave in descriptor order, with rows in offset order
                 and ``tlast`` on the last row or on the single empty beat.
 skipped read    The merge takes the array read only when the read was
@@ -70,13 +87,24 @@ progress        No reachable state other than the finished one stutters. The
 Cover points in the pipeline model confirm that each hold reason, the
 forward from stage 4, the forward from stage 5 in place of a read during the
 write, a read of a row written one cycle earlier, both reasons to skip a read,
-a read of a block that the summary marks, and a clean skip while the half's
-read output still shows a flushed row are reached.
+a read of a block that the summary marks, a clean skip while the half's
+read output still shows a flushed row, and a last row that waits for the
+zero write of its dirty word are reached.
 
-``make model-cases`` runs two variants of the pipeline model, each with one
-rule broken, and requires each to fail with its own error. Known clean taken
-without the summary merges zero over a row written three cycles earlier, and
-a skipped beat that merges the read data takes a read that was never clocked.
+``make model-cases`` runs three variants of the pipeline model, each with one
+rule broken, and passes only when the model passes and each variant fails
+with its own error. Known clean taken without the summary merges zero over a
+row written three cycles earlier, and a skipped beat that merges the read
+data takes a read that was never clocked.
+
+With ``RELEASE_AFTER_ZERO`` false the pipeline model fails with
+``flush missed a dirty row`` in a trace of 18 cycles, after about 1.2 million
+states and 12 s. An update of window B queues a write-back while a flush of
+window A reads the dirty word of A's half 0. The read of the half's row then
+releases the half while the zero write waits behind B's write-back. An update
+of A enters the half at once, and its write-back also takes the port ahead of
+the zero write, which then erases the beat's dirty mark. The second flush of
+A finds the row clean although it holds the update.
 
 Left out
 --------
@@ -86,6 +114,14 @@ arithmetic, blocks and halves of more than one row, refusals other than the
 parity set, resets, the register port, the profile loader and the ingress
 skid. The pipeline model always accepts egress. The Python reference model
 covers the arithmetic, masks and refusals.
+
+The message model clears a half's dirty state and releases the half in one
+step, with no dirty-state port. The flush engine of the pipeline model reads
+the dirty word of every block and fetches one half at a time, where the RTL
+reads only blocks whose summary bit is set and fetches ahead into a two-word
+buffer. No beat enters a half between its dirty-word read and its zero write,
+so the pipeline model cannot tell a summary bit cleared at the read from one
+cleared at the zero write.
 
 Decisions
 ---------

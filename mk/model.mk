@@ -28,13 +28,15 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
 
-# each variant must stop the pipeline model with the error named beside it
+# each variant must stop the pipeline model with the error named beside it, and the
+# model itself must pass
 MODEL_CASES := model_clean_without_summary:skipped.read.of.a.row.that.is.not.clean \
-  model_skip_takes_read:a.merge.takes.only.a.read.clocked.for.its.own.beat
+  model_skip_takes_read:a.merge.takes.only.a.read.clocked.for.its.own.beat \
+  model_release_before_zero:flush.missed.a.dirty.row
 
 .PHONY: model-cases
 
-model-cases:
+model-cases: $(MODEL_DIR)/lrc_pipeline.pass
 	@mkdir -p $(MODEL_DIR)/cases
 	@failed=0; \
 	for case in $(MODEL_CASES); do \

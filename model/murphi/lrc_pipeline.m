@@ -19,6 +19,10 @@ const
   SKIP_TAKES_ZERO: true;
   CLEAN_CHECKS_SUMMARY: true;
 
+  -- the last row of a half waits until the zero write of its dirty word has the
+  -- port, and that write clears the block summary
+  RELEASE_AFTER_ZERO: true;
+
 type
   window_t: scalarset(WINDOWS);
   half_t: 0..1;
@@ -87,6 +91,7 @@ type
     state: flush_state_t;
     cursor: row_t;
     word: dirty_word_t;
+    zero_pending: boolean;
     cleared: array [half_t] of boolean;
   end;
 
@@ -250,6 +255,11 @@ begin
   end;
 end;
 
+function ends_half(flush: flush_t): boolean;
+begin
+  return flush.cursor = flush.half * HALF_ROWS + HALF_ROWS - 1;
+end;
+
 procedure clear_beat(var beat: beat_t);
 begin
   undefine beat;
@@ -312,6 +322,7 @@ ruleset window: window_t do
     flush_queue[flush_count].snapshot_taken := false;
     flush_queue[flush_count].half := 0;
     flush_queue[flush_count].state := WAITING;
+    flush_queue[flush_count].zero_pending := false;
     for h: half_t do
       flush_queue[flush_count].cleared[h] := false;
     end;
@@ -463,9 +474,21 @@ begin
     end;
   end;
 
-  -- flush engine
+  -- flush engine, its zero write after the write-back queue
   if flush_count > 0 then
     window_of_flush := flush_queue[0].window;
+    if flush_queue[0].zero_pending then
+      if !port_busy then
+        port_busy := true;
+        for i := 0 to BLOCK_ROWS - 1 do
+          dirty[window_of_flush][block_of(flush_queue[0].cursor)][i] := false;
+        end;
+        if RELEASE_AFTER_ZERO then
+          summary[window_of_flush][block_of(flush_queue[0].cursor)] := false;
+        end;
+        flush_queue[0].zero_pending := false;
+      end;
+    end;
     switch flush_queue[0].state
     case WAITING:
       if flush_queue[0].snapshot_taken & !earlier_work(window_of_flush, flush_queue[0].half, flush_queue[0].seq) then
@@ -476,25 +499,36 @@ begin
       if !port_busy then
         port_busy := true;
         flush_queue[0].word := dirty[window_of_flush][block_of(flush_queue[0].cursor)];
-        summary[window_of_flush][block_of(flush_queue[0].cursor)] := false;
+        flush_queue[0].zero_pending := true;
+        if !RELEASE_AFTER_ZERO then
+          summary[window_of_flush][block_of(flush_queue[0].cursor)] := false;
+        end;
         flush_queue[0].state := ROW_READ;
       end;
     case ROW_READ:
-      if flush_queue[0].word[flush_queue[0].cursor % BLOCK_ROWS] then
-        assert flush_queue[0].expect_dirty[flush_queue[0].cursor] "flush found a row dirty that the reference left clean";
-        assert !(old[4].valid & old[4].window = window_of_flush & old[4].row = flush_queue[0].cursor) "flush read a row during its pipeline write";
-        assert acc[window_of_flush][flush_queue[0].cursor] = flush_queue[0].expect[flush_queue[0].cursor] "flushed row differs from the sequential reference";
-        flush_left_read[window_of_flush][half_of(flush_queue[0].cursor)] := true;
-        flush_queue[0].state := ROW_ZERO;
+      -- the read of the half's last row releases the half
+      if ends_half(flush_queue[0]) & flush_queue[0].zero_pending & RELEASE_AFTER_ZERO then
+        cover "last row waits for the zero write" true;
       else
-        assert !flush_queue[0].expect_dirty[flush_queue[0].cursor] "flush missed a dirty row";
-        for s: slot_t do
-          assert acc[window_of_flush][flush_queue[0].cursor][s] = 0 "clean row holds a nonzero value";
+        if ends_half(flush_queue[0]) then
+          flush_queue[0].cleared[flush_queue[0].half] := true;
         end;
-        if flush_queue[0].cursor % BLOCK_ROWS = BLOCK_ROWS - 1 then
-          flush_queue[0].state := DIRTY_CLEAR;
+        if flush_queue[0].word[flush_queue[0].cursor % BLOCK_ROWS] then
+          assert flush_queue[0].expect_dirty[flush_queue[0].cursor] "flush found a row dirty that the reference left clean";
+          assert !(old[4].valid & old[4].window = window_of_flush & old[4].row = flush_queue[0].cursor) "flush read a row during its pipeline write";
+          assert acc[window_of_flush][flush_queue[0].cursor] = flush_queue[0].expect[flush_queue[0].cursor] "flushed row differs from the sequential reference";
+          flush_left_read[window_of_flush][half_of(flush_queue[0].cursor)] := true;
+          flush_queue[0].state := ROW_ZERO;
         else
-          flush_queue[0].cursor := flush_queue[0].cursor + 1;
+          assert !flush_queue[0].expect_dirty[flush_queue[0].cursor] "flush missed a dirty row";
+          for s: slot_t do
+            assert acc[window_of_flush][flush_queue[0].cursor][s] = 0 "clean row holds a nonzero value";
+          end;
+          if flush_queue[0].cursor % BLOCK_ROWS = BLOCK_ROWS - 1 then
+            flush_queue[0].state := DIRTY_CLEAR;
+          else
+            flush_queue[0].cursor := flush_queue[0].cursor + 1;
+          end;
         end;
       end;
     case ROW_ZERO:
@@ -508,14 +542,10 @@ begin
         flush_queue[0].state := ROW_READ;
       end;
     case DIRTY_CLEAR:
-      if !port_busy then
-        port_busy := true;
-        for i := 0 to BLOCK_ROWS - 1 do
-          dirty[window_of_flush][block_of(flush_queue[0].cursor)][i] := false;
-        end;
-        if flush_queue[0].cursor = flush_queue[0].half * HALF_ROWS + HALF_ROWS - 1 then
-          flush_queue[0].cleared[flush_queue[0].half] := true;
-          undefine flush_queue[0].word;
+      -- the next dirty word is read only after this word's zero write
+      if !flush_queue[0].zero_pending then
+        undefine flush_queue[0].word;
+        if ends_half(flush_queue[0]) then
           undefine flush_queue[0].cursor;
           if flush_queue[0].half = 0 then
             flush_queue[0].half := 1;

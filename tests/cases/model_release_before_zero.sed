@@ -1,0 +1,1 @@
+s/^  RELEASE_AFTER_ZERO: true;/  RELEASE_AFTER_ZERO: false;/
