@@ -620,14 +620,11 @@ netlist, SPEF, GDS          rebuilt
 =========================== ==========================================================
 
 The port budgets, the latency, the rate and the behaviour at every port are
-those of release 1.3, with one difference that the egress port shows. While
-``egr_tvalid`` is low, ``egr_tdata`` and ``egr_tuser`` hold the last beat
-sent, because the egress port register is now clocked only while a beat is on
-the port or one is ready to refill it. Release 1.3 reloaded them on every idle
-cycle. These outputs carry no meaning while ``egr_tvalid`` is low, and
-``egr_tlast`` stays low (Interface, sections Ports and Egress rows), so a
-receiver that takes them only on a transfer sees no change. A DPU testbench
-that compares the idle values must expect the held beat.
+those of release 1.3. In cycles in which ``egr_tvalid`` is low, ``egr_tdata``,
+``egr_tuser`` and ``egr_tlast`` can take other values than in release 1.3,
+because the egress port register is clocked only while a beat is on the port or
+one is ready to refill it; they have no meaning in those cycles (Interface,
+section Egress rows), so a DPU testbench compares them only on a transfer.
 
 ``make views-compare`` sets the built models of a grade against those of
 release 1.3, group by group, at 20 ps transitions and 5 fF. Each entry below

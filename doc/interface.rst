@@ -78,9 +78,9 @@ Update
 
 An update with ``count`` = n - 1 is followed on the ingress stream by exactly n
 beats, for offsets ``offset`` to ``offset`` + n - 1 in order. Beats belong to
-updates in descriptor order. The block never accepts a beat before the
-descriptor that owns it, so a source may send beats before their descriptor, and
-they wait.
+updates in descriptor order. The block never accepts a beat on or before the
+edge that accepts the descriptor that owns it, so a source may send beats before
+their descriptor, and they wait.
 
 For every beat, each enabled lane i gives the delta ``d_i`` = new XOR old, a
 16-bit value made of two bytes. A lane whose ``ing_tuser`` bit is 0 gives a zero
@@ -157,7 +157,9 @@ reserved opcode (2 or 3)                        dropped, no beats     ``opcode``
 last one of an update, or low on the last one   descriptor says
 =============================================== ===================== ===============
 
-The ``tlast`` check applies to refused updates as well.
+The ``tlast`` check applies to refused updates as well. A descriptor's flags
+are set when the block takes it from the descriptor queue, and the ``tlast``
+flag when the beat leaves the ingress register.
 
 Ordering
 --------
@@ -170,39 +172,49 @@ operations meet:
   left, at any distance, with no stall.
 - Update and flush of one window: a flush sends exactly the rows that the
   earlier updates of its window left dirty, and none of a later update's
-  contributions. A later update never waits for a flush to finish more than the
-  clearing of the window half (offsets 0 to 127, or 128 to 255) that its beat
-  writes.
+  contributions. A later update waits for a flush only until the flush has
+  cleared the window half (offsets 0 to 127, or 128 to 255) that its beat
+  writes, unless a third flush holds it (next item).
+- Three flushes: while two flushes wait to finish, a third flush and every
+  descriptor behind it wait in the descriptor queue until the first has read
+  its last row, which it does with at most five of its beats not yet sent.
 - Flushes of the two windows, and a flush of one window with updates of the
   other, are independent. Flushes leave in descriptor order.
 - Profile load and register write of one profile word: a profile is read when
   its update descriptor is taken from the queue, which can be up to one update
   ahead of the beats. A committed word is seen by every update descriptor
-  accepted at ``dsc_ready`` after the ``cfg_ack`` of the commit rose, plus two
-  ``core_clk`` cycles. For an update accepted earlier the order is free. Software
+  accepted more than two ``core_clk`` cycles after ``cfg_ack`` of the commit
+  rose. For an update accepted earlier the order is free. Software
   changes a profile only while no update that uses it is queued.
 
 Throughput
 ----------
 
 After initialization the ingress accepts one beat a cycle in a sustained
-stream of updates, including back-to-back updates of one window at any row
-distance, updates that alternate windows with a flush between them, and updates
-of at least 6 beats. The ingress stalls only while:
+stream of updates of at least 6 beats at any row distance. A flush descriptor
+between two updates costs no cycle when the update before it has at least 9
+beats (10 with two flushes), apart from the wait below for an earlier flush of
+the window to clear the beat's half, which the full-encode stream of 256-beat
+updates never makes. The ingress stalls only while:
 
 - the block is initializing after a core reset;
 - the beat's window half has not been cleared by an earlier flush of its window;
 - the two-entry dirty-state write-back queue is full;
-- the profile of the beat's update has not been loaded yet;
+- the beat's update has not been taken from the descriptor queue, or its
+  profile has not been loaded yet;
 - no update descriptor that owns the beat has been accepted yet.
 
 A refused update needs no profile, so one refused update of at least 2 beats
 between updates of at least 6 beats costs no cycle either.
 
-Egress rows leave at one a cycle while ``egr_tready`` is high, with at most two
-idle cycles between the halves of a flush and between back-to-back flushes.
-Backpressure on egress never stalls ingress unless it holds a flush that a later
-update of the same window half waits for.
+While ``egr_tready`` is high, a flush sends at most one row a cycle and reads
+the dirty state of one block of eight offsets every four cycles, so idle cycles
+fall where its blocks hold few dirty rows: at most four between two beats of a
+flush and eleven between back-to-back flushes. These bounds hold once no
+earlier update writes the half that the flush reads; dirty-state write-backs of
+updates take the memory port first and can lengthen the gaps. Backpressure on
+egress never stalls ingress unless it holds a flush that a later update of the
+same window half waits for, or one that a third flush waits for (Ordering).
 
 Latency
 -------
@@ -228,9 +240,8 @@ tuser 31:28  groups     local groups that contributed to that block
 ============ ========== =================================================
 
 On the empty beat, offset, lanes, groups and set are zero; a window with an
-empty parity-set latch has no dirty row. ``egr_tlast`` is low whenever
-``egr_tvalid`` is low. ``egr_tdata`` and ``egr_tuser`` have no meaning while
-``egr_tvalid`` is low. Once a beat has been sent they hold the last one.
+empty parity-set latch has no dirty row. ``egr_tdata``, ``egr_tuser`` and
+``egr_tlast`` have no meaning while ``egr_tvalid`` is low.
 
 A lane contributes to a block when an accepted update beat in that block has the lane's mask bit set.
 A group contributes on pass 0 when an enabled member lane of it is in such a
@@ -266,35 +277,43 @@ first ``cfg_clk`` cycle in which ``cfg_req`` is high, ``cfg_ack`` is low and
 the core is idle,
 and holds them until the core has performed the access. ``cfg_rdata`` comes
 from a register that is loaded in the cycle before ``cfg_ack`` rises, for
-writes as well, and does not change while ``cfg_ack`` is high. After
-``cfg_rst_n`` rises it reads zero until the first acknowledged access.
+writes as well, and does not change while ``cfg_ack`` is high. For a write,
+``cfg_rdata`` has no meaning. After ``cfg_rst_n`` rises it reads zero until the
+first acknowledged access.
 
 After a core reset every core-domain register other than the constants ``ID``
 and ``REVISION`` reads zero until written, and a
 commit leaves the part registers as they are. Addresses not in the table read as zero and ignore writes. The counters
 take an event one cycle after it happens. Bits not named read
-as zero. W1C bits clear when written with 1.
+as zero. W1C bits clear when written with 1. An ``ERROR`` bit whose flag is
+raised in the cycle in which it is written with 1 stays set.
 
 ======= =============== ====== =========================================================
 Address Name            Access Content
 ======= =============== ====== =========================================================
 0x00    ``ID``          RO     0x4C524300 + ``ENGINES``
-0x01    ``STATUS``      RO     bit 0 initialized, bit 1 an update owns the next ingress
-                               beat, bit 2 a flush is running, bit 3 descriptor queue
-                               empty
+0x01    ``STATUS``      RO     bit 0 initialized; bit 1 an update taken from the
+                               descriptor queue has beats that have not yet left the
+                               ingress register; bit 2 a flush is running, until its
+                               last beat has entered the egress buffer, which holds up
+                               to five beats not yet sent; bit 3 descriptor queue empty
 0x02    ``ERROR``       W1C    bit 0 ``profile``, bit 1 ``range``, bit 2 ``opcode``,
                                bit 3 ``parity_set``, bit 4 ``tlast``, bit 5 ``commit``,
                                bit 6 ``stalls`` (a stall that the saturated ``STALLS``
                                could not count)
-0x03    ``RESET_SEEN``  W1C    bit 0 is set while the core domain is in reset and stays
-                               set until written with 1 (``cfg_clk`` domain)
+0x03    ``RESET_SEEN``  W1C    bit 0 is set while the core domain is in reset or
+                               initializing (``core_rst_n`` low, and until
+                               initialization has ended) and stays set until written
+                               with 1 (``cfg_clk`` domain)
 0x04    ``BEATS``       RO     ingress beats accepted, those of refused updates
                                included, wrapping
 0x05    ``ROWS``        RO     egress beats sent, wrapping
-0x06    ``STALLS``      RO     cycles with ``ing_tvalid`` high and ``ing_tready`` low
-                               after initialization, saturating at 0xFFFFFFFF and held
-                               there until ``CONTROL`` bit 0 or a core reset clears it
-0x07    ``CONTROL``     WO     bit 0 clears ``BEATS``, ``ROWS`` and ``STALLS``
+0x06    ``STALLS``      RO     cycles with ``ing_tvalid`` high and ``ing_tready`` low,
+                               from the cycle before ``dsc_ready`` rises at the end of
+                               initialization, saturating at 0xFFFFFFFF and held there
+                               until ``CONTROL`` bit 0 or a core reset clears it
+0x07    ``CONTROL``     WO     bit 0 clears ``BEATS``, ``ROWS`` and ``STALLS``; reads as
+                               zero
 0x08    ``PROF_ADDR``   RW     bits 7:0, profile store word address
 0x09    ``PROF_PART0``  RW     bits 31:0 of the word to commit
 0x0A    ``PROF_PART1``  RW     bits 63:32
@@ -306,18 +325,17 @@ Address Name            Access Content
 0x11    ``PROF_DATA1``  RO     bits 63:32
 0x12    ``PROF_DATA2``  RO     bits 95:64
 0x13    ``PROF_DATA3``  RO     bits 127:96
-0x15    ``REVISION``    RO     bits 3:0, the layout revision (2 in revision 2)
+0x15    ``REVISION``    RO     bits 3:0, the layout revision (3 in revision 3)
 ======= =============== ====== =========================================================
 
-The table is that of revision 2. In revision 1 ``ERROR`` bit 6 reads zero and
-``REVISION`` reads 1. In release 1.4 ``STALLS`` also wraps like ``BEATS`` and
-``ROWS``, and 0x15 is an unused address that reads zero. ``ID`` is the same in
-all three.
+The table is that of revision 3 and of revision 2, which reads ``REVISION``
+as 2. In revision 1 ``ERROR`` bit 6 reads zero and ``REVISION`` reads 1. In
+release 1.4 ``STALLS`` also wraps like ``BEATS`` and ``ROWS``, and 0x15 is an
+unused address that reads zero. ``ID`` is the same in all four.
 
 ``ERROR`` bit 6 is set in a cycle in which ``STALLS`` would have taken a stall
 event but is saturated, so that a count is lost. Like bits 5 to 0 it is
-cleared by a write of 1 or by a core reset. When a set and a write of 1 meet in
-one cycle the bit stays set. ``CONTROL`` bit 0 does not clear it, so software
+cleared by a write of 1 or by a core reset. ``CONTROL`` bit 0 does not clear it, so software
 that clears the counters still sees that counts were lost before, and a
 register-port reset alone leaves it as it is.
 
@@ -335,7 +353,8 @@ Resets
 ------
 
 Both resets are asserted and released synchronously to their own clocks. Each
-domain can be reset alone.
+domain can be reset alone. ``core_rst_n`` may be low for as little as one
+``core_clk`` cycle.
 
 While ``core_rst_n`` is low, and until initialization has ended:
 
@@ -349,8 +368,8 @@ While ``core_rst_n`` is low, and until initialization has ended:
   is lost. The profile store keeps its contents.
 
 After ``core_rst_n`` rises, the block clears the accumulators and the dirty
-state in 128 cycles, then raises ``dsc_ready`` and ``ing_tready`` and sets
-``STATUS.initialized``, at most 160 cycles after the rising edge. A register
+state in 128 cycles, then raises ``dsc_ready`` and sets ``STATUS.initialized``,
+at most 160 cycles after the rising edge. A register
 request pending across a core reset is performed after the clear.
 
 ``cfg_ack`` stays low while ``cfg_rst_n`` is low. A core reset that is asserted
@@ -374,7 +393,8 @@ flags included, and the fields of an access that the core is performing as
 they are. A request made after a register-port reset waits
 until the core has finished the access that the reset interrupted, and
 ``cfg_ack`` rises only for a request that is still held. An access that the core domain has already performed stays performed.
-The requester, reset with the port, starts again.
+A write cut by a register-port reset may or may not have been performed. The
+requester, reset with the port, starts again.
 
 Scan
 ----

@@ -16,9 +16,10 @@ standard cells after synthesis, closed at 1.125 GHz at the SS corner (0.63 V,
 100 C) with 5% on-chip variation, and checked for hold at the FF corner as
 well. A second speed grade of the same source closes at 1.25 GHz on the same
 die with the same pins (see Speed grades). Revision 1 of both grades is made by
-a functional ECO on release 1.4's routed layouts, and revision 2 by a change in
-metal alone on revision 1's (see Revisions). It has no hardened partitions. Everything visible at the ports and
-registers is defined in the interface document; this document describes how
+a functional ECO on release 1.4's routed layouts, revision 2 by a change in
+metal alone on revision 1's, and revision 3 is laid out anew from its own RTL
+with release 1.4's floorplan and pins (see Revisions). It has no hardened
+partitions. Everything visible at the ports and registers is defined in the interface document; this document describes how
 the block provides it and derives its main sizes and margins.
 
 Function
@@ -161,11 +162,13 @@ macros, so a flush and an update never share a macro port.
 - An update beat waits only while an earlier flush of its window has not yet
   cleared its half.
 
-A flush reads the dirty words of its half block by block, reads each dirty row
-from the half's global and local macros, sends it on egress with the label of
-the interface document, writes zero into the row and finally writes zero into
-the dirty word. Because a clean row always holds zero, the update pipeline never
-needs to read dirty state.
+A flush reads the dirty words of its half block by block and writes zero into
+each dirty word once it has been read. It reads each dirty row from the half's
+global and local macros, sends it on egress with the label of the interface
+document and writes zero into the row. The half is released to later beats
+when the read of its last row is issued, which waits until the zero write of
+the half's last dirty word has been granted. Because a clean row always holds
+zero, the update pipeline never needs to read dirty state.
 
 The dirty word of the block that the update stream is in is kept in a register.
 At every block change and at the end of every update it is written back, as a
@@ -175,7 +178,7 @@ that window's entries to drain.
 
 After the core reset synchronizer releases, the block clears the eight
 accumulator macros in parallel (128 cycles) and the dirty-state macro (64
-cycles), then raises ``ing_tready`` and ``dsc_ready``.
+cycles), then raises ``dsc_ready``.
 
 Update pipeline
 ---------------
@@ -282,8 +285,8 @@ Known clean stays correct under these orderings:
   the forward of the later beat. An earlier beat in stage 4 writes the row on
   the edge on which the later beat enters stage 2, before the later beat's
   read, and its mark makes the later beat read.
-- A flush clears a block's summary bit when its dirty-state read is granted,
-  while the rows of the block are still to be read and zeroed. The flush
+- A flush clears a block's summary bit when the zero write of its dirty word
+  is granted, while the rows of the block may still be read and zeroed. The flush
   starts only after every earlier beat of the half has left stage 4 and the
   current-block register, and later beats of the half wait in stage 0 until
   the half is cleared. The first of them reaches stage 1 two cycles after the
@@ -324,9 +327,8 @@ their unit changes state.
 
 The lanes' stage 0 banks open when ``ing_tready`` is set for the next cycle or
 the new entry holds a beat that must move to the old one, and stay shut in a
-stall with the old entry full. While the port idles, the egress data holds the
-last beat sent, which carries no meaning while ``egr_tvalid`` is low.
-Behaviour, latency, forwarding and rate at the ports are unchanged.
+stall with the old entry full. The gates leave behaviour, latency, forwarding
+and rate at the ports as the interface document defines them.
 
 =============================== ===== ===== ============================================ ==========
 Bank                            Flops Gates Enable                                       Gated
@@ -394,17 +396,17 @@ The statistics counters ``BEATS``, ``ROWS`` and ``STALLS`` are 32 bits in
 four bytes, and each byte has its own clock gate that opens on the carry into
 the byte (see Clock gating). A flag on each of the three lower bytes records that the
 byte is all ones, so the carry into a byte is a short AND of the event and the
-flags below it. ``BEATS`` and ``ROWS`` wrap. In revision 1 ``STALLS``
+flags below it. ``BEATS`` and ``ROWS`` wrap. From revision 1 ``STALLS``
 saturates at 0xFFFFFFFF and holds there until ``CONTROL`` bit 0 or a core
 reset clears it. Its event is masked when byte 3 is all ones and the three
 lower flags are set, ahead of all four carries, so no byte gate of the counter
 opens at saturation. Masking only the carry into byte 0 is not enough, because
 the carries into bytes 1 to 3 are formed from the event and the flags and
-would wrap the upper bytes to zero. In revision 2 a stall event that the
+would wrap the upper bytes to zero. From revision 2 a stall event that the
 saturated counter masks sets ``ERROR`` bit 6, which is sticky and, unlike
 ``STALLS``, is not cleared by ``CONTROL`` bit 0.
 
-In revision 1 the read data multiplexer also returns ``REVISION`` (0x15),
+From revision 1 the read data multiplexer also returns ``REVISION`` (0x15),
 whose bits 3:0 come from the revision cells described under Revisions and
 whose other bits are zero. ``ID`` keeps its value, 0x4C524300 plus
 ``ENGINES``, because integrators and the testbench decode the engine count
@@ -552,13 +554,27 @@ clock tree and a scan chain by metal. It adds a clock sink to its leaf and
 changes that leaf's skew, so the insertion delay of the port registers must be
 compared again before the change is released.
 
+Revision 3 changes the RTL in two places, so it is laid out anew for each grade
+with release 1.4's floorplan, grid, pins and pin order, and its abstract is
+release 1.4's. A flush releases a half only once the zero write of the half's
+last dirty word has been granted (Operation and Implementation rules), so the
+write-back of a later beat always reads the zeroed word. ``RESET_SEEN`` is set
+from the core's initialized flag, which stays low from any core reset until
+initialization has ended, at least 128 core cycles, so every core reset spans
+several edges of the 4 ns register clock. ``REVISION`` reads 3. The layout's
+spare stage places the clusters of revision 1's rule, at its pitch of 20 um and
+control share of 0.5, before the clock tree: 36 clusters (432 cells) in each
+grade. It places the idle cell of each revision pair beside the driving one.
+A later change in metal alone can use them and the revision cells as
+described above. Revisions 1 and 2 keep both faults.
+
 Compact derivative
 ------------------
 
 The compact derivative ``lrc_updater-g1125-compact`` is grade ``g1125`` with
-revision 2's function in another outline. Its RTL is revision 2's, so its
-registers, its ports and its behaviour at them are those of revision 2, and
-``REVISION`` reads 2. Its pins keep their edges, layers and order, its ten
+revision 3's function in another outline. Its RTL is revision 3's, so its
+registers, its ports and its behaviour at them are those of revision 3, and
+``REVISION`` reads 3. Its pins keep their edges, layers and order, its ten
 memories are the same, and every target of ``g1125`` holds, with a die of at
 most 13,500 um2.
 
@@ -575,7 +591,7 @@ core                        155.47 x 98.28 um                 144.88 x 89.64 um
 lane band at the start      46% within 2 points               57.5% within 2 points
 placement density           0.62                              0.70
 feed points (die, um)       VDD (10 + 40i, 12 + 40j)          VDD (10 + 40i, 8 + 40j)
-spare clusters              36, added by revision 1's ECO     39, placed before the clock tree
+spare clusters              36, placed before the clock tree  36, placed before the clock tree
 =========================== ================================= =================================
 
 The floorplan document derives these numbers, and the integration notes give
@@ -609,11 +625,15 @@ the flow follow.
 - A flush is dispatched only when no update besides the open one is pending.
   It then waits for the open update (matched by window and flush count), for
   stages 1 to 4 of its half and for that half's write-backs.
-- A 64-bit register of dirty blocks lets the flush read only dirty words. A
-  dirty word is zeroed as soon as it has been read, while the flush owns the
-  half. A half counts as cleared when the read of its last row is issued; the
-  zero write lands one cycle later and an update's read at least two cycles
-  later.
+- A 64-bit register of dirty blocks lets the flush read only dirty words. The
+  flush requests the zero write of a dirty word once it has read it, and reads
+  the next dirty word only after that write has been granted. Write-backs take
+  the dirty-state port first, so the last row of a half waits until the zero
+  write of the half's last dirty word has been granted. A half counts as
+  cleared when the read of its last row is issued. The dirty word's zero write
+  lands one cycle after its grant, before the write-back of any beat that the
+  cleared count lets in can read the word, and the row's zero write lands one
+  cycle after its read and an update's read at least two cycles later.
 - The flush engine holds back its last dirty row until it knows whether
   another follows, so that ``egr_tlast`` marks the right row.
 - Stage 5 is valid only in the cycle after its write; a longer hold would
