@@ -1,34 +1,34 @@
 name,figure,value
 lrc_updater-g1125,bench_cycles,2646
 lrc_updater-g1125,bench_ingress_rate_pct,99.4
-lrc_updater-g1125,cell_area_um2,5819.62
+lrc_updater-g1125,cell_area_um2,5927.64
 lrc_updater-g1125,core_area_um2,15279.2
 lrc_updater-g1125,die_area_um2,15832
-lrc_updater-g1125,excepted_endpoints,1300
+lrc_updater-g1125,excepted_endpoints,1304
 lrc_updater-g1125,exceptions,14
-lrc_updater-g1125,hold_slack_ns,0.009913
+lrc_updater-g1125,hold_slack_ns,0.008184
 lrc_updater-g1125,max_delays_ns,0.8888
 lrc_updater-g1125,period_ns,0.8888
-lrc_updater-g1125,power_mw,44.081
-lrc_updater-g1125,setup_slack_ns,0.062347
-lrc_updater-g1125,synth_cells,32059
-lrc_updater-g1125,timed_endpoints,28628
-lrc_updater-g1125,wire_length_um,266627
+lrc_updater-g1125,power_mw,44.6333
+lrc_updater-g1125,setup_slack_ns,0.065478
+lrc_updater-g1125,synth_cells,32173
+lrc_updater-g1125,timed_endpoints,28632
+lrc_updater-g1125,wire_length_um,276000
 lrc_updater-g1125-compact,bench_cycles,2646
 lrc_updater-g1125-compact,bench_ingress_rate_pct,99.4
-lrc_updater-g1125-compact,cell_area_um2,5890.83
+lrc_updater-g1125-compact,cell_area_um2,5876.73
 lrc_updater-g1125-compact,core_area_um2,12987.2
 lrc_updater-g1125-compact,die_area_um2,13498.5
 lrc_updater-g1125-compact,excepted_endpoints,1304
 lrc_updater-g1125-compact,exceptions,14
-lrc_updater-g1125-compact,hold_slack_ns,0.008127
+lrc_updater-g1125-compact,hold_slack_ns,0.009195
 lrc_updater-g1125-compact,max_delays_ns,0.8888
 lrc_updater-g1125-compact,period_ns,0.8888
-lrc_updater-g1125-compact,power_mw,44.1587
-lrc_updater-g1125-compact,setup_slack_ns,0.053739
-lrc_updater-g1125-compact,synth_cells,32057
+lrc_updater-g1125-compact,power_mw,44.2039
+lrc_updater-g1125-compact,setup_slack_ns,0.051754
+lrc_updater-g1125-compact,synth_cells,32173
 lrc_updater-g1125-compact,timed_endpoints,28632
-lrc_updater-g1125-compact,wire_length_um,256363
+lrc_updater-g1125-compact,wire_length_um,263368
 lrc_updater-g1125-r1,bench_cycles,2646
 lrc_updater-g1125-r1,bench_ingress_rate_pct,99.4
 lrc_updater-g1125-r1,cell_area_um2,5872.34
@@ -61,19 +61,19 @@ lrc_updater-g1125-r2,timed_endpoints,28632
 lrc_updater-g1125-r2,wire_length_um,267282
 lrc_updater-g1250,bench_cycles,2792
 lrc_updater-g1250,bench_ingress_rate_pct,99.4
-lrc_updater-g1250,cell_area_um2,5880.8
+lrc_updater-g1250,cell_area_um2,5948.87
 lrc_updater-g1250,core_area_um2,15279.2
 lrc_updater-g1250,die_area_um2,15832
-lrc_updater-g1250,excepted_endpoints,1300
+lrc_updater-g1250,excepted_endpoints,1304
 lrc_updater-g1250,exceptions,14
-lrc_updater-g1250,hold_slack_ns,0.009081
+lrc_updater-g1250,hold_slack_ns,0.008292
 lrc_updater-g1250,max_delays_ns,0.8
 lrc_updater-g1250,period_ns,0.8
-lrc_updater-g1250,power_mw,45.6429
-lrc_updater-g1250,setup_slack_ns,0.029446
-lrc_updater-g1250,synth_cells,32579
-lrc_updater-g1250,timed_endpoints,28628
-lrc_updater-g1250,wire_length_um,268092
+lrc_updater-g1250,power_mw,45.8597
+lrc_updater-g1250,setup_slack_ns,0.02632
+lrc_updater-g1250,synth_cells,32575
+lrc_updater-g1250,timed_endpoints,28632
+lrc_updater-g1250,wire_length_um,274204
 lrc_updater-g1250-r1,bench_cycles,2792
 lrc_updater-g1250-r1,bench_ingress_rate_pct,99.4
 lrc_updater-g1250-r1,cell_area_um2,5933.52
