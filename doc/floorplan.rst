@@ -42,10 +42,10 @@ Outline
 -------
 
 The outline was fixed at RTL freeze so that the lane band starts at 46%
-utilization. In the released layout the band holds 3,139 um2 of standard cells
-in the scan netlist, before clock tree and repair (``gen_engine`` 1,890,
-``gen_lane`` 923 and ``u_local`` 325 um2 at four engines), which asks for
-6,823 um2 of band. The band takes 70% of the core width, snapped to the
+utilization. In release 1.0's layout (run record "Release 1.0") the band holds
+3,139 um2 of standard cells in the scan netlist, before clock tree and repair
+(``gen_engine`` 1,890, ``gen_lane`` 923 and ``u_local`` 325 um2 at four
+engines), which asks for 6,823 um2 of band. The band takes 70% of the core width, snapped to the
 0.054 um site, and reaches from the south edge to one halo below the
 accumulator row. A core width of 155.47 um (2,879 sites) gives a band of
 108.81 x 62.72 um and 6,825 um2, so 46.0%.
@@ -277,18 +277,22 @@ a synchronizer. Each chain starts at ``scan_in[c]`` and its last flop drives
 Results
 -------
 
-The figures are those of the placed design of the layout that run
-``release`` signed off.
+The figures are those of revision 3's ``g1125`` layout, which run
+``build/g1125/signoff/record`` signed off. The starting utilizations and the
+chain lengths are the floorplan check's on the placed design
+(``build/g1125/layout/check_floorplan.log``), the routed utilization is
+sign-off's, and the global route is the final congestion report of the
+routing stage (``build/g1125/backend/route.log``).
 
 =================================== ================================
 Figure                              Value
 =================================== ================================
-lane band starting utilization      46.0%
-block average starting utilization  47.7%
-placed design area                  62.6% of the core, macros
+lane band starting utilization      46.2%
+block average starting utilization  45.5%
+routed utilization                  63.7% of the core, macros
                                     included
 scan chains                         15 of 416 or 417 flops, 1 of 83
-global route estimate               21.0% of the tracks, no overflow
+global route of the routing stage   21.0% of the tracks, no overflow
 =================================== ================================
 
 Placed timing is recorded in the run records.
@@ -297,12 +301,11 @@ Compact derivative
 ------------------
 
 The compact derivative ``lrc_updater-g1125-compact`` is grade ``g1125`` with
-revision 2's function in a smaller outline, laid out anew from the
-twice-patched RTL. Its die is at most 13,500 um2, 85% of the released
-15,832 um2, and every other target of ``g1125`` holds. Its settings
-(``flow/settings_compact.tcl``, sourced after the released ones when the
-build's ``VARIANT`` is ``compact``) override only the numbers derived below,
-so the released layouts keep their DEFs byte for byte.
+revision 3's function in a smaller outline, laid out from ``rtl/``. Its die is
+at most 13,500 um2, 85% of ``g1125``'s 15,832 um2, and every other target of
+``g1125`` holds. Its settings (``flow/settings_compact.tcl``, sourced after
+``flow/settings.tcl`` when the build's ``VARIANT`` is ``compact``) override
+only the numbers derived below.
 
 The derivative departs on purpose from the 46% starting utilization that
 sized the released outline. Raising the utilization is what recovers the
@@ -357,19 +360,16 @@ Lane band and block
 
 The band keeps 70% of the core width and reaches from the south edge to one
 halo below the accumulator row: 101.41 x 54.08 um, 5,484 um2. It holds the
-same 3,155 um2 of standard cells in the scan netlist as the released band, so
+same 3,152 um2 of standard cells in the scan netlist as ``g1125``'s band, so
 it starts at 57.5%, which is the derivative's band target (within the released
-tolerance of 2 points). The block average starts at 56.8% (5,255 um2 of cells
+tolerance of 2 points). The block average starts at 56.8% (5,250 um2 of cells
 in the 9,248 um2 that the macros leave free) by the floorplan check's count of
-the scan netlist. By the region script (``scripts/region_utilization.tcl``,
-cells by their place), the placed design with repair buffers and spares holds
-59.7% of the block and 65.7% of the band, and the routed design 63.7% and
-69.9%, against 47.3% and 54.6%, then 50.4% and 58.1% in the released layout.
+the scan netlist (``check_floorplan.log`` of each layout).
 
-The placement density rises from 0.62 to 0.70. After repair, the block holds
-about 60% and the band about 66%, so 0.70 leaves the placer room to cluster
-each lane under its pins, and keeps the same margin over the band that 0.62
-gave the released layout at 55%.
+The placement density rises from 0.62 to 0.70. After repair the placed design
+holds 5,452 um2 of movable cells (``build/g1125-compact/layout/resize.log``),
+59% of the block, so 0.70 leaves the placer room to cluster each lane under
+its pins.
 
 Accumulator row
 ~~~~~~~~~~~~~~~
@@ -394,13 +394,10 @@ channel                       6.81
 
 A 6.8 um channel leaves 4.8 um of rows between the halos, 161 um2 over the
 row's 33.6 um, which holds about 113 um2 of cells at the placement density.
-In the released layout the channels held 11, 45, 134, 108 and 75 um2 (west to
-east) in 6 um of rows. The centre channel, over the stage 2 root, is the one
-that no longer holds all of its registers. The routed derivative holds 92, 103,
-114, 107 and 96 um2, and 265 of the 432 accumulator registers (against 283).
-The centre channel holds 106 accumulator registers against 135, and the
-registers that no longer fit stand in the 10 um of band rows just under the
-row, which hold 153 accumulator registers against 141.
+In release 1.4's layout of ``g1125`` the channels held 11, 45, 134, 108 and
+75 um2 (west to east) in 6 um of rows. The centre channel, over the stage 2
+root, is therefore the one that cannot hold all of its registers, and those
+that do not fit stand in the band rows just under the accumulator row.
 
 Pins
 ~~~~
@@ -420,10 +417,9 @@ under the store (73.6 um2). Each of these pins is driven by a port buffer
 (``SDFHx1``, 0.36 um2) into the rest. The FIFO's inputs to them route under the store on M2 to M4 and over
 it on M5 to M7. A tighter pitch west of the store, 232 pins in 25.7 um, would
 put the pins 2.3 M5 tracks apart, next to the region whose logic already
-crowds the tracks. In the routed layout 44 of the 89 port registers stand in
-the rows under the store and 45 just west of it (``make compact-egress``,
-which also draws the corner), and every egress pin is reached without a router
-violation.
+crowds the tracks. ``make compact-egress`` counts the port registers under
+the store in the routed layout and draws the corner. In the layout that run
+``record`` signed off, every egress pin is reached with no router violation.
 
 Power grid
 ~~~~~~~~~~
@@ -455,39 +451,50 @@ drops are given in the integration notes.
 Spares
 ~~~~~~
 
-The spare clusters follow revision 1's rule (``flow/spare_rule.tcl``): a grid
-over the core rows, clear of the macros by their halo and 1 um more, and a
-denser set at half the pitch in y between the grid's columns where the control
-logic holds at least half the cell area within a pitch. Each cluster has
-revision 1's contents, 12 cells with a tie-low cell. The spare stage places
-them after placement, stitching and repair and before the clock tree, and
-reports the clusters that each pitch would give on the placed design:
+The spare stage (``flow/spares.tcl``) places the spare clusters of the
+full-size layouts and of the derivative by revision 1's rule
+(``flow/spare_rule.tcl``): a grid over the core rows, clear of the macros by
+their halo and 1 um more, and a denser set at half the pitch in y between the
+grid's columns where the control logic holds at least half the cell area
+within a pitch (control share 0.5). Each cluster has revision 1's contents,
+12 cells with a tie-low cell. The stage runs after placement, stitching and
+repair and before the clock tree. It also places the idle cell of each
+revision tie-cell pair beside the cell that drives the bit, and it reports the
+clusters that each pitch would give on the placed design
+(``build/GRADE/layout/spares.rpt``):
 
-============ ==== ==== ==== ==== ==== ==== ==== ====
-Pitch (um)   20   18   16   15   14   13   12   10
-============ ==== ==== ==== ==== ==== ==== ==== ====
-clusters     31   41   39   50   67   64   75   115
-============ ==== ==== ==== ==== ==== ==== ==== ====
+======================= ==== ==== ==== ==== ==== ==== ==== ====
+Pitch (um)              20   18   16   15   14   13   12   10
+======================= ==== ==== ==== ==== ==== ==== ==== ====
+clusters, ``g1125``     36   47   62   72   68   97   108  151
+clusters, ``g1250``     36   46   62   72   68   96   106  150
+clusters, derivative    31   41   37   50   66   64   75   115
+======================= ==== ==== ==== ==== ==== ==== ==== ====
 
-A pitch of 16 um gives 39 clusters, the count nearest to revision 1's 36, so
-468 spare cells, 1.2% of the placed cells. The floorplan check and the
-scan-shift check take the count of spare flip-flops from the stage's report
-(``spares.rpt``).
+The full-size layouts keep revision 1's pitch of 20 um, which gives 36
+clusters (432 cells) in ``g1125`` and in ``g1250``, 9 of them over the control
+logic. The derivative takes 16 um, whose 37 clusters (444 cells, 8 of them
+over the control logic) are the count nearest to revision 1's 36. The
+floorplan check and the scan-shift check take the count of spare flip-flops
+from the stage's report.
 
 Results
 ~~~~~~~
 
-From the derivative's layout signed off in run ``record``, against the
-released ``g1125`` layout:
+The derivative against revision 3's ``g1125``, from the layouts signed off in
+the runs ``build/g1125-compact/signoff/record`` and
+``build/g1125/signoff/record``. The starting utilizations are the floorplan
+check's (``check_floorplan.log`` of each layout), the routed utilization is
+sign-off's, the global route is the final congestion report of the routing
+stage (``route.log`` of each build) and the clusters are the spare stage's.
 
 =================================== ====================== ======================
-Figure                              Derivative             Released ``g1125``
+Figure                              Derivative             ``g1125``, revision 3
 =================================== ====================== ======================
 lane band starting utilization      57.5%                  46.2%
 block average starting utilization  56.8%                  45.5%
-placed, block and band by place     59.7%, 65.7%           47.3%, 54.6%
-routed, block and band by place     63.7%, 69.9%           50.4%, 58.1%
-placement estimate of the tracks    22.6%, no overflow     19.3%, no overflow
-global route of the routing stage   24.0%, no overflow     20.1%, no overflow
-spare clusters                      39 (before the tree)   36 (revision 1)
+routed utilization, macros included 74.6% of the core      63.7% of the core
+global route of the routing stage   24.6% of the tracks,   21.0% of the tracks,
+                                    no overflow            no overflow
+spare clusters, before the tree     37 at 16 um            36 at 20 um
 =================================== ====================== ======================

@@ -8,15 +8,20 @@ block is seen or changed at the top.
 
 The block comes in two speed grades, ``g1125`` (1.125 GHz) and ``g1250``
 (1.25 GHz), described under Speed grades. Unless a figure names its grade, it
-is ``g1125``'s. Figures are those of release 1.4, whose layouts are those of
-commit dea1fe1, unless they name release 1.3 (commit 5c5864d). They come from
-the committed views, from the sign-off of each grade's layout with the
-full-encode workload (run ``build/GRADE/signoff/release``, with ``--release``),
-from its power and drop run with the sparse workload (run
+is ``g1125``'s. The delivered design is revision 3 of each grade, whose views
+stand in ``views/GRADE/``, and section Revision 3 gives what it changes for the
+DPU. The figures of the sections from Speed grades to Changes in release 1.4
+are those of release 1.4, whose layouts are those of commit dea1fe1, unless
+they name release 1.3 (commit 5c5864d). They come from release 1.4's views
+(``views/GRADE/`` of commit 4d6826d), from the sign-off of each grade's layout
+with the full-encode workload (run ``build/GRADE/signoff/release``, with
+``--release``), from its power and drop run with the sparse workload (run
 ``build/GRADE/signoff/ir_sparse``), from the clock figures and worst port paths
 of the release run's layout (``make clock-figures`` and ``make worst-paths``)
 and from the check of the views against that layout (``make views-check``,
-report ``build/GRADE/views_check/report.txt``).
+report ``build/GRADE/views_check/report.txt``). These runs are those of a
+checkout of commit 4d6826d, which builds and signs off release 1.4 (Building
+and testing, section Sign-off).
 
 Speed grades
 ------------
@@ -73,9 +78,9 @@ routed database, and ``make layout`` rebuilds that database from synthesis on,
 then the GDS and the views. The first line of each view says that it is
 generated. The sign-off configuration lists the eight committed views as
 rebuilt views, so sign-off fails when a committed view differs from the one
-that ``make views`` writes. In run ``build/GRADE/signoff/release`` all eight
-are equal in both grades. The netlist and parasitics are not committed and are
-taken from the build.
+that ``make views`` writes. In the runs ``build/GRADE/signoff/record`` of
+revision 3 all eight are equal, in both grades and in the compact derivative.
+The netlist and parasitics are not committed and are taken from the build.
 
 The timing models are extracted from the routed design in mode ``func``, one
 corner a session. Mode ``shift`` has constraints but no model. The parasitics
@@ -115,10 +120,11 @@ scan test                       scan chain list and scan order
 The hand-off constraints are the sign-off constraints as written out after
 routing. Their input and output delays refer to register clock pins inside
 the block with ``-reference_pin`` (for example
-``u_cfg_port/data_held[6]$_DFFE_PP_/CLK`` in ``g1125``), so they can be read
-only where the block's netlist is linked and its parasitics are annotated. With the
-abstract and the timing models those pins do not exist, and the DPU
-constrains the block's ports with its own constraints instead. The timing
+``u_cfg_port/request_held$_SDFF_PP0_/CLK`` in revision 3 of ``g1125``), so
+they can be read only where the block's netlist is linked and its parasitics
+are annotated. With the abstract and the timing models those pins do not
+exist, and the DPU constrains the block's ports with its own constraints
+instead. The timing
 models in turn are extracted from the same netlist and parasitics, and are
 not meant to be mixed with them in one run.
 
@@ -466,14 +472,15 @@ output buffer stands at its pin, and the four reset-gated outputs have
 The figures below are ``g1125``'s. ``scripts/liberty_ports.py`` prints
 those of ``views/g1250/`` as well.
 
-The timing models of release 1.4 (``views/g1125/``) give the following
-figures at the clock pin, worst over the pins of each group, for 20 ps
-transitions at the clock and data pins and 5 fF on every output. They include
+The timing models of release 1.4 (``views/g1125/`` of commit 4d6826d) give
+the following figures at the clock pin, worst over the pins of each group,
+for 20 ps transitions at the clock and data pins and 5 fF on every output. They include
 the block's insertion delay, which is why most hold figures are positive. The
 models are written without the constraints' driving cells, so the DPU's own
 drivers and wires set the transitions at the pins.
-``python3 scripts/liberty_ports.py`` prints these figures from the two views,
-and takes other transitions and loads as options.
+``python3 scripts/liberty_ports.py`` prints these figures from the two views
+that it is given, by default those of ``views/g1125/``, and takes other
+transitions and loads as options.
 
 ============================== ====== ========= ========= ========= =========
 Inputs                         Timed  Setup SS  Hold SS   Setup FF  Hold FF
@@ -730,8 +737,9 @@ Revisions). ``STALLS`` saturates, ``REVISION`` at 0x15 reads 1, and 36 spare
 cell clusters and the revision cells are placed. The die, the pins, the
 supply mesh, the feed points and the abstract are release 1.4's, so the DPU
 keeps its floorplan, routing, bumps and pin order. Revision 1's views stand
-in ``views/GRADE-r1/``, and its built files in ``build/GRADE/eco_r1/``
-(``make r1-layout``). Release 1.4's views stay in ``views/GRADE/``.
+in ``views/GRADE-r1/`` and release 1.4's in ``views/GRADE/`` of commit
+4d6826d, whose ``make r1-layout`` builds revision 1 in
+``build/GRADE/eco_r1/``.
 
 =========================== ==========================================================
 View                        Revision 1 against release 1.4 (commit 7635d0c)
@@ -922,19 +930,118 @@ one flop longer and no longer inverting: chain 13 of both grades, 418 flops
 for revision 2 must use these files. The port registers' insertion delay and
 skew are within 0.4 ps of revision 1's at SS and FF (run record "Revision 2").
 
+Revision 3
+----------
+
+Revision 3 mends two faults of the RTL (Specification, section Revisions), so
+each grade is laid out anew from ``rtl/`` with release 1.4's floorplan, grid,
+pins and flow and a spare stage before the clock tree (Floorplan, section
+Spares). At the ports, a flush releases a window half only once the zero write
+of the half's last dirty word has been granted, so the write-back of a later
+beat always reads the zeroed word. ``RESET_SEEN`` is set from the core's
+initialized flag, so it records every core reset, however short, and
+``REVISION`` reads 3. Everything else at the ports is as in revision 2. The
+die, the pins, the supply mesh and the feed points are release 1.4's, so the
+DPU keeps its floorplan, routing, bumps and pin order. Revision 3's views stand
+in ``views/GRADE/``, and revision 1's and 2's in ``views/GRADE-r1/`` and
+``views/GRADE-r2/`` of commit 4d6826d.
+
+=========================== ==========================================================
+View                        Revision 3 against revision 2 (commit 4d6826d)
+=========================== ==========================================================
+abstract, pin order         equal byte for byte in both grades, and so equal to
+                            release 1.4's
+SS and FF timing models     rebuilt, largest changes below
+hand-off constraints        equal but for the ``-reference_pin`` of the delays and
+                            for the pin of the ``RESET_SEEN`` crossing in its two
+                            exceptions, ``u_cfg_port/u_core_init_sync/meta`` in
+                            place of ``u_cfg_port/u_core_reset_sync/meta``
+scan chain list and order   rebuilt, stitched anew
+netlist, SPEF, GDS          rebuilt
+=========================== ==========================================================
+
+In both grades the ``core_clk`` chains 0, 5 and 10 hold 416 flops and the
+other twelve 417, and chain 15 holds 83 (``lrc_updater_scan_chains.txt`` of
+``views/GRADE/``), so the chains of 417 and 83 flops invert. The spare
+flip-flops are on no chain. The DPU's scan patterns for revision 3 must use
+the chain and order files of ``views/GRADE/``.
+
+``scripts/views_compare.py`` sets each grade's models against revision 2's
+(``views/GRADE-r2/`` of commit 4d6826d) at 20 ps transitions and 5 fF. The
+largest changes at SS, revision 2 to revision 3, in ps:
+
+=================== ================================= ================ ================
+Interface           Figure                            ``g1125``        ``g1250``
+=================== ================================= ================ ================
+ingress             setup                             145.1 → 38.0     60.4 → 109.8
+egress              setup                             209.0 → 195.3    151.5 → 186.4
+egress              reset to output, greatest         109.0 → 139.6    106.5 → 117.5
+core reset          setup                             243.5 → 261.4    243.6 → 229.4
+core reset          hold                              90.8 → 79.9      95.5 → 52.4
+register port       setup                             414.7 → 440.2    448.0 → 369.7
+register port       hold                              -7.2 → 9.0       5.1 → 43.1
+register port       clock to output, greatest         507.4 → 543.6    519.4 → 573.8
+scan, ``cfg_clk``   clock to output, greatest         395.6 → 546.9    518.3 → 484.6
+clock tree          ``core_clk``, greatest            176.8 → 200.2    197.8 → 186.2
+clock tree          ``cfg_clk``, greatest             109.3 → 128.9    114.2 → 131.9
+=================== ================================= ================ ================
+
+At FF no figure moves by more than 60.6 ps (the earliest clock-to-output arc
+of the ``cfg_clk`` chain in ``g1125``). A rise of a setup, hold or late
+figure, or a fall of an early one, asks more of the DPU. The largest rises are
+those of ``scan_out[15]`` in ``g1125`` (+151.3 ps), an arc that serves in mode
+``shift`` only, and of ``g1250``'s register port clock to output (+54.3 ps),
+ingress setup (+49.4 ps) and register port hold (+38.0 ps). No earliest
+clock-to-output arc falls by more than 27.2 ps (``g1250``, ``core_clk``
+chains). Every port path of both grades meets its budget of Port timing at
+sign-off (runs ``build/GRADE/signoff/record``). The worst ``core_clk`` port
+path at SS is ``dsc_valid`` to ``u_dispatch/dsc_ready_reg`` in ``g1125``
+(+65.5 ps) and ``egr_tready`` to ``u_flush/credit[2]`` in ``g1250``
+(+26.3 ps), and every ``core_clk`` port register lies within 4.6 ps
+(``g1125``) and 5.9 ps (``g1250``) of the mean clock arrival at SS, against
+limits of 44.4 and 40 ps.
+
+Power and drop of revision 3 at SS, from the runs
+``build/GRADE/signoff/record`` (full encode) and
+``build/GRADE/signoff/ir_sparse`` (sparse partial update):
+
+========= ================= ======= ======== ============== ============== ============== ==============
+Grade     Workload          Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
+========= ================= ======= ======== ============== ============== ============== ==============
+``g1125`` full encode       44.6 mW 70.8 mA  0.93%, 5.9 mV  1.08%, 6.8 mV  1.07%, 6.7 mV  0.92%, 5.8 mV
+``g1125`` sparse partial    35.6 mW 56.6 mA  0.81%, 5.1 mV  0.88%, 5.5 mV  1.19%, 7.5 mV  1.12%, 7.1 mV
+          update
+``g1250`` full encode       45.9 mW 72.8 mA  0.74%, 4.7 mV  1.09%, 6.9 mV  1.26%, 7.9 mV  0.91%, 5.7 mV
+``g1250`` sparse partial    36.1 mW 57.3 mA  0.64%, 4.1 mV  0.84%, 5.3 mV  1.36%, 8.5 mV  1.16%, 7.3 mV
+          update
+========= ================= ======= ======== ============== ============== ============== ==============
+
+Against revision 2 (``g1125`` 44.09 and 35.30 mW, ``g1250`` 45.65 and
+35.97 mW), ``g1125`` draws 0.54 mW more on the full-encode workload and
+0.35 mW more on the sparse one, and ``g1250`` 0.21 and 0.11 mW more. Every
+drop is within 0.03 points of revision 2's, but for the VSS drop of
+``g1250``'s sparse workload, which is 0.08 points lower. The full-encode
+workload binds, so under one ``g1125`` instance the DPU's grid may drop at
+most 0.92% (5.8 mV) on VSS and 1.07% (6.7 mV) on VDD, and under a ``g1250``
+instance 0.91% (5.7 mV) and 1.26% (7.9 mV). On that workload the worst VSS
+point of both grades is the clock buffer of the first accumulator memory at
+(7.29, 95.58) um, and the worst VDD point a core clock leaf buffer,
+``clkbuf_leaf_10_core_clk`` at (79.16, 83.97) um in ``g1125`` and
+``clkbuf_leaf_41_core_clk`` at (54.35, 63.45) um in ``g1250``.
+
 Compact derivative
 ------------------
 
-The compact derivative (``lrc_updater-g1125-compact``) is revision 2 of
+The compact derivative (``lrc_updater-g1125-compact``) is revision 3 of
 ``g1125`` in a smaller outline, with its own views in
 ``views/g1125-compact/``. Its ports, their behaviour, the port budgets, the
-register clock and scan shift are those of revision 2, so it can replace a
+register clock and scan shift are those of revision 3, so it can replace a
 ``g1125`` instance wherever the DPU's floorplan gives it the new outline, pin
 positions and feed points. Its figures come from the runs
 ``build/g1125-compact/signoff/record`` (full encode) and
-``build/g1125-compact/signoff/ir_sparse`` (sparse partial update), the clock
-figures and worst port paths of the first (``runs/figures/compact/``), and the
-views check against it.
+``build/g1125-compact/signoff/ir_sparse`` (sparse partial update) and from its
+views, and those of ``g1125`` from the runs of the same names in
+``build/g1125/`` and from ``views/g1125/``.
 
 =================== ===================================== =====================================
 Item                ``g1125``                             compact derivative
@@ -965,40 +1072,44 @@ Power and drop at SS, per instance:
 =================== ======= ======== ============== ============== ============== ==============
 Workload            Power   Current  Block, VDD     Block, VSS     DPU, VDD       DPU, VSS
 =================== ======= ======== ============== ============== ============== ==============
-full encode         44.2 mW 70.1 mA  0.99%, 6.2 mV  1.18%, 7.4 mV  1.01%, 6.4 mV  0.82%, 5.2 mV
-sparse partial      35.4 mW 56.1 mA  0.86%, 5.4 mV  0.98%, 6.2 mV  1.14%, 7.2 mV  1.02%, 6.4 mV
+full encode         44.2 mW 70.2 mA  0.94%, 5.9 mV  1.21%, 7.6 mV  1.06%, 6.7 mV  0.79%, 5.0 mV
+sparse partial      35.3 mW 56.1 mA  0.80%, 5.1 mV  1.02%, 6.4 mV  1.20%, 7.5 mV  0.98%, 6.2 mV
 update
 =================== ======= ======== ============== ============== ============== ==============
 
-The power is within 0.1 mW of revision 2's (44.09 and 35.30 mW), because the
-logic is the same and the spares do not switch. The drops rise by 0.08 to 0.10
-points, since the same current spreads to fewer VSS points, so the DPU's grid
-may drop 0.1 points less under a derivative than under a released ``g1125``
-instance. The worst points lie at the north-west corner: the core clock leaf
-buffer ``clkbuf_leaf_8_core_clk`` at (29.92, 83.97) um for VDD and the clock
-buffer of the first accumulator memory at (6.05, 86.94) um for VSS.
+The derivative draws 0.43 mW less than revision 3's ``g1125`` on the
+full-encode workload (44.63 mW) and 0.31 mW less on the sparse one
+(35.65 mW). Its VDD drops are within 0.01 points of ``g1125``'s, and its VSS
+drops are 0.13 and 0.14 points higher, since the current spreads to fewer VSS
+points, so the DPU's grid may drop 0.14 points less on VSS under a derivative
+than under a ``g1125`` instance. The worst point of both rails and both
+workloads is the core clock leaf buffer ``clkbuf_leaf_6_core_clk``, at
+(29.92, 87.75) um for VDD and (29.92, 88.02) um for VSS.
 
-The timing models are the derivative's own and pass the views check. The
-main changes against release 1.4's ``g1125`` models, at SS with 20 ps
-transitions and 5 fF:
+The timing models are the derivative's own. The main differences from
+revision 3's ``g1125`` models, at SS with 20 ps transitions and 5 fF
+(``scripts/views_compare.py`` on the slow models of ``views/g1125/`` and
+``views/g1125-compact/``), in ps:
 
-============================== ========================= ======== ========
-Interface                      Figure                    g1125    compact
-============================== ========================= ======== ========
-ingress inputs                 setup                     145.0    126.8
-descriptor inputs              setup                     183.3    190.6
-egress outputs                 clock to output, greatest 374.4    389.3
-core reset input               setup                     243.5    330.7
-register port inputs           setup                     414.5    576.8
-register port outputs          clock to output, greatest 507.4    555.6
-clock tree ``cfg_clk``         greatest                  109.3    133.0
-clock tree ``core_clk``        greatest                  176.8    175.5
-============================== ========================= ======== ========
+============================== ========================= ===================== ========
+Interface                      Figure                    ``g1125``, revision 3 compact
+============================== ========================= ===================== ========
+ingress inputs                 setup                     38.0                  45.1
+descriptor inputs              setup                     173.5                 190.5
+egress inputs                  setup                     195.3                 236.6
+egress outputs                 clock to output, greatest 356.5                 373.0
+core reset input               setup                     261.4                 324.8
+register port inputs           setup                     440.2                 426.7
+register port outputs          clock to output, greatest 543.6                 527.7
+scan, ``cfg_clk`` chain        clock to output, greatest 546.9                 420.3
+clock tree ``cfg_clk``         greatest                  128.9                 132.5
+clock tree ``core_clk``        greatest                  200.2                 185.9
+============================== ========================= ===================== ========
 
-Every port path meets its budget (worst ``core_clk`` port path at SS:
-``dsc_valid`` to ``dsc_ready_reg``, +57.5 ps). The register port's arcs grow
-because the ``cfg_clk`` tree has 10 buffers against 5 and its flops spread
-over the narrower west part of the core (skew 9.5 ps at SS against 1.4 ps);
-they stay far inside the register port's 2.2 ns. The port registers' insertion
-delay and skew against release 1.4's ``g1125`` are tabled in the run record
-"Release 1.7".
+Every port path meets its budget at sign-off (run
+``build/g1125-compact/signoff/record``), and the worst ``core_clk`` port path
+at SS is ``dsc_valid`` to ``u_dispatch/count[2]``, +51.8 ps. At SS the
+``core_clk`` port registers lie within 14.5 ps of their mean clock arrival of
+172.4 ps and the register port's within 6.5 ps of their mean of 119.1 ps,
+against 4.6 and 1.6 ps in ``g1125`` (clock checks of the two runs
+``record``).

@@ -11,7 +11,7 @@ stripe windows of 256 offsets, one 512-byte sector of every chunk, and leave on
 the egress stream when a window is flushed. The DPU instantiates the block
 twice, once per data pipe.
 
-The block is one flat hard macro on ASAP7 with ten SRAM macros and 32,041
+The block is one flat hard macro on ASAP7 with ten SRAM macros and 32,147
 standard cells after synthesis, closed at 1.125 GHz at the SS corner (0.63 V,
 100 C) with 5% on-chip variation, and checked for hold at the FF corner as
 well. A second speed grade of the same source closes at 1.25 GHz on the same
@@ -122,13 +122,13 @@ Size
 ----
 
 The early estimate was about 48,000 standard cells. At four engines the block
-has 32,041 standard cells after synthesis, buffers and ties aside (32,059 in
-all), of which 6,338 are flip-flops and 102 clock gates. The layout swaps in
-the scan flip-flops and adds the clock tree, port buffers and timing repair,
-which gives 37,928 placed cells and 5,820 um2 of cell area, fill, decap and tap
-cells aside. Grade ``g1250`` has 32,561 (32,579) cells after synthesis and
-38,239 placed, with 5,881 um2 of cell area. These figures are those of each
-grade's sign-off run of release 1.4 (run ``release``). Release 1.3, without the
+has 32,147 standard cells after synthesis, buffers and ties aside (32,173 in
+all), of which 6,339 are flip-flops and 102 clock gates. The layout swaps in
+the scan flip-flops and adds the spare clusters, the clock tree, port buffers
+and timing repair, which gives 38,957 placed cells and 5,928 um2 of cell area,
+fill, decap and tap cells aside. Grade ``g1250`` has 32,549 (32,575) cells
+after synthesis and 38,513 placed, with 5,949 um2 of cell area. These figures
+are those of each grade's sign-off run of revision 3 (run ``record``). Release 1.3, without the
 gates of the wide banks and the skipped reads, had 34,236 cells after
 synthesis at ``g1125``. The ten macros take 3,739 um2. The estimate was high rather than
 the design small, since the engine count is at its upper bound of four and

@@ -10,10 +10,8 @@ runs, verdicts, layout hashes and view checksums.
 Building an earlier release
 ---------------------------
 
-Release 1.4 and revision 1 are built by the head too, since ``make layout``
-and ``make r1-layout`` rebuild their layouts byte for byte. An earlier
-release is built from its commit with an empty build folder: ``git checkout
-4d6826d`` for release 1.8, ``b343289`` for release 1.7 or ``9691c3e`` for
+The head builds revision 3 alone. An earlier release is built from its
+commit with an empty build folder: ``git checkout 4d6826d`` for release 1.8, ``b343289`` for release 1.7 or ``9691c3e`` for
 release 1.6, then ``make signoff`` and ``make signoff GRADE=g1250``, which
 sign off release 1.4 and revisions 1 and 2 of each grade (and from 1.7 on the
 compact derivative after ``g1125``'s). ``git checkout 1610b84`` for release 1.5, then the same two

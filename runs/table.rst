@@ -492,3 +492,35 @@ that the record does not keep reads "not recorded".
      - none
      - 0
      - final DEFs equal to release 1.7's; SIGNOFF PASS for all three, ``lock`` passed; exit 0 in 7,000 s
+   * - ``revision_3``, first layouts, spare pitch 16 um, working build
+     - full flow to the views; stopped for the spare count and the revision cells
+     - +69.1 (``g1125``), +20.9 (``g1250``), +52.8 (derivative), flow estimate
+     - 0
+     - +9.8, +9.0, +9.2
+     - not recorded
+     - 0 router
+     - not recorded; 65 and 64 spare clusters
+   * - ``revision_3``, ``g1125``, working build
+     - full flow, one router marker routed again; full sign-off with ``--record`` (run ``record``)
+     - +65.5
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 5,928; SIGNOFF PASS, 29 passed; 44.63 mW full
+   * - ``revision_3``, ``g1250``, working build
+     - full flow; full sign-off with ``--record`` (run ``record``)
+     - +26.3
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - 5,949; SIGNOFF PASS, 29 passed; 45.86 mW full, 36.08 mW sparse
+   * - ``revision_3``, compact derivative, working build
+     - full flow; full sign-off with ``--record`` (run ``record``)
+     - +51.8
+     - 0
+     - +9.2
+     - not recorded
+     - 0
+     - 5,877; SIGNOFF PASS, 29 passed; 44.20 mW full, 35.34 mW sparse; die 13,498.5 um2
