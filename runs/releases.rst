@@ -358,3 +358,41 @@ all render (run record "Release 1.8").
 
 Every item open at release 1.7 stands, with the derivative's deck count now
 137 of 150 windows.
+
+Release 1.9
+-----------
+
+Commit 7c20686 is revision 3 of both grades and of the compact derivative.
+Its RTL mends two faults that every earlier release keeps: a flush released a
+window half before the zero write of the half's last dirty word, so a later
+update's write-back could be erased with its dirty marks and labels, and
+``RESET_SEEN`` missed core resets of one to three cycles. ``rtl/`` holds
+revisions 1 and 2 folded in with these mends, ``REVISION`` reads 3, and each
+layout is made anew from it with release 1.4's floorplan, pins and abstract
+and a spare stage before the clock tree (36 clusters in each grade, 37 in the
+derivative). The ECO builds of revisions 1 and 2 leave the Makefile and CI
+and run from commit 4d6826d. The interface document and the specification
+also state the egress gaps, the ingress rate conditions, a third queued flush,
+the ``STATUS`` bits and the rules that a reader had to guess. Run records
+"Revision 3" and "Release 1.9".
+
+Open at release 1.9
+~~~~~~~~~~~~~~~~~~~
+
+- The DPU has not accepted the abstracts, nor the derivative's outline, pin
+  positions or feed-point alignment.
+- The deck check drew 134 and 137 of the 176 windows of ``g1125`` and
+  ``g1250`` and 113 of the derivative's 150 (run record "Release 1.9"), all
+  clean; the rest are not drawn.
+- The egress gap bounds of the interface document (four idle cycles inside a
+  flush, eleven between flushes) were measured by random and directed
+  simulation of the RTL, not proved.
+- ``make ir-estimate``, a bound, exits 1 on all three layouts (VSS 2.96%,
+  2.99%, 3.00%); sign-off's drops hold 2%.
+- Sign-off's mutants 21 and 92 survive its benches and are caught by the power
+  check, and control mutant 108 (107 at release 1.8) survives, since no port
+  sequence tells it apart (Open at release 1.6).
+- The views stage's early and output-transition tables stay uncorrected, and
+  figures that involve the memories are estimates (Open at release 1.6).
+- Revisions 1 and 2 keep both faults, and ``tb/pending`` lists the testbench's
+  ``flush`` and ``reset_core`` runs as open for their configurations.

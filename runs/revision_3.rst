@@ -127,6 +127,11 @@ The sign-off mutants that survive are those of release 1.8: 21 and 92, which
 the power check catches, and control mutant 108 (107 there), whose
 ``store_word`` is taken at the start of an access.
 
-Not run: the deck check drew 36 of the 176 windows of each layout in its run,
-and no further seeds were run. ``make ir-estimate`` was not run on these
-layouts.
+``make ir-estimate``, the grid stage's bound at a uniform activity on the
+placed design, exits 1 on all three layouts, as on release 1.4's: VDD 1.73%
+and VSS 2.96% on ``g1125``, 1.74% and 2.99% on ``g1250``, 1.91% and 3.00% on
+the derivative. Sign-off's drops on both workloads hold 2%.
+
+The deck check of each run draws 36 windows. Seed runs after the release
+drew 134 and 137 of the 176 windows of the full-size layouts and 113 of the
+derivative's 150, all clean (run record "Release 1.9").

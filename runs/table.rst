@@ -524,3 +524,27 @@ that the record does not keep reads "not recorded".
      - not recorded
      - 0
      - 5,877; SIGNOFF PASS, 29 passed; 44.20 mW full, 35.34 mW sparse; die 13,498.5 um2
+   * - ``release_1_9``, commit 7c20686, fresh clone beside the working checkout, ``g1125``
+     - ``make signoff``: revision 3's layout, then the compact derivative, ``--release``; the release run
+     - +65.5; +51.8 (derivative)
+     - 0
+     - +8.2 (derivative +9.2)
+     - not recorded
+     - 0
+     - 5,928 (derivative 5,877); final DEFs equal to the runs ``record``; SIGNOFF PASS for both, 30 passed; exit 0 in 5,454 s
+   * - ``release_1_9``, commit 7c20686, fresh clone beside the working checkout, ``g1250``
+     - ``make signoff GRADE=g1250``: revision 3's layout, ``--release``; the release run
+     - +26.3
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - 5,949; final DEF equal to the run ``record``; SIGNOFF PASS, 30 passed; exit 0 in 3,640 s
+   * - ``release_1_9``, deck-check seed runs on the working build
+     - deck check alone (``--only drc --seed N``): seeds 1 to 12 of each grade, 1 to 8 of the derivative
+     - 
+     - 
+     - 
+     - 
+     - 0 in each of the 32 runs
+     - 134 and 137 of 176 windows drawn (``g1125``, ``g1250``), 113 of 150 (derivative), with the run ``record``

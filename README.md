@@ -25,14 +25,15 @@ south edge, memories outlined in white.
 
 ## Targets
 
-From the runs `record` (full sign-off, recorded into
-[runs/signoff.csv](runs/signoff.csv)) and `ir_sparse` of each layout at
-commit 9dc8aec, described in [runs/revision_3.rst](runs/revision_3.rst).
-Earlier releases' figures are in [runs/releases.rst](runs/releases.rst).
+From the release runs of release 1.9 (commit 7c20686): `release` and
+`ir_sparse` of each layout, equal to the runs `record` that
+[runs/signoff.csv](runs/signoff.csv) holds ([runs/release_1_9.rst](runs/release_1_9.rst),
+[runs/revision_3.rst](runs/revision_3.rst)). Earlier releases' figures are in
+[runs/releases.rst](runs/releases.rst).
 
 | Target | Specification | `g1125` | `g1250` | `g1125` compact |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` under `--release` | pass in `record`, 29 passed | pass in `record`, 29 passed | pass in `record`, 29 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | pass, 30 passed with `lock` and `record` | pass, 30 passed with `lock` and `record` | pass, 30 passed with `lock` and `record` |
 | die area | at most 13,500 um2 for the derivative (15,833 locked) | 15,832 um2 | 15,832 um2 | 13,498 um2, 147.04 x 91.80 um |
 | power, full-encode workload, SS | 49.9 mW (`g1125`), 51.9 mW (`g1250`) | 44.63 mW | 45.86 mW | 44.20 mW |
 | power, sparse workload, SS | 41.1 mW (`g1125`), 42.5 mW (`g1250`) | 35.65 mW | 36.08 mW | 35.34 mW |
@@ -53,25 +54,29 @@ Earlier releases' figures are in [runs/releases.rst](runs/releases.rst).
 
 ## Status
 
-Closed: revision 3 mends two faults of the released function, a flush's late
-dirty-word clear that could erase a later update's write-back and a
-`RESET_SEEN` that missed core resets of one to three cycles. Its layouts of
-both grades and of the compact derivative pass the whole sign-off in the runs
-`record`, and their testbench, register tests, Murphi models and own checks
-pass. Release 1.8 (commit 4d6826d) and earlier keep both faults, and
-`tb/pending` lists the testbench's `flush` and `reset_core` runs as open for
-revisions 1 and 2.
+Closed: release 1.9 (commit 7c20686, the source of the figures above) is
+signed off. It is revision 3, which mends two faults of the released
+function: a flush's late dirty-word clear that could erase a later update's
+write-back, and a `RESET_SEEN` that missed core resets of one to three
+cycles. From fresh clones, `make signoff` of each grade passed both grades
+and the compact derivative with `--release`, with every own check, and
+exited 0 ([runs/release_1_9.rst](runs/release_1_9.rst)). CI takes 2,049 s at
+8 threads on a shared machine. Release 1.8 (commit 4d6826d) and earlier keep
+both faults, and `tb/pending` lists the testbench's `flush` and `reset_core`
+runs as open for revisions 1 and 2.
 
 Open:
 
-- Revision 3 has not been through `make signoff` from a fresh clone yet.
 - The DPU has not accepted the abstracts, nor the derivative's outline, pin
   positions or feed-point alignment (4 um lower on the bump array).
-- The deck check of each `record` run drew 36 of the 176 windows of each
-  layout, all clean; the rest are not drawn yet.
+- The deck check drew 134 and 137 of the 176 windows of `g1125` and `g1250`
+  and 113 of the derivative's 150, all clean; the rest, mostly over the memories,
+  are not drawn ([runs/release_1_9.rst](runs/release_1_9.rst)).
 - The egress gap bounds of the interface document (four idle cycles inside a
   flush, eleven between flushes) were measured by random and directed
   simulation of the RTL, not proved.
+- `make ir-estimate`, a bound, exits 1 on all three layouts (VSS 2.96%,
+  2.99%, 3.00%), as on release 1.4; sign-off's drops hold 2%.
 - Sign-off's mutants 21 and 92 survive its benches and are caught by the power
   check; control mutant 108 survives, since no port sequence tells it apart
   ([runs/releases.rst](runs/releases.rst)).
@@ -94,6 +99,7 @@ also says how to build an earlier one from its commit.
 | 1.6 | 9691c3e | revision 2 in metal alone, 11 spare cells rewired; models re-issued | [release_1_6](runs/release_1_6.rst) |
 | 1.7 | b343289 | compact derivative of `g1125` in 13,498 um2 | [release_1_7](runs/release_1_7.rst) |
 | 1.8 | 4d6826d | hand-off records: runs table, deck windows by region; same layouts | [release_1_8](runs/release_1_8.rst) |
+| 1.9 | 7c20686 | revision 3: flush clear order and `RESET_SEEN` mended, laid out anew | [release_1_9](runs/release_1_9.rst) |
 
 ## Building and testing
 
