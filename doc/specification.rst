@@ -591,7 +591,7 @@ core                        155.47 x 98.28 um                 144.88 x 89.64 um
 lane band at the start      46% within 2 points               57.5% within 2 points
 placement density           0.62                              0.70
 feed points (die, um)       VDD (10 + 40i, 12 + 40j)          VDD (10 + 40i, 8 + 40j)
-spare clusters              36, placed before the clock tree  36, placed before the clock tree
+spare clusters              36, placed before the clock tree  37, placed before the clock tree
 =========================== ================================= =================================
 
 The floorplan document derives these numbers, and the integration notes give
