@@ -97,9 +97,14 @@ with its own error. Known clean taken without the summary merges zero over a
 row written three cycles earlier, and a skipped beat that merges the read
 data takes a read that was never clocked.
 
+The variants run on one thread, whose search order is fixed, so each stops
+on the same state in every run. On two threads the order changes from run to
+run, and the variant below sometimes stopped first on the invariant
+``drained array matches the reference``.
+
 With ``RELEASE_AFTER_ZERO`` false the pipeline model fails with
-``flush missed a dirty row`` in a trace of 18 cycles, after about 1.2 million
-states and 12 s. An update of window B queues a write-back while a flush of
+``flush missed a dirty row`` in a trace of 14 cycles, after 5,218,284 states
+and about 100 s. An update of window B queues a write-back while a flush of
 window A reads the dirty word of A's half 0. The read of the half's row then
 releases the half while the zero write waits behind B's write-back. An update
 of A enters the half at once, and its write-back also takes the port ahead of

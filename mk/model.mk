@@ -1,6 +1,9 @@
 MODEL_DIR := build/model
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
+# the variants run on one thread: on two, the search order changes from run to run and a
+# variant may stop first on another property than the one named for it
+MODEL_CASE_THREADS ?= 1
 MURPHI_MODELS := lrc_messages lrc_pipeline
 
 .PHONY: model model-test
@@ -43,7 +46,7 @@ model-cases: $(MODEL_DIR)/lrc_pipeline.pass
 	  name=$${case%%:*}; error=$${case#*:}; \
 	  sed -f tests/cases/$$name.sed model/murphi/lrc_pipeline.m > $(MODEL_DIR)/cases/$$name.m; \
 	  if cmp -s model/murphi/lrc_pipeline.m $(MODEL_DIR)/cases/$$name.m; then echo "$$name: variant unchanged"; failed=1; continue; fi; \
-	  rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering \
+	  rumur --threads $(MODEL_CASE_THREADS) --pack-state off --deadlock-detection stuttering \
 	    --output $(MODEL_DIR)/cases/$$name.c $(MODEL_DIR)/cases/$$name.m \
 	    && cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/cases/$$name.verifier $(MODEL_DIR)/cases/$$name.c -lpthread \
 	    || { echo "$$name: did not build"; failed=1; continue; }; \
