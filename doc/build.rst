@@ -27,9 +27,9 @@ Landing checks
 --------------
 
 ``bash .ci/run`` is the test command of every landing. It runs ``make ci``,
-which took 2,049 s at 8 threads for both grades and the compact derivative
-(a fresh clone with an empty ``HOME`` at commit 9dc8aec, on a machine shared
-with two release runs). Each mutant removes its simulator build once it is
+which took 2,225 s at 8 threads for both grades and the compact derivative
+(a fresh clone with an empty ``HOME`` at commit 844c6ac, on a machine shared
+with a release run). Each mutant removes its simulator build once it is
 judged, because 26 builds of about 150 MB each once filled the landing
 machine's disk.
 

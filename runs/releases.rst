@@ -11,13 +11,17 @@ Building an earlier release
 ---------------------------
 
 The head builds revision 3 alone. An earlier release is built from its
-commit with an empty build folder: ``git checkout 4d6826d`` for release 1.8, ``b343289`` for release 1.7 or ``9691c3e`` for
-release 1.6, then ``make signoff`` and ``make signoff GRADE=g1250``, which
-sign off release 1.4 and revisions 1 and 2 of each grade (and from 1.7 on the
-compact derivative after ``g1125``'s). ``git checkout 1610b84`` for release 1.5, then the same two
-commands (its own models, whose views check exits 2 on the arcs that its
-``signoff/pending`` lists). Releases 1.4 and 1.3 build the same way from
-7635d0c and 5c5864d.
+commit with an empty build folder, then ``make signoff`` and ``make signoff
+GRADE=g1250``. ``git checkout 7c20686`` gives release 1.9, revision 3 of
+each grade and the compact derivative, as the head; its model variants run
+on two threads, so ``make signoff`` of ``g1125`` there can exit 2 on the
+release-before-zero variant (Release 1.10). ``git checkout 4d6826d``
+for release 1.8, ``b343289`` for release 1.7 or ``9691c3e`` for release 1.6
+sign off release 1.4 and revisions 1 and 2 of each grade (and from 1.7 on
+the compact derivative after ``g1125``'s). ``git checkout 1610b84`` for
+release 1.5, then the same two commands (its own models, whose views check
+exits 2 on the arcs that its ``signoff/pending`` lists). Releases 1.4 and
+1.3 build the same way from 7635d0c and 5c5864d.
 
 RTL freeze
 ----------
@@ -396,3 +400,18 @@ Open at release 1.9
   figures that involve the memories are estimates (Open at release 1.6).
 - Revisions 1 and 2 keep both faults, and ``tb/pending`` lists the testbench's
   ``flush`` and ``reset_core`` runs as open for their configurations.
+
+Release 1.10
+------------
+
+Commit 844c6ac changes no design file, and every final DEF equals release
+1.9's. The specification's table of the compact derivative gives its spare
+clusters as 37, as its layout has them, and the variants of the pipeline
+model run on one thread, whose search order is fixed: on two threads the
+release-before-zero variant stopped once on another invariant than the one
+named for it, which made ``make signoff`` of ``g1125`` exit 2 at commit
+3fedb37 although sign-off passed (run record "Release 1.10").
+
+Every item open at release 1.9 stands. Control mutant 90 also survives the
+design's own testbench at a release, as at release 1.6 (Open at release
+1.6).

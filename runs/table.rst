@@ -548,3 +548,35 @@ that the record does not keep reads "not recorded".
      - 
      - 0 in each of the 32 runs
      - 134 and 137 of 176 windows drawn (``g1125``, ``g1250``), 113 of 150 (derivative), with the run ``record``
+   * - ``release_1_10``, commit 3fedb37, fresh clone beside the working checkout, ``g1125``
+     - ``make signoff``: revision 3's layout, then the compact derivative, ``--release``
+     - +65.5; +51.8 (derivative)
+     - 0
+     - +8.2 (derivative +9.2)
+     - not recorded
+     - 0
+     - 5,928 (derivative 5,877); final DEFs equal to the runs ``record``; SIGNOFF PASS for both, 30 passed; exit 2 in 5,083 s on the model variant that stopped on another invariant
+   * - ``release_1_10``, commit 3fedb37, fresh clone beside the working checkout, ``g1250``
+     - ``make signoff GRADE=g1250``: revision 3's layout, ``--release``
+     - +26.3
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - 5,949; final DEF equal to the run ``record``; SIGNOFF PASS, 30 passed; exit 0 in 3,198 s
+   * - ``release_1_10``, commit 844c6ac, fresh clone beside the working checkout, ``g1125``
+     - ``make signoff``: revision 3's layout, then the compact derivative, ``--release``; the release run
+     - +65.5; +51.8 (derivative)
+     - 0
+     - +8.2 (derivative +9.2)
+     - not recorded
+     - 0
+     - 5,928 (derivative 5,877); final DEFs equal to the runs ``record``; SIGNOFF PASS for both, 30 passed; exit 0 in 5,601 s
+   * - ``release_1_10``, commit 844c6ac, fresh clone beside the working checkout, ``g1250``
+     - ``make signoff GRADE=g1250``: revision 3's layout, ``--release``; the release run
+     - +26.3
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - 5,949; final DEF equal to the run ``record``; SIGNOFF PASS, 30 passed; exit 0 in 3,321 s

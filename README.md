@@ -25,9 +25,9 @@ south edge, memories outlined in white.
 
 ## Targets
 
-From the release runs of release 1.9 (commit 7c20686): `release` and
+From the release runs of release 1.10 (commit 844c6ac): `release` and
 `ir_sparse` of each layout, equal to the runs `record` that
-[runs/signoff.csv](runs/signoff.csv) holds ([runs/release_1_9.rst](runs/release_1_9.rst),
+[runs/signoff.csv](runs/signoff.csv) holds ([runs/release_1_10.rst](runs/release_1_10.rst),
 [runs/revision_3.rst](runs/revision_3.rst)). Earlier releases' figures are in
 [runs/releases.rst](runs/releases.rst).
 
@@ -54,14 +54,17 @@ From the release runs of release 1.9 (commit 7c20686): `release` and
 
 ## Status
 
-Closed: release 1.9 (commit 7c20686, the source of the figures above) is
-signed off. It is revision 3, which mends two faults of the released
-function: a flush's late dirty-word clear that could erase a later update's
-write-back, and a `RESET_SEEN` that missed core resets of one to three
-cycles. From fresh clones, `make signoff` of each grade passed both grades
-and the compact derivative with `--release`, with every own check, and
-exited 0 ([runs/release_1_9.rst](runs/release_1_9.rst)). CI takes 2,049 s at
-8 threads on a shared machine. Release 1.8 (commit 4d6826d) and earlier keep
+Closed: release 1.10 (commit 844c6ac, the source of the figures above) is
+signed off. It is revision 3, as release 1.9 (commit 7c20686), with the same
+layouts; it corrects the derivative's spare clusters in the specification
+(37) and runs the pipeline model's variants on one thread, whose search
+order is fixed. Revision 3 mends two faults of the earlier function: a
+flush's late dirty-word clear that could erase a later update's write-back,
+and a `RESET_SEEN` that missed core resets of one to three cycles. From fresh
+clones, `make signoff` of each grade passed both grades and the compact
+derivative with `--release`, with every own check, and exited 0
+([runs/release_1_10.rst](runs/release_1_10.rst)). CI takes 2,225 s at 8
+threads on a shared machine. Release 1.8 (commit 4d6826d) and earlier keep
 both faults, and `tb/pending` lists the testbench's `flush` and `reset_core`
 runs as open for revisions 1 and 2.
 
@@ -78,7 +81,9 @@ Open:
 - `make ir-estimate`, a bound, exits 1 on all three layouts (VSS 2.96%,
   2.99%, 3.00%), as on release 1.4; sign-off's drops hold 2%.
 - Sign-off's mutants 21 and 92 survive its benches and are caught by the power
-  check; control mutant 108 survives, since no port sequence tells it apart
+  check; control mutant 90 survives the design's own testbench, which is what
+  sign-off counts at a release, and the power-recovery bench catches it;
+  control mutant 108 survives, since no port sequence tells it apart
   ([runs/releases.rst](runs/releases.rst)).
 - Items open since earlier releases (the views stage's uncorrected tables,
   memory estimates) are listed in [runs/releases.rst](runs/releases.rst).
@@ -100,6 +105,7 @@ also says how to build an earlier one from its commit.
 | 1.7 | b343289 | compact derivative of `g1125` in 13,498 um2 | [release_1_7](runs/release_1_7.rst) |
 | 1.8 | 4d6826d | hand-off records: runs table, deck windows by region; same layouts | [release_1_8](runs/release_1_8.rst) |
 | 1.9 | 7c20686 | revision 3: flush clear order and `RESET_SEEN` mended, laid out anew | [release_1_9](runs/release_1_9.rst) |
+| 1.10 | 844c6ac | the derivative's spare clusters (37) in the specification; model variants on one thread; same layouts | [release_1_10](runs/release_1_10.rst) |
 
 ## Building and testing
 
